@@ -1,0 +1,502 @@
+..
+   ===========================================================================
+   interface.rst
+   Huningue-IMP ports, registers and formats
+   ===========================================================================
+
+=====================================
+Huningue-IMP interface specification
+=====================================
+
+1. Overview
+===========
+
+Huningue-IMP has ``NUM_ENGINES`` engines (N, 4 by default, 2 to 4). Engine i
+takes client lane i on ``clk_core`` and drives server slice i on ``clk_otn``,
+and it serves 64 flows numbered 0 to 63 within that engine. An AHB-Lite slave
+on ``clk_fab`` carries the registers and tables of all engines. The lanes of a
+vector port are packed with lane 0 in the low bits. This document gives every
+rule that is visible at the ports and registers, and every number that a
+self-checking testbench needs.
+
+2. Ports
+========
+
+The ports of ``imp_top`` are listed below. Every output is driven from a flop.
+
+=================  ===  ============  =========  =====================================================================
+Port               Dir  Width         Clock      Description
+=================  ===  ============  =========  =====================================================================
+``clk_core``       in   1                        Core clock, 1562.5 MHz
+``clk_otn``        in   1                        Server clock, 875 MHz, asynchronous
+``clk_fab``        in   1                        Fabric clock, 500 MHz, asynchronous
+``clk_scan``       in   1                        Scan shift clock, 200 MHz
+``rst_core_n``     in   1             async      Core domain reset, active low
+``rst_otn_n``      in   1             async      Otn domain reset, active low
+``rst_fab_n``      in   1             async      Fab domain reset, active low
+``test_mode``      in   1             static     1 selects ``clk_scan`` in every domain, 0 in functional mode
+``scan_en``        in   1             scan       Scan shift enable, 0 in functional mode
+``scan_in``        in   40            scan       Scan chain inputs (unused before stitching)
+``scan_out``       out  40            scan       Scan chain outputs (0 before stitching)
+``client_valid``   in   N             core       Lane i carries a block in this cycle
+``client_flow``    in   6N            core       Flow of lane i's block, bits 6i+5:6i
+``client_block``   in   66N           core       Block of lane i, bits 66i+65:66i
+``server_valid``   out  N             otn        Slice i presents a beat
+``server_ready``   in   N             otn        Slice i takes the beat presented
+``server_sof``     out  N             otn        High on beat 0 of a frame, low otherwise and while ``server_valid`` is low
+``server_data``    out  128N          otn        Beat of slice i, bits 128i+127:128i, undefined while ``server_valid`` is low
+``ahb_hsel``       in   1             fab        Slave select
+``ahb_haddr``      in   16            fab        Byte address
+``ahb_htrans``     in   2             fab        Transfer type
+``ahb_hwrite``     in   1             fab        1 for a write
+``ahb_hsize``      in   3             fab        Transfer size, only 2 (word) is accepted
+``ahb_hburst``     in   3             fab        Ignored
+``ahb_hprot``      in   4             fab        Ignored
+``ahb_hwdata``     in   32            fab        Write data
+``ahb_hready``     in   1             fab        Bus ready, qualifies the address phase
+``ahb_hrdata``     out  32            fab        Read data
+``ahb_hreadyout``  out  1             fab        Slave ready
+``ahb_hresp``      out  1             fab        1 for ERROR
+``ahb_irq``        out  1             fab        Interrupt, active high level
+=================  ===  ============  =========  =====================================================================
+
+The timing budgets at the ports are listed below. Delays count from the mean
+clock arrival at the registers, every input is driven by BUFx4_ASAP7_75t_L and
+every output is loaded with 5 fF.
+
+=====================================  ========  ===========  ============
+Ports                                  Mode      Input delay  Output delay
+=====================================  ========  ===========  ============
+``client_*``                           func      290 ps
+``server_ready``                       func      520 ps
+``server_valid``, ``_sof``, ``_data``  func                   570 ps
+``ahb_*``                              func      1,000 ps     1,100 ps
+Every port                             shift     1,000 ps     1,000 ps
+=====================================  ========  ===========  ============
+
+3. Client lanes
+===============
+
+3.1 Transfer
+------------
+
+A lane carries at most one block per ``clk_core`` cycle. A block is presented
+with ``client_valid`` high and is registered on the rising edge of
+``clk_core``. There is no ready: the lane is never stalled. Any mix of flows
+is allowed, including one flow in every cycle.
+
+A block is taken when the engine is enabled (CTRL[0] = 1) and its flow is
+enabled (FLOW_EN bit set). Any other block is dropped and not counted, and so
+is every block while the core domain is in reset. A change of CTRL or FLOW_EN
+has taken effect by the time its AHB write completes.
+
+3.2 Block format
+----------------
+
+A block has 66 bits. Bits 1:0 are the sync header, ``01`` for a data block and
+``10`` for a control block. Bits 65:2 are the payload p[63:0], and in a
+control block p[7:0] is the block type. The valid types and their low nibbles
+are listed below. Only valid headers and types are sent to the block.
+
+==========  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+Type        0x1E  0x2D  0x33  0x4B  0x55  0x66  0x78  0x87  0x99  0xAA  0xB4  0xCC  0xD2  0xE1  0xFF
+Low nibble  E     D     3     B     5     6     8     7     9     A     4     C     2     1     F
+==========  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+An idle block is exactly sync ``10`` with p = 0x000000000000001E. A block of
+type 0x1E with any other payload is not an idle. An ordered set has type 0x4B.
+
+4. Idle deletion
+================
+
+Only idle blocks are ever deleted. Data blocks, ordered sets and every other
+control block are always kept. Each flow has a token count in sixteenths of a
+block, from -1024 to +256, which is 0 after a core reset.
+
+* In every core cycle with the engine enabled, flow r = (cycle count mod 64)
+  gains its ingress rate from the active bank (Section 8.3), limited to +256.
+  A rate of 1024 is one block per cycle, and one step is 97.7 Mb/s.
+* An idle block is deleted when the count is below 16 or the flow holds at
+  least 8 units. A deleted idle costs no token.
+* Every kept block costs 16 tokens, limited to -1024.
+
+The phase of the cycle count is not visible at the ports, so a testbench
+checks rates over a window. Over W cycles in which a flow offers blocks evenly
+at more than its rate and holds fewer than 8 units, its kept blocks equal
+rate x W / 1024 within 80 + rate / 16 blocks, and within 17 + rate / 16 when it
+sends only idles. Kept blocks are CNT_BLOCKS minus CNT_IDLES.
+
+5. Server slices
+================
+
+5.1 Transfer
+------------
+
+A beat moves on the rising edge of ``clk_otn`` where ``server_valid`` and
+``server_ready`` are both high. While ``server_valid`` is high and
+``server_ready`` is low, ``server_sof`` and ``server_data`` hold. A frame is 12
+beats, with ``server_sof`` high on beat 0 only. Inside a frame
+``server_valid`` stays high until the last beat is taken, so there is no gap
+inside a frame except one made by ``server_ready``. Between frames
+``server_valid`` may be low for any number of cycles. A slice starts a frame
+only when all 12 beats are stored, and the only frame ever cut short is one
+that an otn reset interrupts.
+
+While its engine is enabled a slice sends one frame per 22 ``clk_core``
+cycles (14.08 ns), which is 109.1 Gb/s against a raw rate of 112 Gb/s.
+Holding ``server_ready`` low only delays frames. A long hold makes the engine
+keep units in its buffers, and units beyond a flow's twelve are dropped and
+counted (Section 10).
+
+5.2 Frame format
+----------------
+
+A frame is 192 bytes. Frame byte n is in beat n div 16, in bits 8k+7:8k of
+``server_data`` with k = n mod 16. The bytes are listed below.
+
+=============  =================================================================
+Bytes          Content
+=============  =================================================================
+0              Flow number in bits 5:0, bits 7:6 zero
+1              Data count D, 0 to 184
+2, 3           Sequence number, low byte first
+4, 5, 6        Zero
+7              XOR of bytes 0 to 6
+8 to 7 + D     Data
+8 + D to 191   Stuff, 0x00
+=============  =================================================================
+
+5.3 Units and the flow stream
+-----------------------------
+
+The kept blocks of a flow are grouped four at a time, in order, into 257-bit
+units. A group leaves only when its fourth block has arrived, so the last
+blocks of a flow stay in the engine until its group completes. Let b0 to b3 be
+the blocks of a group (b0 first) with payloads p0 to p3, and c = {p3, p2, p1,
+p0}.
+
+* When all four are data blocks, u[0] = 1 and u[256:1] = c.
+* Otherwise u[0] = 0, u[4:1] = {d3, d2, d1, d0} with dk = 1 for a data block,
+  and u[256:5] = {c[255:64j+8], c[64j+3:0]}, where j is the index of the first
+  control block. The high nibble of its type is left out.
+
+To decode a unit with u[0] = 0, take j as the lowest k with dk = 0. Then
+c[64j+3:0] = u[64j+8:5], c[255:64j+8] = u[256:64j+9], and c[64j+7:64j+4] is
+the high nibble of the type whose low nibble is c[64j+3:64j] (Section 3.2).
+Block k has payload c[64k+63:64k] and sync ``01`` when dk = 1, ``10``
+otherwise.
+
+A flow's stream is its units concatenated in order, with stream bit 257n + i
+equal to bit i of unit n. The data bytes of the flow's frames, taken in
+sequence order, are this stream cut into bytes, lowest stream bit in byte bit
+0, with no gap and no repeat. The only exceptions are frames lost at an otn
+reset (Section 11.3) and units dropped at a full buffer (Section 10).
+
+5.4 Data count
+--------------
+
+Each flow has an egress context {s, A, seq} (Section 8.4) and a frame rate R
+(8.8 fixed point, above 184.0 taken as 184.0). For each frame of flow f, with
+u units held when the frame is issued and A, R in 1/256 byte, the following
+holds.
+
+* H = floor((257u - s) / 8), taken as 0 when negative.
+* D = min(floor((A + R) / 256), 184, H).
+* A becomes min(A + R - 256 D, 184 x 256), and s becomes (s + 8D) mod 257.
+* The frame carries the sequence number seq, and seq then rises by one
+  (modulo 65536), for stuff-only frames too.
+
+H is not visible at the ports. A testbench that tracks A from the D it receives
+checks D <= min(floor((A + R) / 256), 184) for every frame, and checks that
+every data byte is the next byte of the flow's stream.
+
+6. Calendar and frame order
+===========================
+
+Each engine sends exactly one frame per calendar slot, in slot order 0 to 255,
+and never skips a slot. The frame for a slot is issued no sooner than one slot
+time (22 core cycles) after the previous one. When the engine is first
+enabled after a core reset, the first frame is slot 0 of multiframe 0. A 4-bit multiframe counter
+mf rises each time slot 255 is followed by slot 0, and it is 0 after a core
+reset.
+
+The half-word of a slot in the active bank holds flow_a in bits 5:0, flow_b in
+bits 11:6 and share in bits 15:12. The slot's frame is for flow_a when
+bitrev4(mf) < share, and for flow_b otherwise, where bitrev4 reverses the four
+bits of mf (bitrev4(1) = 8, bitrev4(2) = 4). Setting flow_a = flow_b gives the
+whole slot to one flow. A slot is sent even when its flow is disabled, with
+data while the flow holds units and stuff after that. Clearing CTRL[0] stops
+the slots and holds the engine's state, and setting it again resumes from the
+next slot.
+
+7. Provisioning
+===============
+
+7.1 Rates and slots
+-------------------
+
+A flow of ingress rate r (1/1024 block per cycle) is given q sixteenths of a
+slot and a frame rate R, as follows.
+
+* q = ceil(r x 706.75 / 184), about 3.841 r.
+* R = ceil(256 x 706.75 x r / q), in 8.8 fixed point.
+
+The q sixteenths of all flows of an engine must not exceed 4,096. They are laid
+over the slots so that a slot holds at most two flows. The longest gap G in
+core cycles between two frames of a flow must meet G x r <= 45,056, so that
+the flow never exceeds eleven units. A full lane (r = 1024) allows one foreign
+slot between two of its own. A flow with j sixteenths of its only slot meets
+the rule for every j, thanks to the bit-reversed order.
+
+7.2 Bringing up an engine
+-------------------------
+
+After a core reset the steps below bring up an engine.
+
+1. Write the egress context of each flow to be served (offset 0, accumulator
+   0, the first sequence number).
+2. Write the rate table row of each flow in bank 0 and in bank 1, which also
+   sets the ingress rate copies.
+3. Write the calendar half-words of bank 0.
+4. Set EVENT_EN as needed, then CTRL[0] = 1, then the flow enable bits.
+
+7.3 Bandwidth change
+--------------------
+
+A change uses the standby bank, which is the one that SWITCH[1] does not
+show. Software writes the standby calendar half-words and rate rows, writes the
+context of every new flow, then writes SWITCH[0] = 1. The switch takes place
+at the next slot 0. The first frame after it, for slot 0, uses the new
+calendar and rates, and the ingress uses the new rates 2 core cycles later.
+SWITCH[0] then reads 0 and EVENT[2] is set. New flows are enabled after the
+switch, and a removed flow is disabled early enough for the old calendar to
+drain it.
+
+A switch loses no block, duplicates none and reorders none when every flow's
+gap from its last frame under the old tables to its first under the new meets
+G x r <= 45,056, with r the larger of its two rates. A longer gap costs idle
+blocks at the high mark before it costs data.
+
+8. Registers
+============
+
+8.1 Map
+-------
+
+The registers are 32 bits wide at word-aligned byte addresses. The global
+registers are listed below.
+
+==========  ============  ======  ===========  ==========================================
+Address     Name          Access  Reset        Description
+==========  ============  ======  ===========  ==========================================
+0x0000      ID            RO      0x494D5001   Block identifier
+0x0004      CONFIG        RO      N            Engine count in bits 2:0
+0x0008      IRQ_STATUS    RO      0            Bit e: engine e has an enabled event set
+==========  ============  ======  ===========  ==========================================
+
+Engine e (0 to N-1) has its registers at 0x1000 x (e + 1) plus the offsets
+below. Reserved bits read 0 and ignore writes. A write to a read-only register
+is ignored and answered OKAY.
+
+======  ============  ======  =====  =================================================================
+Offset  Name          Access  Reset  Fields
+======  ============  ======  =====  =================================================================
+0x000   CTRL          RW      0      [0] engine enable
+0x004   SWITCH        RW      0      Write [0] = 1 requests a bank switch. Read [0] switch pending, [1] active bank
+0x008   FLOW_EN_LO    RW      0      Bit f enables flow f, flows 31 to 0
+0x00C   FLOW_EN_HI    RW      0      Bit f enables flow 32 + f
+0x010   TBL_WDATA_LO  RW      0      Table write data, bits 31:0
+0x014   TBL_WDATA_HI  RW      0      Table write data, bits 63:32
+0x018   TBL_CMD       WO      \-     [31] write (1) or read (0), [25:24] table, [8:0] index. Reads 0
+0x01C   TBL_RDATA_LO  RO      0      Result of the last table read, bits 31:0
+0x020   TBL_RDATA_HI  RO      0      Result of the last table read, bits 63:32
+0x024   EVENT         RW1C    0      [0] unit dropped, [1] unit error, [2] switch done, [3] frame dropped
+0x028   EVENT_EN      RW      0      Interrupt enable for each EVENT bit
+0x030   CNT_BLOCKS    RO      0      Blocks taken, deleted idles included
+0x034   CNT_IDLES     RO      0      Idle blocks deleted
+0x038   CNT_UNITS     RO      0      Units written to the flow buffers
+0x03C   CNT_FRAMES    RO      0      Frames issued
+0x040   CNT_DROPS     RO      0      Units dropped at a full flow buffer
+======  ============  ======  =====  =================================================================
+
+Counters are 32 bits and wrap. Every other address, including offset 0x02C,
+offsets from 0x044 up, and engines at or above N, gives an ERROR response.
+Engine registers are reset by the core reset, global ones hold constants or
+the interrupt levels.
+
+8.2 Table commands
+------------------
+
+A write to TBL_CMD starts one table access, and the AHB write completes only
+when the access has completed. A read result is then in TBL_RDATA, so no
+polling is needed. The tables and their index fields are listed below.
+
+=====  ===========  ===============================  ==============================================
+Table  Name         Index                            Data
+=====  ===========  ===============================  ==============================================
+0      Calendar     [8] bank, [7:0] slot             Write TBL_WDATA[15:0] into that bank's half-word, read returns it in [15:0] with 0 above
+1      Rate         [6] bank, [5:0] flow             64-bit word. A write also sets that bank's ingress rate copy
+2      Context      [5:0] flow                       64-bit word
+3      Reserved     \-                               ERROR response, no access
+=====  ===========  ===============================  ==============================================
+
+Index bits that a table does not use are ignored. A calendar write changes only
+the addressed bank's half-word of the slot.
+
+8.3 Rate word
+-------------
+
+The rate word holds R in bits 15:0 (bytes per frame, 8.8 fixed point, values
+above 184.0 act as 184.0) and the ingress rate in bits 27:16 (1/1024 block per
+cycle). Bits 63:28 are written as 0.
+
+8.4 Context word
+----------------
+
+The context word holds s in bits 8:0 (stream offset in the head unit, 0 to
+256), A in bits 25:9 (9.8 fixed point, 0 to 184.0) and the sequence number in
+bits 41:26. Bits 63:42 are written as 0. The scheduler rewrites it at every
+frame of the flow, so a read shows the values for the flow's next frame.
+
+9. AHB-Lite transfers
+=====================
+
+The slave follows AHB-Lite. An address phase is taken on a rising edge of
+``clk_fab`` with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high
+(NONSEQ or SEQ). The responses are listed below.
+
+=========================================================  ==================================================
+Transfer                                                   Response
+=========================================================  ==================================================
+IDLE or BUSY                                               OKAY, no wait state
+Global register, word size, aligned                        OKAY, no wait state
+Engine register, core domain out of reset                  OKAY after 1 to 20 wait states
+Size other than word, or ``ahb_haddr[1:0]`` not 0          ERROR
+Unmapped address, engine at or above N, TBL_CMD table 3    ERROR
+Engine register while the core domain is seen in reset     ERROR
+=========================================================  ==================================================
+
+An ERROR takes two cycles, the first with ``ahb_hreadyout`` low and
+``ahb_hresp`` high and the second with both high. A transfer that ends in
+ERROR has no effect.
+
+10. Events, interrupt and counters
+==================================
+
+An EVENT bit is set by its event and cleared by writing 1 to it. An event in
+the same cycle as the clear of its bit leaves the bit set. The events are
+listed below.
+
+===  ===============  ======================================================================
+Bit  Event            Raised when
+===  ===============  ======================================================================
+0    Unit dropped     A unit arrives for a flow that holds 12 units, also counted in CNT_DROPS
+1    Unit error       A unit read from a bank has a parity or lap mismatch, and is still sent
+2    Switch done      A bank switch has taken place at slot 0
+3    Frame dropped    The core side drops a frame because of an otn reset
+===  ===============  ======================================================================
+
+IRQ_STATUS bit e is high while engine e has any EVENT bit set whose EVENT_EN
+bit is set, and ``ahb_irq`` is the OR of the IRQ_STATUS bits. Both follow an
+event or a clear within 8 ``clk_fab`` cycles. A dropped unit leaves a gap of
+257 bits in its flow's stream, and nothing else is lost or reordered.
+
+11. Resets
+==========
+
+11.1 Timing
+-----------
+
+Each reset input is asynchronous and active low, and must stay low for at
+least 32 ns while all three functional clocks run. A domain enters reset at
+once when its input falls. It leaves reset on the second rising edge of its
+clock after the input rises, counting as the first edge the one that samples
+the input high, and its logic works from the third edge on. A release at
+least 100 ps before an edge makes that edge the first. The resets may be
+applied and released in any order, and each may be applied alone in mid
+traffic. All registers return to the values in Section 8. Tables are not reset.
+
+11.2 Core domain alone
+----------------------
+
+While the core domain is in reset, client blocks are ignored and an AHB access
+to an engine register ends with ERROR, including one that was waiting when the
+reset began. Global registers answer normally, and IRQ_STATUS and ``ahb_irq``
+fall. The otn side completes the frame it has started and drops every whole
+frame it has not started, so no partial, stale or repeated frame is sent.
+After the reset, an engine sends no frame until software has enabled it
+again. Flow pointers and tokens are reset, so software rewrites each served
+flow's context (offset 0) and its rate rows in both banks before enabling the
+engine (Section 7.2).
+
+11.3 Otn domain alone
+---------------------
+
+``server_valid`` and ``server_sof`` are low from the first ``clk_otn`` edge
+after ``rst_otn_n`` falls until the otn domain has left reset and a whole new
+frame is stored. A frame being sent is cut short, and frames stored but not
+sent are lost. From the time the core side sees the reset until it sees the
+end of it, it drops every frame it builds and counts each in EVENT[3]. A lost
+frame has consumed its sequence number and its data bytes, so the receiver
+sees a gap in both, and the next frame of the flow continues the stream after
+the lost bytes. Everything else in the engines runs on.
+
+11.4 Fab domain alone
+---------------------
+
+While the fab domain is in reset, the slave ignores the bus with
+``ahb_hreadyout`` high, ``ahb_hresp`` low and ``ahb_irq`` low. An engine access
+in flight is abandoned. A write in flight may or may not take effect, and no
+other access happens. Traffic is unaffected.
+
+11.5 First cycle after a reset
+------------------------------
+
+The first cycle in which each port works after a reset is listed below.
+
+=================  ======================================================================================
+Reset              First access
+=================  ======================================================================================
+``rst_fab_n``      An address phase on the third ``clk_fab`` edge is answered normally
+``rst_core_n``     An engine access with its address phase on or after the third ``clk_fab`` edge after the core leaves reset completes OKAY, and an earlier one ends with ERROR or OKAY. Client blocks are taken once CTRL and FLOW_EN are set again
+``rst_otn_n``      ``server_ready`` may be high from the first edge, and ``server_valid`` rises only with beat 0 of a whole new frame
+=================  ======================================================================================
+
+12. Concurrent requests
+=======================
+
+Where two requests can meet on one address or resource, the outcome is listed
+below. Where the order is free, either outcome shown is correct.
+
+==================================================  ==================================================================================
+Case                                                Outcome
+==================================================  ==================================================================================
+One flow on consecutive cycles                      Each block is handled as if the blocks were apart
+Same flow number on two lanes                       Two different flows, one per engine
+Bank read and write in one cycle                    The read wins and the write waits in the 12-entry queue, unseen at the ports
+Bank write with a full write queue                  The write wins and the read waits, unseen at the ports
+Unit for a flow that holds 12 units                 Unit dropped, CNT_DROPS and EVENT[0]
+Table write and the scheduler's read of the entry   The scheduler goes first. Frames issued after the AHB write completes use the new value, a frame issued during it either value
+Context write for a flow being served               Free order with the scheduler's own rewrite, so software writes a context only while the flow is in no active slot
+Calendar write of one bank's half-word              The other half-word is kept, and the scheduler sees the whole old or whole new word
+Rate write to the active bank                       Takes effect in the scheduler and the ingress at once, without a switch
+Switch request while SWITCH[0] is 1                 Ignored
+Switch request in the cycle of a switch             Ignored, so SWITCH[0] reads 0 afterwards and a new request is needed
+Switch request with the engine disabled             Pending until the first slot 0 after the engine is enabled
+EVENT clear and a new event of the same bit         The bit stays set
+Counter read while it counts                        The value at one cycle during the access
+Engine access while the core domain is in reset     ERROR
+Any access while the fab domain is in reset         Ignored
+``server_ready`` while the otn domain is in reset   Ignored, ``server_valid`` is low
+Client block while the core domain is in reset      Ignored, not counted
+==================================================  ==================================================================================
+
+13. Throughput
+==============
+
+An engine carries a full lane, one block per core cycle (100 Gb/s of client
+payload), when its flows are provisioned by Section 7. This holds for any
+traffic, including 64 flows in round robin and in phase and units that all
+fall in one bank. The workload figure ``client_gbps`` counts 64 bits for every
+client block carried to a server slice over the measured window, and it must
+reach 100 per engine, 400 for four engines.
