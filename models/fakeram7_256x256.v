@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram7_256x256.v
+// Simulation model of the 256x256 single-port SRAM
+// ============================================================================
+
+module fakeram7_256x256 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [255:0] wd_in,
+  output reg  [255:0] rd_out
+);
+
+  reg [255:0] memory [0:255];
+
+  // Plain write, registered read of the old word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= {256{1'bx}};
+    end
+  end
+
+endmodule

@@ -1,0 +1,37 @@
+// ============================================================================
+// fakeregfile_64x64.v
+// Simulation model of the 64x64 two-port register file
+// ============================================================================
+
+module fakeregfile_64x64 (
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:63];
+
+  // Masked write
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Registered read, old word on a same-address write
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+    else begin
+      rdata_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
