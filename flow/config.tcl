@@ -1,0 +1,193 @@
+# ==============================================================================
+# config.tcl
+# Layout settings of the block, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+
+set design               $::env(DESIGN)
+set build_dir            $::env(BUILD_DIR)
+set platform_dir         $::env(PLATFORM_DIR)
+set report_dir           [file join $build_dir reports]
+set thread_count         8
+
+# ------------------------------------------------------------------------------
+# Libraries (synthesis and layout)
+# ------------------------------------------------------------------------------
+
+set lib_dir              [file join $platform_dir lib NLDM]
+set lef_dir              [file join $platform_dir lef]
+set vt_flavors           {LVT RVT SLVT}
+set macro_masters        {fakeram7_256x256 fakeram7_256x34 fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64}
+
+set slow_libs            {}
+foreach vt $vt_flavors {
+  lappend slow_libs [file join $lib_dir asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz]
+  lappend slow_libs [file join $lib_dir asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz]
+  lappend slow_libs [file join $lib_dir asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz]
+  lappend slow_libs [file join $lib_dir asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz]
+  lappend slow_libs [file join $lib_dir asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+
+set macro_libs           {}
+set macro_lefs           {}
+foreach master $macro_masters {
+  lappend macro_libs [file join $lib_dir $master.lib]
+  lappend macro_lefs [file join $lef_dir $master.lef]
+}
+
+set tech_lef             [file join $lef_dir asap7_tech_1x_201209.lef]
+set cell_lefs            {}
+foreach tag {R L SL} {
+  lappend cell_lefs [file join $lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
+}
+
+# Flops without a scan twin of the same output, latches, and the scan flops
+# themselves are barred: scan is inserted after the floorplan. DFFASRHQNx1
+# stays free, since the reset synchronizers need its asynchronous reset; they
+# stay out of scan and are held inactive in test mode. The small x1p and xp
+# drive strengths stay barred as in the platform, against congestion.
+set dont_use_cells       {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  DFFHQx4_*
+  DFFLQx4_*
+  DHLx*
+  DLLx*
+  SDF*
+}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set start_utilization    0.66
+set core_aspects         {4 1.36 2 1.0}
+set max_aspect           1.4
+set core_margin          1.08
+set site_name            asap7sc7p5t
+set site_width           0.054
+set row_height           0.270
+
+# Macro row of each engine by engine count: its edge, then for each side of
+# the AHB gap its columns from the gap outward, with pins out (the default)
+# or in toward the gap. Four engines take a quadrant each. Two take the south
+# and north halves, and their banks, split over both sides of the gap, face
+# the gap, so that the channels of the two inner banks meet there and no
+# write or read bus has to cross a bank between them.
+set row_plans            {
+  4 {
+    0 {south {west {calendar_column side_column bank bank bank}}}
+    1 {south {east {calendar_column side_column bank bank bank}}}
+    2 {north {west {calendar_column side_column bank bank bank}}}
+    3 {north {east {calendar_column side_column bank bank bank}}}
+  }
+  2 {
+    0 {south {west {bank/in bank/in} east {bank/in calendar_column side_column}}}
+    1 {north {west {bank/in bank/in} east {bank/in calendar_column side_column}}}
+  }
+}
+
+# Macro instances are found by master and by the engine index in their name
+set engine_pattern       {engine[^0-9]*([0-9]+)}
+set transcoder_pattern   {transcoder}
+
+# Macro row along the north or south edge, from the AHB gap outwards
+set ahb_gap              17.0
+set bank_channel         10.0
+set side_channel         4.5
+set stack_gap            0.27
+set column_gap           0.54
+set row_halo             2.0
+set row_min_width        2.0
+
+# Register files and rate table in the band beside the channel mouths
+set band_clearance       1.08
+set band_pin_gap         5.0
+set band_slot_order      {transcoder transcoder transcoder egress rate}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set side_pin_layer       M4
+set south_pin_layers     {M5 M7}
+set least_pin_tracks     2
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width           0.018
+set m5_width             0.12
+set m5_spacing           0.072
+set m5_pitch             5.4
+set m5_offset            0.3
+set m6_width             0.288
+set m6_spacing           0.096
+set m6_pitch             10.8
+set m6_offset            0.513
+set main_width           1.6
+set main_spacing         1.6
+set m8_pitch             21.6
+set m8_offset            3.5
+set m9_pitch             25.0
+set m9_offset            4.0
+set m6_m9_cut_pitch      {0.34 0.08}
+set m6_m9_columns        2
+set m8_m9_cut_pitch      0.114
+set m8_resistance        8.4e-3
+set m9_resistance        8.9e-3
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set tap_master           TAPCELL_ASAP7_75t_R
+set tap_distance         25
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+
+# Capacity kept back for detailed routing: most on M2, which the cell pins
+# crowd, least on M5 to M7, which hold no cell pins
+set layer_adjustments    {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chain_count     40
+set scan_chain_limit     1000
+set scan_enable_port     scan_en
+set scan_in_port         scan_in
+set scan_out_port        scan_out
+set scan_stripe          10.0
+set clock_domains        {core clk_core otn clk_otn fab clk_fab}
+
+# First flop of a synchronizer, the register stage of each two-flop
+# synchronizer, which must not end a chain
+set sync_first_pattern   {\.stage(\\?\[[0-9]+\\?\])?\$}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density        0.70
+set place_seed           1
+set repair_setup_margin  0.0
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+set ocv_derate           0.05
+set macro_derate         0.10
+set path_count           40
+set picture_resolution   0.25
