@@ -33,9 +33,28 @@
   ],
   "bench": {
     "top": "imp_tb",
-    "files": ["tb/imp_tb.sv"],
+    "files": [
+      "tb/imp_tb_pkg.sv",
+      "tb/imp_ref_model.sv",
+      "tb/imp_scoreboard.sv",
+      "tb/imp_traffic.sv",
+      "tb/imp_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=groups",
+      "+test=idles",
+      "+test=switch",
+      "+test=reset_core",
+      "+test=reset_otn",
+      "+test=reset_fab",
+      "+test=ahb",
+      "+test=backpressure",
+      "+test=ppm",
+      "+test=samebank"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,
@@ -47,7 +66,7 @@
     {"name": "fakeregfile_64x64", "model": "models/fakeregfile_64x64.v"}
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_client_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -61,72 +61,107 @@ module imp_flow_buffer (
     return {pointer[4], sum[3:0]};
   endfunction
 
-  function automatic logic [1:0] bank_of(logic [3:0] entry, logic [5:0] flow);
+  function automatic logic [2:0] bank_of(logic [3:0] entry, logic [5:0] flow);
     logic [6:0] sum;
     sum = {3'b000, entry} + {1'b0, flow};
-    return 2'(sum % 7'd3);
+    return 3'b001 << (sum % 7'd3);
   endfunction
 
   function automatic logic [1:0] row_of(logic [3:0] entry);
     return 2'(entry / 4'd3);
   endfunction
 
+  function automatic logic [3:0] queue_next(logic [3:0] pointer);
+    return (pointer == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : pointer + 4'd1;
+  endfunction
+
+  // ==========================================================================
+  // Flow pointers
+  // ==========================================================================
+
+  logic [4:0]  tail [64];
+  logic [4:0]  head [64];
+  logic [3:0]  flow_held [64];
+  logic [4:0]  flow_after [64];
+  logic [63:0] flow_full;
+  logic [63:0] flow_eleven;
+  logic [2:0]  flow_bank [64];
+  logic [1:0]  flow_row [64];
+
+  // Per-flow state of the tail entry, formed ahead of the flow selection.
+  // Full and eleven held are equality tests, which are shallower than the
+  // held count.
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      flow_held[i]   = units_held(tail[i], head[i]);
+      flow_after[i]  = pointer_add(tail[i], 3'd1);
+      flow_full[i]   = (tail[i][3:0] == head[i][3:0]) & (tail[i][4] != head[i][4]);
+      flow_eleven[i] = (head[i] == {~flow_after[i][4], flow_after[i][3:0]});
+      flow_bank[i]   = bank_of(tail[i][3:0], 6'(i));
+      flow_row[i]    = row_of(tail[i][3:0]);
+    end
+  end
+
   // ==========================================================================
   // Write queue
   // ==========================================================================
 
   // Storage is written at the write pointer for every arriving unit; the
-  // pointer advances only when the unit was not written straight to its bank.
+  // pointer advances only when the unit did not go straight to the bank
+  // write register.
   logic [5:0]   queue_flow [QUEUE_DEPTH];
   logic [256:0] queue_unit [QUEUE_DEPTH];
   logic [3:0]   queue_write_pointer;
-  logic [3:0]   queue_read_pointer;
+  logic [QUEUE_DEPTH-1:0] queue_read_select;
   logic [3:0]   queue_count;
-  logic         queue_full;
-  logic [5:0]   queue_head_flow;
-
+  logic [3:0]   queue_count_next;
   logic         queued;
-  logic         candidate_valid;
-  logic [5:0]   candidate_flow;
-  logic [256:0] candidate_unit;
-  logic         dequeue;
+  logic [5:0]   queue_head_flow;
+  logic [5:0]   queue_second_flow;
+  logic [256:0] queue_head_unit;
   logic         enqueue;
   logic         queue_pop;
+  logic         write_open;
 
-  assign queued          = (queue_count != 4'd0);
-  assign candidate_valid = queued | unit_valid;
-  assign candidate_flow  = queued ? queue_head_flow : unit_flow;
-  assign candidate_unit  = queued ? queue_unit[queue_read_pointer] : unit_data;
-  assign queue_pop       = queued & dequeue;
-  assign enqueue         = unit_valid & (queued | ~dequeue);
+  // The read pointer is one-hot, so that the head unit mux starts at a flop
+  always_comb begin
+    queue_head_unit   = '0;
+    queue_second_flow = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue_head_unit   = queue_head_unit | ({257{queue_read_select[i]}} & queue_unit[i]);
+      queue_second_flow = queue_second_flow | ({6{queue_read_select[(i + QUEUE_DEPTH - 1) % QUEUE_DEPTH]}} & queue_flow[i]);
+    end
+  end
 
-  function automatic logic [3:0] queue_next(logic [3:0] pointer);
-    return (pointer == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : pointer + 4'd1;
-  endfunction
+  assign queue_pop        = queued & write_open;
+  assign enqueue          = unit_valid & (queued | ~write_open);
+  assign queue_count_next = queue_count + 4'(enqueue) - 4'(queue_pop);
 
   always_ff @(posedge clk) begin
-    if (unit_valid) begin
-      queue_flow[queue_write_pointer] <= unit_flow;
-      queue_unit[queue_write_pointer] <= unit_data;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (unit_valid && queue_write_pointer == 4'(i)) begin
+        queue_flow[i] <= unit_flow;
+        queue_unit[i] <= unit_data;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write_pointer <= 4'd0;
-      queue_read_pointer  <= 4'd0;
+      queue_read_select   <= QUEUE_DEPTH'(1);
       queue_count         <= 4'd0;
-      queue_full          <= 1'b0;
+      queued              <= 1'b0;
     end
     else begin
       if (enqueue) begin
         queue_write_pointer <= queue_next(queue_write_pointer);
       end
       if (queue_pop) begin
-        queue_read_pointer <= queue_next(queue_read_pointer);
+        queue_read_select <= {queue_read_select[QUEUE_DEPTH-2:0], queue_read_select[QUEUE_DEPTH-1]};
       end
-      queue_count <= queue_count + 4'(enqueue) - 4'(queue_pop);
-      queue_full  <= (queue_count + 4'(enqueue) - 4'(queue_pop) == 4'(QUEUE_DEPTH));
+      queue_count <= queue_count_next;
+      queued      <= (queue_count_next != 4'd0);
     end
   end
 
@@ -136,86 +171,184 @@ module imp_flow_buffer (
       queue_head_flow <= unit_flow;
     end
     else if (queue_pop) begin
-      queue_head_flow <= queue_flow[queue_next(queue_read_pointer)];
+      queue_head_flow <= queue_second_flow;
     end
   end
 
   // ==========================================================================
-  // Flow pointers
+  // Bank write register
   // ==========================================================================
 
-  logic [4:0] tail [64];
-  logic [4:0] head [64];
+  // The next unit to write, with its entry, bank and parity formed on load.
+  // A unit of the flow written in the same cycle takes the entry after it.
+  logic         load_valid;
+  logic [5:0]   load_flow;
+  logic [63:0]  load_select;
+  logic [4:0]   load_tail;
+  logic [4:0]   load_after;
+  logic [2:0]   load_tail_bank;
+  logic [1:0]   load_tail_row;
+  logic         load_tail_full;
+  logic         load_tail_eleven;
+  logic [1:0]   load_row;
+  logic [256:0] load_unit;
+  logic         load_chain;
+  logic         load_freed;
+  logic [4:0]   load_position;
+  logic [2:0]   load_bank;
+  logic         load_full;
+  logic [31:0]  load_parity;
 
-  // Per-flow state of the tail entry, formed ahead of the flow selection
-  logic [63:0] flow_full;
-  logic [2:0]  flow_bank [64];
-  logic [1:0]  flow_row  [64];
+  logic         write_valid;
+  logic         write_full;
+  logic [5:0]   write_flow;
+  logic [4:0]   write_position;
+  logic [4:0]   write_next_position;
+  logic [1:0]   write_next_row;
+  logic [2:0]   write_bank;
+  logic [1:0]   write_row;
+  logic [256:0] write_unit;
+  logic [31:0]  write_parity;
+  logic         write_go;
+  logic         drop;
 
+  assign load_valid = queued | unit_valid;
+  assign load_flow  = queued ? queue_head_flow : unit_flow;
+  assign load_unit  = queued ? queue_head_unit : unit_data;
+
+  // Both candidate flows are decoded before the choice, which keeps the
+  // queue state off the decoder
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      flow_full[i] = (tail[i][3:0] == head[i][3:0]) & (tail[i][4] != head[i][4]);
-      flow_bank[i] = 3'b001 << bank_of(tail[i][3:0], 6'(i));
-      flow_row[i]  = row_of(tail[i][3:0]);
+      load_select[i] = queued ? (queue_head_flow == 6'(i)) : (unit_flow == 6'(i));
     end
   end
 
-  logic       candidate_full;
-  logic [2:0] write_bank;
-  logic [1:0] write_row;
-  logic       write_lap;
+  always_comb begin
+    load_tail        = '0;
+    load_after       = '0;
+    load_tail_bank   = '0;
+    load_tail_row    = '0;
+    load_tail_full   = 1'b0;
+    load_tail_eleven = 1'b0;
+    for (int i = 0; i < 64; i++) begin
+      load_tail        = load_tail | ({5{load_select[i]}} & tail[i]);
+      load_after       = load_after | ({5{load_select[i]}} & flow_after[i]);
+      load_tail_bank   = load_tail_bank | ({3{load_select[i]}} & flow_bank[i]);
+      load_tail_row    = load_tail_row | ({2{load_select[i]}} & flow_row[i]);
+      load_tail_full   = load_tail_full | (load_select[i] & flow_full[i]);
+      load_tail_eleven = load_tail_eleven | (load_select[i] & flow_eleven[i]);
+    end
+  end
 
-  assign candidate_full = flow_full[candidate_flow];
-  assign write_bank     = flow_bank[candidate_flow];
-  assign write_row      = flow_row[candidate_flow];
-  assign write_lap      = tail[candidate_flow][4];
+  assign load_chain    = write_go & (write_flow == load_flow);
+  assign load_freed    = free_valid & (free_flow == load_flow) & (free_count != 3'd0);
+  assign load_position = load_chain ? write_next_position : load_tail;
+  assign load_bank     = load_chain ? {write_bank[1:0], write_bank[2]} : load_tail_bank;
+  assign load_row      = load_chain ? write_next_row : load_tail_row;
+  assign load_full     = (load_chain ? load_tail_eleven : load_tail_full) & ~load_freed;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      load_parity[i] = ^load_unit[8 * i + 1 +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end
+    else if (write_open) begin
+      write_valid <= load_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_open) begin
+      write_flow     <= load_flow;
+      write_position <= load_position;
+      write_bank     <= load_bank;
+      write_row      <= load_row;
+      write_full     <= load_full;
+      write_unit     <= load_unit;
+      write_parity   <= load_parity;
+    end
+  end
+
+  assign write_next_position = pointer_add(write_position, 3'd1);
+  assign write_next_row      = row_of(write_next_position[3:0]);
 
   // ==========================================================================
-  // Bank arbitration
+  // Read request register
   // ==========================================================================
 
-  // A read wins its bank over the queue head, except when the queue is full.
-  // The ready is then low for every read, which keeps it off the late bank
-  // decision.
-  logic       read_go;
-  logic [2:0] read_bank;
+  // A read reaches its bank one cycle after it is accepted and always wins
+  // it. It is refused when the queue could exceed 12 units before the read
+  // has passed: at 12, and at 11 while another read is about to win.
+  logic       read_accept;
+  logic       read_valid;
+  logic [5:0] read_flow;
   logic [1:0] read_row;
-  logic       write_blocked;
-  logic       write_go;
-  logic       drop;
+  logic [2:0] read_bank;
+  logic       read_lap;
 
-  assign rd_ready      = ~rst & ~queue_full;
-  assign read_go       = rd_valid & rd_ready;
-  assign read_bank     = 3'b001 << bank_of(rd_entry[3:0], rd_flow);
-  assign read_row      = row_of(rd_entry[3:0]);
-  assign write_blocked = read_go & (|(read_bank & write_bank));
-  assign drop          = candidate_valid & candidate_full;
-  assign write_go      = candidate_valid & ~candidate_full & ~write_blocked;
-  assign dequeue       = drop | write_go;
+  assign read_accept = rd_valid & rd_ready;
 
-  // Tail and head updates
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_ready   <= 1'b0;
+      read_valid <= 1'b0;
+    end
+    else begin
+      rd_ready   <= (queue_count_next < 4'd11) | ((queue_count_next == 4'd11) & ~read_accept);
+      read_valid <= read_accept;
+    end
+  end
+
+  // Loaded every cycle, which keeps the late request valid off the enables
+  always_ff @(posedge clk) begin
+    read_flow <= rd_flow;
+    read_row  <= row_of(rd_entry[3:0]);
+    read_bank <= bank_of(rd_entry[3:0], rd_flow);
+    read_lap  <= rd_entry[4];
+  end
+
+  // ==========================================================================
+  // Bank arbitration and pointer updates
+  // ==========================================================================
+
+  assign drop       = write_valid & write_full;
+  assign write_go   = write_valid & ~write_full & ~(read_valid & (|(read_bank & write_bank)));
+  assign write_open = ~write_valid | drop | write_go;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
       if (rst) begin
         tail[i] <= 5'd0;
       end
-      else if (write_go && candidate_flow == 6'(i)) begin
-        tail[i] <= pointer_add(tail[i], 3'd1);
+      else if (write_go && write_flow == 6'(i)) begin
+        tail[i] <= write_next_position;
       end
     end
   end
 
-  logic [4:0] freed_head;
+  // Every flow adds its own gated count, which keeps the free off a shared
+  // pointer mux and adder
+  logic [2:0] flow_free_count [64];
 
-  assign freed_head = pointer_add(head[free_flow], free_count);
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      flow_free_count[i] = (free_valid && free_flow == 6'(i)) ? free_count : 3'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
       if (rst) begin
         head[i] <= 5'd0;
       end
-      else if (free_valid && free_flow == 6'(i)) begin
-        head[i] <= freed_head;
+      else begin
+        head[i] <= pointer_add(head[i], flow_free_count[i]);
       end
     end
   end
@@ -224,24 +357,17 @@ module imp_flow_buffer (
   // Banks and side words
   // ==========================================================================
 
-  logic [31:0]  write_parity;
   logic [255:0] bank_read [3];
   logic [33:0]  side_read [3];
-
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      write_parity[i] = ^candidate_unit[8 * i + 1 +: 8];
-    end
-  end
 
   for (genvar k = 0; k < 3; k++) begin : g_bank
     logic       read_here;
     logic       write_here;
     logic [7:0] address;
 
-    assign read_here  = read_go & read_bank[k];
+    assign read_here  = read_valid & read_bank[k];
     assign write_here = write_go & write_bank[k];
-    assign address    = read_here ? {rd_flow, read_row} : {candidate_flow, write_row};
+    assign address    = read_here ? {read_flow, read_row} : {write_flow, write_row};
 
     imp_sram_1rw #(
       .DEPTH (256),
@@ -251,7 +377,7 @@ module imp_flow_buffer (
       .ce    (read_here | write_here),
       .we    (write_here),
       .addr  (address),
-      .wdata (candidate_unit[256:1]),
+      .wdata (write_unit[256:1]),
       .rdata (bank_read[k])
     );
 
@@ -263,7 +389,7 @@ module imp_flow_buffer (
       .ce    (read_here | write_here),
       .we    (write_here),
       .addr  (address),
-      .wdata ({write_lap, write_parity, candidate_unit[0]}),
+      .wdata ({write_position[4], write_parity, write_unit[0]}),
       .rdata (side_read[k])
     );
   end
@@ -272,30 +398,35 @@ module imp_flow_buffer (
   // Read response
   // ==========================================================================
 
+  // The macro outputs are registered before the check, so the error follows
+  // the unit by one cycle.
   logic         response_pending;
   logic [2:0]   response_bank;
   logic         response_lap;
   logic [255:0] response_word;
   logic [33:0]  response_side;
+  logic [31:0]  check_parity;
+  logic         check_stored_lap;
+  logic         check_lap;
   logic [31:0]  parity_fault;
-  logic         response_error;
+  logic         check_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       response_pending <= 1'b0;
       rd_resp_valid    <= 1'b0;
-      event_unit_error <= 1'b0;
+      rd_resp_error    <= 1'b0;
     end
     else begin
-      response_pending <= read_go;
+      response_pending <= read_valid;
       rd_resp_valid    <= response_pending;
-      event_unit_error <= response_pending & response_error;
+      rd_resp_error    <= rd_resp_valid & check_error;
     end
   end
 
   always_ff @(posedge clk) begin
     response_bank <= read_bank;
-    response_lap  <= rd_entry[4];
+    response_lap  <= read_lap;
   end
 
   always_comb begin
@@ -307,30 +438,25 @@ module imp_flow_buffer (
     end
   end
 
+  always_ff @(posedge clk) begin
+    rd_resp_unit     <= {response_word, response_side[0]};
+    check_parity     <= response_side[32:1];
+    check_stored_lap <= response_side[33];
+    check_lap        <= response_lap;
+  end
+
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      parity_fault[i] = (^response_word[8 * i +: 8]) ^ response_side[i + 1];
+      parity_fault[i] = (^rd_resp_unit[8 * i + 1 +: 8]) ^ check_parity[i];
     end
   end
 
-  assign response_error = (|parity_fault) | (response_side[33] != response_lap);
-
-  always_ff @(posedge clk) begin
-    rd_resp_unit  <= {response_word, response_side[0]};
-    rd_resp_error <= response_error;
-  end
+  assign check_error      = (|parity_fault) | (check_stored_lap != check_lap);
+  assign event_unit_error = rd_resp_error;
 
   // ==========================================================================
   // High marks, lookup and events
   // ==========================================================================
-
-  logic [3:0] flow_held [64];
-
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      flow_held[i] = units_held(tail[i], head[i]);
-    end
-  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 64; i++) begin
@@ -343,15 +469,11 @@ module imp_flow_buffer (
     end
   end
 
-  // A free in the same cycle is applied to the lookup; a write in the same
-  // cycle is not, so the held count can only be low by one.
-  logic look_freed;
-
-  assign look_freed = free_valid & (free_flow == look_flow);
-
+  // A free or write in the same cycle is not applied. The scheduler looks
+  // up a flow one cycle after the edge that applies its last free.
   always_ff @(posedge clk) begin
-    look_head <= pointer_add(head[look_flow], look_freed ? free_count : 3'd0);
-    look_held <= flow_held[look_flow] - (look_freed ? {1'b0, free_count} : 4'd0);
+    look_head <= head[look_flow];
+    look_held <= flow_held[look_flow];
   end
 
   always_ff @(posedge clk) begin

@@ -49,6 +49,9 @@ module imp_frame_builder (
   localparam int COARSE    = 11;
   localparam int PART_BITS = 159;
 
+  // Cycles from an accepted read request to its unit, fixed by the flow buffer
+  localparam int READ_LATENCY = 3;
+
   // Frame context
   logic [5:0]  frame_flow;
   logic [7:0]  frame_count;
@@ -72,8 +75,8 @@ module imp_frame_builder (
   logic [2:0]  request_count;
   logic [2:0]  request_next;
   logic        request_accept;
-  logic        request_early;
-  logic        request_late;
+  logic [READ_LATENCY-1:0] request_pipe;
+  logic        request_arrive;
   logic [2:0]  expect_count;
   logic [2:0]  expect_next;
   logic [2:0]  request_pointer;
@@ -174,8 +177,10 @@ module imp_frame_builder (
   // Unit reader
   // ==========================================================================
 
-  // A slot is reused only once the beats in flight are past its unit
-  assign release_pointer = stage1_valid ? stage1_unit : low_index;
+  // A slot is reused only once the beats in flight are past its unit. A beat
+  // that leaves stage 1 in this cycle no longer holds its slots, because the
+  // unit of a request accepted now is written READ_LATENCY edges later.
+  assign release_pointer = (stage1_valid && !advance) ? stage1_unit : low_index;
   assign ring_used       = request_pointer - release_pointer;
 
   assign rd_valid       = read_busy & (request_count != frame_reads) & (ring_used < 3'd4);
@@ -183,8 +188,9 @@ module imp_frame_builder (
   assign request_next   = request_count + {2'b00, request_accept};
   assign read_last      = read_busy & (request_next == frame_reads);
 
-  // The free goes out with the last accepted request. The bank is read on the
-  // next edge at the latest, before a write into a freed entry can follow.
+  // The free goes out with the last accepted request. The flow buffer reads
+  // the bank on the edge that applies the free, before a write into a freed
+  // entry can follow.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_busy       <= 1'b0;
@@ -240,21 +246,21 @@ module imp_frame_builder (
     end
   end
 
-  // Units arrive exactly two cycles after their request. The ring and the
-  // sequencer follow this copy of the request pipeline, which keeps the late
-  // response valid off the slot enables. The flow buffer counts errors.
-  assign expect_next = expect_count + {2'b00, request_late};
+  // Units arrive exactly READ_LATENCY cycles after their request. The ring
+  // and the sequencer follow this copy of the request pipeline, which keeps
+  // the late response valid off the slot enables. The flow buffer counts
+  // errors.
+  assign request_arrive = request_pipe[READ_LATENCY-1];
+  assign expect_next    = expect_count + {2'b00, request_arrive};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_early  <= 1'b0;
-      request_late   <= 1'b0;
+      request_pipe   <= '0;
       expect_count   <= 3'd0;
       arrive_pointer <= 2'd0;
     end
     else begin
-      request_early <= request_accept;
-      request_late  <= request_early;
+      request_pipe <= {request_pipe[READ_LATENCY-2:0], request_accept};
 
       if (beat_go && (beat == LAST_BEAT[3:0])) begin
         expect_count <= 3'd0;
@@ -263,7 +269,7 @@ module imp_frame_builder (
         expect_count <= expect_next;
       end
 
-      if (request_late) begin
+      if (request_arrive) begin
         arrive_pointer <= arrive_pointer + 2'd1;
       end
     end
@@ -271,7 +277,7 @@ module imp_frame_builder (
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (request_late && (arrive_pointer == slot[1:0])) begin
+      if (request_arrive && (arrive_pointer == slot[1:0])) begin
         ring[slot] <= rd_resp_unit;
       end
     end
