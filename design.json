@@ -57,7 +57,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/imp_ref_model.sv",
   "macros": [
     {"name": "fakeram7_256x256",  "model": "models/fakeram7_256x256.v"},
     {"name": "fakeram7_256x34",   "model": "models/fakeram7_256x34.v"},

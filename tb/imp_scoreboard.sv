@@ -1,0 +1,532 @@
+// ============================================================================
+// imp_scoreboard.sv
+// Server slice frame decoder and checker
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+package imp_scoreboard_pkg;
+
+  import imp_tb_pkg::*;
+  import imp_ref_model_pkg::*;
+
+  typedef enum int {
+    SWITCH_NONE,
+    SWITCH_OPEN,
+    SWITCH_CLOSING
+  } switch_state_t;
+
+  class imp_lane_scoreboard;
+    int             lane;
+    imp_lane_model  model;
+
+    // Software's table writes
+    bit [15:0]      calendar [2][CALENDAR_SLOTS];
+    bit             calendar_known [2][CALENDAR_SLOTS];
+    int             frame_rate [2][FLOWS];
+    bit             rate_known [2][FLOWS];
+
+    // Calendar walk
+    bit             running;
+    int             slot;
+    int             multiframe;
+    bit [1:0]       banks;
+    switch_state_t  switch_state;
+    int             switch_from;
+    bit             walk_search;
+
+    // Frame assembly
+    bit             in_frame;
+    int             beats;
+    bit [7:0]       frame [FRAME_BYTES];
+    bit             previous_valid;
+    bit             previous_ready;
+    bit             previous_sof;
+    bit [127:0]     previous_data;
+    bit             core_down;
+    realtime        core_down_deadline;
+    bit             offering;
+    realtime        offer_time;
+
+    // Per flow
+    int             next_sequence [FLOWS];
+    bit             jump_allowed [FLOWS];
+    int             accumulator [2][FLOWS];
+    bit             accumulator_loose [FLOWS];
+    byte unsigned   stream [FLOWS][$];
+    int             stream_bit [FLOWS];
+    longint         stream_bits [FLOWS];
+    bit             searching [FLOWS];
+
+    bit             trace;
+
+    // Statistics
+    longint         frames;
+    longint         epoch_frames;
+    longint         data_frames;
+    longint         data_bytes;
+    longint         units;
+    longint         stalls;
+    longint         partial_frames_cut;
+
+    function new(int lane_index, imp_lane_model lane_model);
+      lane  = lane_index;
+      model = lane_model;
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int index = 0; index < CALENDAR_SLOTS; index++) begin
+          calendar[bank][index]       = 16'h0;
+          calendar_known[bank][index] = 1'b0;
+        end
+        for (int flow = 0; flow < FLOWS; flow++) begin
+          frame_rate[bank][flow] = 0;
+          rate_known[bank][flow] = 1'b0;
+        end
+      end
+      trace              = 1'b0;
+      frames             = 0;
+      data_frames        = 0;
+      data_bytes         = 0;
+      units              = 0;
+      stalls             = 0;
+      partial_frames_cut = 0;
+      in_frame           = 1'b0;
+      beats              = 0;
+      previous_valid     = 1'b0;
+      previous_ready     = 1'b0;
+      previous_sof       = 1'b0;
+      previous_data      = '0;
+      core_down          = 1'b0;
+      core_down_deadline = 0.0;
+      offering           = 1'b0;
+      offer_time         = 0.0;
+      running            = 1'b0;
+      restart();
+    endfunction
+
+    // Engine state after a core reset and a provisioning with zeroed contexts
+    function void restart();
+      slot         = 0;
+      multiframe   = 0;
+      banks        = 2'b01;
+      switch_state = SWITCH_NONE;
+      switch_from  = 0;
+      walk_search  = 1'b0;
+      core_down    = 1'b0;
+      epoch_frames = 0;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        next_sequence[flow]         = 0;
+        jump_allowed[flow]     = 1'b0;
+        accumulator[0][flow]    = 0;
+        accumulator[1][flow]    = 0;
+        accumulator_loose[flow] = 1'b0;
+        stream[flow].delete();
+        stream_bit[flow]       = 0;
+        stream_bits[flow]      = 0;
+        searching[flow]        = 1'b0;
+      end
+    endfunction
+
+    function void set_calendar(int bank, int index, bit [15:0] half);
+      calendar[bank][index]       = half;
+      calendar_known[bank][index] = 1'b1;
+    endfunction
+
+    function void set_rate(int bank, int flow, int rate);
+      frame_rate[bank][flow] = rate;
+      rate_known[bank][flow] = 1'b1;
+    endfunction
+
+    function void switch_begin(int from_bank);
+      switch_state = SWITCH_OPEN;
+      switch_from  = from_bank;
+    endfunction
+
+    function void switch_end();
+      switch_state = SWITCH_CLOSING;
+    endfunction
+
+    function void core_reset_begin(realtime deadline);
+      core_down          = 1'b1;
+      core_down_deadline = deadline;
+    endfunction
+
+    // A frame cut by the otn reset is discarded; frames after it may skip sequence numbers and slots
+    function void otn_reset_begin();
+      if (in_frame) begin
+        partial_frames_cut++;
+      end
+      in_frame       = 1'b0;
+      beats          = 0;
+      previous_valid = 1'b0;
+      offering       = 1'b0;
+    endfunction
+
+    function void otn_reset_end();
+      walk_search = 1'b1;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        jump_allowed[flow]      = 1'b1;
+        accumulator_loose[flow] = 1'b1;
+      end
+    endfunction
+
+    function automatic int slot_flow(int bank, int index, int frame_multiframe);
+      bit [15:0] half;
+      half = calendar[bank][index];
+      if (bitrev4(4'(frame_multiframe)) < half[15:12]) begin
+        return int'(half[5:0]);
+      end
+      return int'(half[11:6]);
+    endfunction
+
+    function automatic bit slot_matches(int bank, int index, int frame_multiframe, int flow);
+      return !calendar_known[bank][index] || slot_flow(bank, index, frame_multiframe) == flow;
+    endfunction
+
+    function void advance_slot();
+      slot++;
+      if (slot == CALENDAR_SLOTS) begin
+        slot       = 0;
+        multiframe = (multiframe + 1) % 16;
+      end
+    endfunction
+
+    // A bank that becomes possible at a slot 0 shares the accumulators' history so far
+    function void open_bank(int bank);
+      if (!banks[bank]) begin
+        for (int flow = 0; flow < FLOWS; flow++) begin
+          accumulator[bank][flow] = accumulator[1 - bank][flow];
+        end
+        banks[bank] = 1'b1;
+      end
+    endfunction
+
+    // Calendar order of frames, with the bank switch allowed only at slot 0; returns the banks whose
+    // calendar gives this flow
+    function bit [1:0] walk(int flow);
+      bit [1:0] possible;
+
+      if (walk_search) begin
+        int skipped;
+        skipped = 0;
+        while (skipped < CALENDAR_SLOTS) begin
+          if ((banks[0] && slot_matches(0, slot, multiframe, flow)) ||
+              (banks[1] && slot_matches(1, slot, multiframe, flow))) begin
+            break;
+          end
+          advance_slot();
+          skipped++;
+        end
+        walk_search = 1'b0;
+      end
+
+      if (slot == 0 && switch_state != SWITCH_NONE) begin
+        if (banks[switch_from]) begin
+          open_bank(1 - switch_from);
+        end
+        if (switch_state == SWITCH_CLOSING) begin
+          banks[switch_from] = 1'b0;
+          switch_state       = SWITCH_NONE;
+        end
+      end
+
+      possible = 2'b00;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (banks[bank] && slot_matches(bank, slot, multiframe, flow)) begin
+          possible[bank] = 1'b1;
+        end
+      end
+      if (possible == 2'b00) begin
+        int wanted;
+        wanted = slot_flow(banks[0] ? 0 : 1, slot, multiframe);
+        bench_error($sformatf("lane %0d: frame for flow %0d at slot %0d multiframe %0d, calendar gives flow %0d",
+                              lane, flow, slot, multiframe, wanted));
+        possible = banks;
+      end
+      advance_slot();
+      return possible;
+    endfunction
+
+    // Bits of a flow's stream from `offset` past the next unread bit
+    function automatic bit [256:0] stream_unit(int flow, int offset);
+      bit [279:0] window;
+      int         position;
+      int         base;
+      position = stream_bit[flow] + offset;
+      base     = position >> 3;
+      window   = '0;
+      for (int k = 0; k < 35; k++) begin
+        if (base + k < stream[flow].size()) begin
+          window[8*k +: 8] = stream[flow][base + k];
+        end
+      end
+      window = window >> (position & 7);
+      return window[256:0];
+    endfunction
+
+    function automatic int stream_available(int flow);
+      return stream[flow].size() * 8 - stream_bit[flow];
+    endfunction
+
+    function void stream_consume(int flow, int count);
+      int position;
+      position = stream_bit[flow] + count;
+      for (int k = 0; k < (position >> 3); k++) begin
+        void'(stream[flow].pop_front());
+      end
+      stream_bit[flow] = position & 7;
+    endfunction
+
+    // Alignment after lost frames: the one bit phase at which every unit decodes and every block
+    // decoded is awaited, in order. A phase 64 bits off can pass a few all-data units, so the
+    // search looks at several units and waits for more while two phases pass.
+    function void search(int flow);
+      int available;
+      int alignments;
+      int chosen;
+
+      available = stream_available(flow);
+      if (available < 7 * UNIT_BITS) begin
+        return;
+      end
+      alignments = 0;
+      chosen     = 0;
+      for (int phase = 0; phase < UNIT_BITS; phase++) begin
+        int count;
+        int position;
+        bit anchored;
+        bit valid;
+        count    = (available - phase) / UNIT_BITS;
+        position = 0;
+        anchored = 1'b0;
+        valid    = 1'b1;
+        if (count > 16) begin
+          count = 16;
+        end
+        for (int index = 0; index < count && valid; index++) begin
+          bit [3:0][65:0] blocks;
+          if (!decode_unit(stream_unit(flow, phase + index * UNIT_BITS), blocks)) begin
+            valid = 1'b0;
+            break;
+          end
+          for (int k = 0; k < 4; k++) begin
+            if (!is_idle(blocks[k])) begin
+              position = model.find(flow, blocks[k], position);
+              if (position < 0) begin
+                valid = 1'b0;
+                break;
+              end
+              position++;
+              anchored = 1'b1;
+            end
+          end
+        end
+        if (valid && anchored) begin
+          alignments++;
+          chosen = phase;
+        end
+      end
+
+      if (alignments == 1) begin
+        stream_consume(flow, chosen);
+        searching[flow] = 1'b0;
+        model.resync(flow);
+      end else if (available > 16 * UNIT_BITS + UNIT_BITS) begin
+        bench_error($sformatf("lane %0d flow %0d: %0d stream alignments after lost frames", lane, flow, alignments));
+        stream_consume(flow, available);
+        searching[flow] = 1'b0;
+      end
+    endfunction
+
+    function void decode_stream(int flow);
+      if (searching[flow]) begin
+        search(flow);
+        if (searching[flow]) begin
+          return;
+        end
+      end
+      while (stream_available(flow) >= UNIT_BITS) begin
+        bit [3:0][65:0] blocks;
+        bit [256:0]     unit;
+        unit = stream_unit(flow, 0);
+        stream_consume(flow, UNIT_BITS);
+        units++;
+        if (!decode_unit(unit, blocks)) begin
+          bench_error($sformatf("lane %0d flow %0d: invalid 257-bit unit %h", lane, flow, unit));
+          continue;
+        end
+        for (int k = 0; k < 4; k++) begin
+          model.match(flow, blocks[k]);
+        end
+      end
+    endfunction
+
+    function void frame_done();
+      int       flow;
+      int       count;
+      int       number;
+      bit [7:0] check;
+      bit [1:0] possible;
+      bit [1:0] allowed;
+      int       limit;
+
+      frames++;
+      epoch_frames++;
+      flow   = int'(frame[0][5:0]);
+      count  = int'(frame[1]);
+      number = int'({frame[3], frame[2]});
+      check  = 8'h00;
+      for (int index = 0; index < 7; index++) begin
+        check ^= frame[index];
+      end
+      if (frame[0][7:6] != 2'b00 || frame[4] != 8'h00 || frame[5] != 8'h00 || frame[6] != 8'h00) begin
+        bench_error($sformatf("lane %0d: frame header %02h %02h %02h %02h %02h %02h %02h %02h has reserved bits set",
+                              lane, frame[0], frame[1], frame[2], frame[3], frame[4], frame[5], frame[6], frame[7]));
+      end
+      if (frame[7] != check) begin
+        bench_error($sformatf("lane %0d: frame header check byte %02h, expected %02h", lane, frame[7], check));
+      end
+      if (!running) begin
+        bench_error($sformatf("lane %0d: frame for flow %0d from an engine that is not running", lane, flow));
+        return;
+      end
+      if (count > MAX_DATA_BYTES) begin
+        bench_error($sformatf("lane %0d flow %0d: data count %0d", lane, flow, count));
+        return;
+      end
+      for (int index = HEADER_BYTES + count; index < FRAME_BYTES; index++) begin
+        if (frame[index] != 8'h00) begin
+          bench_error($sformatf("lane %0d flow %0d: stuff byte %0d is %02h", lane, flow, index, frame[index]));
+          break;
+        end
+      end
+
+      if (trace) begin
+        $display("frame lane %0d at %0.3f ns: slot %0d multiframe %0d flow %0d count %0d sequence %0d, %0d units %s",
+                 lane, $realtime, slot, multiframe, flow, count, number, model.kept_most[flow] / 4,
+                 $sformatf("kept, %0d bits received", stream_bits[flow]));
+      end
+      possible = walk(flow);
+
+      if (number != next_sequence[flow]) begin
+        if (jump_allowed[flow] && ((number - next_sequence[flow]) & 16'hFFFF) < 16'h0100) begin
+          stream[flow].delete();
+          stream_bit[flow] = 0;
+          searching[flow]  = 1'b1;
+        end else begin
+          bench_error($sformatf("lane %0d flow %0d: sequence %0d, expected %0d", lane, flow, number,
+                                next_sequence[flow]));
+        end
+      end
+      jump_allowed[flow] = 1'b0;
+      next_sequence[flow]     = (number + 1) & 16'hFFFF;
+
+      // Data count bound of the sigma-delta accumulator, kept exactly for each possible bank
+      allowed = 2'b00;
+      limit   = 0;
+      for (int bank = 0; bank < 2; bank++) begin
+        int rate;
+        int bound;
+        if (!possible[bank]) begin
+          continue;
+        end
+        rate = rate_known[bank][flow] ? frame_rate[bank][flow] : RATE_FULL;
+        if (rate > RATE_FULL) begin
+          rate = RATE_FULL;
+        end
+        bound = accumulator_loose[flow] ? MAX_DATA_BYTES : (accumulator[bank][flow] + rate) / 256;
+        if (bound > MAX_DATA_BYTES) begin
+          bound = MAX_DATA_BYTES;
+        end
+        if (bound > limit) begin
+          limit = bound;
+        end
+        if (count <= bound) begin
+          allowed[bank]             = 1'b1;
+          accumulator[bank][flow]   = accumulator[bank][flow] + rate - 256 * count;
+          if (accumulator[bank][flow] > RATE_FULL || accumulator_loose[flow]) begin
+            accumulator[bank][flow] = RATE_FULL;
+          end
+        end
+      end
+      if (allowed == 2'b00) begin
+        bench_error($sformatf("lane %0d flow %0d: data count %0d above the accumulator's %0d", lane, flow, count,
+                              limit));
+      end else begin
+        banks = allowed;
+      end
+
+      if (count > 0) begin
+        data_frames++;
+      end
+      data_bytes        += count;
+      stream_bits[flow] += 8 * count;
+      model.freed_units[flow] = int'(stream_bits[flow] / UNIT_BITS);
+      for (int index = 0; index < count; index++) begin
+        stream[flow].push_back(frame[HEADER_BYTES + index]);
+      end
+      decode_stream(flow);
+    endfunction
+
+    // What the next rising edge of clk_otn takes; `held_in_reset` is set while valid must be low
+    function void sample(bit valid, bit ready, bit sof, bit [127:0] data, bit held_in_reset, realtime now);
+      if (held_in_reset) begin
+        if (valid) begin
+          bench_error($sformatf("lane %0d: server_valid high while the otn domain is in reset", lane));
+        end
+        previous_valid = 1'b0;
+        return;
+      end
+
+      if (previous_valid && !previous_ready) begin
+        if (!valid || sof != previous_sof || data != previous_data) begin
+          bench_error($sformatf("lane %0d: beat changed or withdrawn while server_ready was low", lane));
+        end
+      end
+      if (in_frame && !valid) begin
+        bench_error($sformatf("lane %0d: server_valid low inside a frame after beat %0d", lane, beats));
+        in_frame = 1'b0;
+      end
+      if (valid && !ready) begin
+        stalls++;
+      end
+
+      // A frame starts when its beat 0 is first offered, which may be long before it is taken
+      if (valid && sof && !in_frame && !offering) begin
+        offering   = 1'b1;
+        offer_time = now;
+      end
+
+      if (valid && ready) begin
+        if (sof) begin
+          if (in_frame) begin
+            bench_error($sformatf("lane %0d: frame cut after %0d beats", lane, beats));
+          end
+          if (core_down && offer_time > core_down_deadline) begin
+            bench_error($sformatf("lane %0d: frame started after the core domain entered reset", lane));
+          end
+          offering = 1'b0;
+          in_frame = 1'b1;
+          beats    = 0;
+        end else if (!in_frame) begin
+          bench_error($sformatf("lane %0d: beat without start of frame", lane));
+        end
+        if (in_frame) begin
+          for (int k = 0; k < 16; k++) begin
+            frame[16 * beats + k] = data[8*k +: 8];
+          end
+          beats++;
+          if (beats == FRAME_BEATS) begin
+            in_frame = 1'b0;
+            frame_done();
+          end
+        end
+      end
+
+      previous_valid = valid;
+      previous_ready = ready;
+      previous_sof   = sof;
+      previous_data  = data;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,2099 @@
+// ============================================================================
+// imp_tb.sv
+// Self-checking top-level testbench of imp_top
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module imp_tb;
+
+  import imp_tb_pkg::*;
+  import imp_ref_model_pkg::*;
+  import imp_scoreboard_pkg::*;
+  import imp_traffic_pkg::*;
+
+  localparam int ENGINES     = 4;
+  localparam int SCAN_CHAINS = 40;
+  localparam int MULTIFRAME  = CALENDAR_SLOTS * SLOT_CYCLES;
+  localparam int RATE_SCALE  = 180928;
+  localparam real OTN_NOMINAL = 1.142857;
+
+  localparam bit [1:0] HTRANS_IDLE   = 2'b00;
+  localparam bit [1:0] HTRANS_BUSY   = 2'b01;
+  localparam bit [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam bit [1:0] HTRANS_SEQ    = 2'b11;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string     test_name   = "workload";
+  bit [63:0] seed        = 64'd1;
+  real       core_period = 0.64;
+  real       otn_period  = OTN_NOMINAL;
+  real       fab_period  = 2.0;
+  real       scan_period = 5.0;
+  real       otn_ppm     = 0.0;
+  real       watchdog_us = 200.0;
+  int        trace_lane  = 0;
+  bit        bench_ready = 1'b0;
+  imp_random bench_random;
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+
+  logic                         clk_core     = 1'b0;
+  logic                         clk_otn      = 1'b0;
+  logic                         clk_fab      = 1'b0;
+  logic                         clk_scan     = 1'b0;
+  logic                         rst_core_n   = 1'b0;
+  logic                         rst_otn_n    = 1'b0;
+  logic                         rst_fab_n    = 1'b0;
+  logic                         test_mode    = 1'b0;
+  logic                         scan_en      = 1'b0;
+  logic [SCAN_CHAINS-1:0]       scan_in      = '0;
+  logic [SCAN_CHAINS-1:0]       scan_out;
+  logic [ENGINES-1:0]           client_valid = '0;
+  logic [6*ENGINES-1:0]         client_flow  = '0;
+  logic [66*ENGINES-1:0]        client_block = '0;
+  logic [ENGINES-1:0]           server_valid;
+  logic [ENGINES-1:0]           server_ready = '0;
+  logic [ENGINES-1:0]           server_sof;
+  logic [128*ENGINES-1:0]       server_data;
+  logic                         ahb_hsel     = 1'b0;
+  logic                         ahb_hwrite   = 1'b0;
+  logic                         ahb_hready;
+  logic [15:0]                  ahb_haddr    = '0;
+  logic [1:0]                   ahb_htrans   = HTRANS_IDLE;
+  logic [2:0]                   ahb_hsize    = 3'd2;
+  logic [2:0]                   ahb_hburst   = 3'd0;
+  logic [3:0]                   ahb_hprot    = 4'b0011;
+  logic [31:0]                  ahb_hwdata   = '0;
+  logic [31:0]                  ahb_hrdata;
+  logic                         ahb_hreadyout;
+  logic                         ahb_hresp;
+  logic                         ahb_irq;
+  logic                         hready_block = 1'b0;
+
+  // Single slave on the bus, so the bus ready is the slave's own
+  assign ahb_hready = ahb_hreadyout & ~hready_block;
+
+  imp_top dut (
+    .clk_core      (clk_core),
+    .clk_otn       (clk_otn),
+    .clk_fab       (clk_fab),
+    .clk_scan      (clk_scan),
+    .rst_core_n    (rst_core_n),
+    .rst_otn_n     (rst_otn_n),
+    .rst_fab_n     (rst_fab_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .client_valid  (client_valid),
+    .client_flow   (client_flow),
+    .client_block  (client_block),
+    .server_valid  (server_valid),
+    .server_ready  (server_ready),
+    .server_sof    (server_sof),
+    .server_data   (server_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hready    (ahb_hready),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_irq       (ahb_irq)
+  );
+
+  // ==========================================================================
+  // Models, scoreboards and traffic, one per lane
+  // ==========================================================================
+
+  imp_lane_model      models  [ENGINES];
+  imp_lane_scoreboard boards  [ENGINES];
+  imp_lane_traffic    traffic [ENGINES];
+
+  longint core_cycle      = 0;
+  int     engines_present = ENGINES;
+  bit     measure_window  = 1'b0;
+  longint window_cycles  = 0;
+
+  // ==========================================================================
+  // Clocks, with every edge placed from the ideal period so the mean is exact
+  // ==========================================================================
+
+  initial begin : core_clock
+    real edge_at;
+    wait (bench_ready);
+    edge_at = 0.37;
+    #(edge_at);
+    forever begin
+      clk_core = ~clk_core;
+      edge_at  = edge_at + core_period / 2.0;
+      #(edge_at - $realtime);
+    end
+  end
+
+  initial begin : otn_clock
+    real edge_at;
+    wait (bench_ready);
+    edge_at = 0.91;
+    #(edge_at);
+    forever begin
+      clk_otn = ~clk_otn;
+      edge_at = edge_at + otn_period / 2.0;
+      #(edge_at - $realtime);
+    end
+  end
+
+  initial begin : fab_clock
+    real edge_at;
+    wait (bench_ready);
+    edge_at = 1.23;
+    #(edge_at);
+    forever begin
+      clk_fab = ~clk_fab;
+      edge_at = edge_at + fab_period / 2.0;
+      #(edge_at - $realtime);
+    end
+  end
+
+  initial begin : scan_clock
+    real edge_at;
+    wait (bench_ready);
+    edge_at = 2.05;
+    #(edge_at);
+    forever begin
+      clk_scan = ~clk_scan;
+      edge_at  = edge_at + scan_period / 2.0;
+      #(edge_at - $realtime);
+    end
+  end
+
+  // ==========================================================================
+  // Reset edge counts: a domain leaves reset on the second edge that samples
+  // its input high
+  // ==========================================================================
+
+  int      core_high_edges = 0;
+  int      fab_high_edges  = 0;
+  int      fab_low_edges   = 0;
+  int      otn_low_edges   = 0;
+  realtime core_leave_time = 0.0;
+  realtime fab_edge_times [$];
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_high_edges <= 0;
+    end else if (core_high_edges < 1000) begin
+      core_high_edges <= core_high_edges + 1;
+      if (core_high_edges == 1) begin
+        core_leave_time <= $realtime;
+      end
+    end
+  end
+
+  always @(posedge clk_fab) begin
+    fab_edge_times.push_back($realtime);
+    if (fab_edge_times.size() > 512) begin
+      void'(fab_edge_times.pop_front());
+    end
+    if (!rst_fab_n) begin
+      fab_high_edges <= 0;
+      fab_low_edges  <= fab_low_edges + 1;
+    end else begin
+      fab_low_edges <= 0;
+      if (fab_high_edges < 1000) begin
+        fab_high_edges <= fab_high_edges + 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Client lanes: one block per lane per core cycle from the traffic patterns
+  // ==========================================================================
+
+  always @(posedge clk_core) begin
+    if (bench_ready) begin
+      core_cycle <= core_cycle + 1;
+      if (measure_window) begin
+        window_cycles <= window_cycles + 1;
+      end
+      for (int lane = 0; lane < ENGINES; lane++) begin
+        bit        valid;
+        int        flow;
+        bit [65:0] block;
+        bit [63:0] noise;
+
+        traffic[lane].next(core_cycle, valid, flow, block);
+        noise = bench_random.next();
+        client_valid[lane] <= valid;
+        if (valid) begin
+          client_flow[6*lane +: 6]   <= 6'(flow);
+          client_block[66*lane +: 66] <= block;
+          models[lane].window_open = measure_window;
+          models[lane].accept(core_cycle, flow, block);
+        end else begin
+          client_flow[6*lane +: 6]   <= noise[5:0];
+          client_block[66*lane +: 66] <= {noise, 2'b10};
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Server slices: ready pattern and scoreboard, sampled mid-cycle
+  // ==========================================================================
+
+  typedef enum int {
+    READY_ALWAYS,
+    READY_RANDOM,
+    READY_BURSTS,
+    READY_LOW
+  } ready_mode_t;
+
+  ready_mode_t ready_mode [ENGINES];
+  int          ready_percent [ENGINES];
+  int          ready_left [ENGINES];
+  bit          ready_state [ENGINES];
+  bit          monitor_on = 1'b0;
+
+  function automatic bit next_ready(int lane);
+    case (ready_mode[lane])
+      READY_RANDOM: begin
+        return bench_random.chance(ready_percent[lane]);
+      end
+      READY_BURSTS: begin
+        if (ready_left[lane] == 0) begin
+          ready_state[lane] = !ready_state[lane];
+          ready_left[lane]  = ready_state[lane] ? 60 + bench_random.below(240) : 30 + bench_random.below(220);
+        end
+        ready_left[lane]--;
+        return ready_state[lane];
+      end
+      READY_LOW: begin
+        return 1'b0;
+      end
+      default: begin
+        return 1'b1;
+      end
+    endcase
+  endfunction
+
+  always @(negedge clk_otn) begin
+    if (!rst_otn_n) begin
+      otn_low_edges <= otn_low_edges + 1;
+    end else begin
+      otn_low_edges <= 0;
+    end
+    if (bench_ready) begin
+      for (int lane = 0; lane < ENGINES; lane++) begin
+        bit ready;
+        ready = (!rst_otn_n) ? bench_random.chance(50) : next_ready(lane);
+        server_ready[lane] <= ready;
+        if (monitor_on && lane < engines_present) begin
+          if ($isunknown({server_valid[lane], server_sof[lane]})) begin
+            bench_error($sformatf("lane %0d: server_valid or server_sof unknown", lane));
+          end
+          if (!server_valid[lane] && server_sof[lane]) begin
+            bench_error($sformatf("lane %0d: server_sof high without server_valid", lane));
+          end
+          boards[lane].sample(server_valid[lane], ready, server_sof[lane], server_data[128*lane +: 128],
+                            !rst_otn_n && otn_low_edges >= 1, $realtime);
+        end
+      end
+    end
+  end
+
+  // While the fab domain is in reset the slave holds the bus idle
+  always @(negedge clk_fab) begin
+    if (monitor_on && !rst_fab_n && fab_low_edges >= 1) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_irq !== 1'b0) begin
+        bench_error("AHB slave not idle (hreadyout high, OKAY, irq low) during the fab reset");
+      end
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master, driven and sampled at the falling edge of clk_fab
+  // ==========================================================================
+
+  typedef struct {
+    bit        write;
+    bit [15:0] address;
+    bit [31:0] wdata;
+    bit [2:0]  size;
+    bit [1:0]  trans;
+    bit        select;
+    bit        check;
+    bit        expect_error;
+  } ahb_request_t;
+
+  // Every waiting caller shares this one event, which keeps the simulator's trigger list short
+  event         ahb_finished;
+  ahb_request_t ahb_queue [$];
+  int           ahb_issued        = 0;
+  int           ahb_done          = 0;
+  bit [31:0]    ahb_result_data   = '0;
+  bit           ahb_result_error  = 1'b0;
+  int           ahb_result_waits  = 0;
+  realtime      ahb_free_time     = -1.0;
+  realtime      ahb_address_edge  = 0.0;
+  int           ahb_address_count = 0;
+  bit           ahb_aborted       = 1'b0;
+  int           ahb_engine_waits  = 0;
+  int           ahb_transfers     = 0;
+
+  task automatic ahb_idle();
+    ahb_hsel   = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwrite = 1'b0;
+  endtask
+
+  // One process runs every transfer, so that the transfer code exists once. A transfer may
+  // start at the falling edge where the previous one's end is seen, as a pipelined master does.
+  initial begin : ahb_master
+    ahb_request_t request;
+    bit           ready;
+    bit           response;
+    bit           error_first;
+    bit [31:0]    rdata;
+    int           waits;
+
+    forever begin
+      wait (ahb_issued != ahb_done);
+      request     = ahb_queue.pop_front();
+      rdata       = '0;
+      waits       = 0;
+      error_first = 1'b0;
+      response    = 1'b0;
+      ahb_aborted = 1'b0;
+
+      if ($realtime != ahb_free_time) begin
+        @(negedge clk_fab);
+      end
+      while (fab_high_edges < 2) begin
+        @(negedge clk_fab);
+      end
+
+      // Address phase, taken on the first rising edge with ahb_hready high
+      ahb_hsel   = request.select;
+      ahb_haddr  = request.address;
+      ahb_htrans = request.trans;
+      ahb_hwrite = request.write;
+      ahb_hsize  = request.size;
+      ahb_hburst = 3'(bench_random.below(8));
+      ahb_hprot  = 4'(bench_random.below(16));
+      forever begin
+        ready = ahb_hready;
+        @(negedge clk_fab);
+        if (!rst_fab_n || ready) begin
+          break;
+        end
+      end
+
+      if (rst_fab_n) begin
+        ahb_address_edge = fab_edge_times[fab_edge_times.size() - 1];
+        ahb_address_count++;
+        ahb_hsel   = 1'b0;
+        ahb_htrans = HTRANS_IDLE;
+        ahb_haddr  = 16'(bench_random.next());
+        ahb_hwdata = request.write ? request.wdata : 32'(bench_random.next());
+
+        // Data phase
+        forever begin
+          ready    = ahb_hreadyout;
+          response = ahb_hresp;
+          rdata    = ahb_hrdata;
+          if (ready) begin
+            break;
+          end
+          if (error_first) begin
+            bench_error($sformatf("AHB %h: wait state after the first ERROR cycle", request.address));
+          end
+          if (response) begin
+            error_first = 1'b1;
+          end
+          waits++;
+          if (waits > 400) begin
+            bench_error($sformatf("AHB %h: no response after %0d wait states", request.address, waits));
+            break;
+          end
+          @(negedge clk_fab);
+          if (!rst_fab_n) begin
+            break;
+          end
+        end
+      end
+
+      if (!rst_fab_n || !ready) begin
+        ahb_idle();
+        ahb_aborted = 1'b1;
+      end else begin
+        if (response && !error_first) begin
+          bench_error($sformatf("AHB %h: ERROR response without its first cycle", request.address));
+        end
+        if (!response && error_first) begin
+          bench_error($sformatf("AHB %h: OKAY after an ERROR first cycle", request.address));
+        end
+        if ($isunknown({ready, response})) begin
+          bench_error($sformatf("AHB %h: unknown response", request.address));
+        end
+        if (request.check) begin
+          if (response != request.expect_error) begin
+            bench_error($sformatf("AHB %s %h: %s response, expected %s", request.write ? "write" : "read",
+                                  request.address, response ? "ERROR" : "OKAY",
+                                  request.expect_error ? "ERROR" : "OKAY"));
+          end
+          if (!response && request.address < 16'h1000 && waits != 0) begin
+            bench_error($sformatf("AHB %h: global register answered after %0d wait states", request.address,
+                                  waits));
+          end
+          if (!response && request.address >= 16'h1000 && (waits < 1 || waits > 20)) begin
+            bench_error($sformatf("AHB %h: engine register answered after %0d wait states", request.address,
+                                  waits));
+          end
+          if (!response && request.address >= 16'h1000 && waits > ahb_engine_waits) begin
+            ahb_engine_waits = waits;
+          end
+        end
+        ahb_free_time = $realtime;
+        ahb_transfers++;
+      end
+
+      ahb_result_data  = rdata;
+      ahb_result_error = response;
+      ahb_result_waits = waits;
+      ahb_done++;
+      -> ahb_finished;
+    end
+  end
+
+  task automatic ahb_request(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                             input bit [2:0] size, input bit [1:0] trans, input bit select, input bit check,
+                             input bit expect_error);
+    ahb_request_t request;
+    int           ticket;
+    request.write        = write;
+    request.address      = address;
+    request.wdata        = wdata;
+    request.size         = size;
+    request.trans        = trans;
+    request.select       = select;
+    request.check        = check;
+    request.expect_error = expect_error;
+    ahb_queue.push_back(request);
+    ahb_issued++;
+    ticket = ahb_issued;
+    while (ahb_done != ticket) begin
+      @(ahb_finished);
+    end
+  endtask
+
+  task automatic ahb_transfer(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                              input bit [2:0] size, input bit [1:0] trans, input bit select,
+                              output bit [31:0] rdata, output bit error, output int waits);
+    ahb_request(write, address, wdata, size, trans, select, 1'b0, 1'b0);
+    rdata = ahb_result_data;
+    error = ahb_result_error;
+    waits = ahb_result_waits;
+  endtask
+
+  task automatic ahb_access(input bit write, input bit [15:0] address, input bit [31:0] wdata,
+                            input bit expect_error, output bit [31:0] rdata);
+    ahb_request(write, address, wdata, 3'd2, HTRANS_NONSEQ, 1'b1, 1'b1, expect_error);
+    rdata = ahb_result_data;
+  endtask
+
+  task automatic ahb_write(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    ahb_access(1'b1, address, data, 1'b0, unused);
+  endtask
+
+  task automatic ahb_write_error(input bit [15:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    ahb_access(1'b1, address, data, 1'b1, unused);
+  endtask
+
+  task automatic ahb_read(input bit [15:0] address, output bit [31:0] data);
+    ahb_access(1'b0, address, 32'h0, 1'b0, data);
+  endtask
+
+  task automatic ahb_read_error(input bit [15:0] address);
+    bit [31:0] unused;
+    ahb_access(1'b0, address, 32'h0, 1'b1, unused);
+  endtask
+
+  task automatic ahb_check(input bit [15:0] address, input bit [31:0] expected, input bit [31:0] mask);
+    bit [31:0] data;
+    ahb_read(address, data);
+    if (!ahb_aborted && (data & mask) != (expected & mask)) begin
+      bench_error($sformatf("AHB read %h: %h, expected %h (mask %h)", address, data, expected, mask));
+    end
+  endtask
+
+  function automatic bit [15:0] engine_address(int engine, bit [11:0] offset);
+    return 16'(16'h1000 * (engine + 1)) + 16'(offset);
+  endfunction
+
+  task automatic engine_write(int engine, bit [11:0] offset, bit [31:0] data);
+    ahb_write(engine_address(engine, offset), data);
+  endtask
+
+  task automatic engine_read(int engine, bit [11:0] offset, output bit [31:0] data);
+    ahb_read(engine_address(engine, offset), data);
+  endtask
+
+  task automatic engine_check(int engine, bit [11:0] offset, bit [31:0] expected);
+    ahb_check(engine_address(engine, offset), expected, 32'hFFFF_FFFF);
+  endtask
+
+  // ==========================================================================
+  // Table access through TBL_WDATA and TBL_CMD
+  // ==========================================================================
+
+  bit [31:0] table_data_low  [ENGINES];
+  bit [31:0] table_data_high [ENGINES];
+  bit        table_low_known [ENGINES];
+  bit        table_high_known [ENGINES];
+
+  function automatic bit [31:0] table_command(bit write, int table_id, int index);
+    return {write, 5'b00000, 2'(table_id), 15'h0000, 9'(index)};
+  endfunction
+
+  task automatic table_write(int engine, int table_id, int index, bit [63:0] data);
+    if (!table_low_known[engine] || table_data_low[engine] != data[31:0]) begin
+      engine_write(engine, REG_TBL_WDATA_LO, data[31:0]);
+      table_data_low[engine]  = data[31:0];
+      table_low_known[engine] = 1'b1;
+    end
+    if (table_id != TABLE_CALENDAR && (!table_high_known[engine] || table_data_high[engine] != data[63:32])) begin
+      engine_write(engine, REG_TBL_WDATA_HI, data[63:32]);
+      table_data_high[engine]  = data[63:32];
+      table_high_known[engine] = 1'b1;
+    end
+    engine_write(engine, REG_TBL_CMD, table_command(1'b1, table_id, index));
+  endtask
+
+  task automatic table_read(int engine, int table_id, int index, output bit [63:0] data);
+    bit [31:0] low;
+    bit [31:0] high;
+    engine_write(engine, REG_TBL_CMD, table_command(1'b0, table_id, index));
+    engine_read(engine, REG_TBL_RDATA_LO, low);
+    engine_read(engine, REG_TBL_RDATA_HI, high);
+    data = {high, low};
+  endtask
+
+  // ==========================================================================
+  // Provisioning plans
+  // ==========================================================================
+
+  bit [15:0] plan_calendar [ENGINES][2][CALENDAR_SLOTS];
+  bit        plan_calendar_valid [ENGINES][2];
+  int        plan_ingress [ENGINES][2][FLOWS];
+  int        plan_frame_rate [ENGINES][2][FLOWS];
+  bit [63:0] plan_enable [ENGINES];
+  bit [15:0] plan_sequence [ENGINES][FLOWS];
+
+  function automatic bit [15:0] half_word(int flow_a, int flow_b, int share);
+    return {4'(share), 6'(flow_b), 6'(flow_a)};
+  endfunction
+
+  // First sequence numbers differ per flow but share their high bits, so that a context write
+  // changes only TBL_WDATA_LO from one flow to the next
+  function automatic void plan_clear(int engine);
+    bit [15:0] base;
+    for (int bank = 0; bank < 2; bank++) begin
+      plan_calendar_valid[engine][bank] = 1'b0;
+      for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+        plan_calendar[engine][bank][slot] = 16'h0;
+      end
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        plan_ingress[engine][bank][flow]    = 0;
+        plan_frame_rate[engine][bank][flow] = 0;
+      end
+    end
+    plan_enable[engine] = '0;
+    base = 16'(bench_random.next());
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      plan_sequence[engine][flow] = {base[15:6], 6'(flow)};
+    end
+  endfunction
+
+  // Slot s goes wholly to flows[s mod count]
+  function automatic void plan_slots(int engine, int bank, int flows [$]);
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      int flow;
+      flow = flows[slot % flows.size()];
+      plan_calendar[engine][bank][slot] = half_word(flow, flow, 0);
+    end
+    plan_calendar_valid[engine][bank] = 1'b1;
+  endfunction
+
+  function automatic int sixteenths(int engine, int bank, int flow);
+    int total;
+    total = 0;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      bit [15:0] half;
+      half = plan_calendar[engine][bank][slot];
+      if (int'(half[5:0]) == flow) begin
+        total += (half[5:0] == half[11:6]) ? 16 : int'(half[15:12]);
+      end else if (int'(half[11:6]) == flow) begin
+        total += 16 - int'(half[15:12]);
+      end
+    end
+    return total;
+  endfunction
+
+  // Ingress rate r for a flow, and its frame rate from the sixteenths the calendar gives it
+  function automatic void plan_rate(int engine, int bank, int flow, int rate);
+    int q;
+    longint frame_rate;
+    q = sixteenths(engine, bank, flow);
+    plan_ingress[engine][bank][flow] = rate;
+    if (q == 0) begin
+      frame_rate = 0;
+    end else begin
+      frame_rate = (longint'(RATE_SCALE) * rate + q - 1) / q;
+    end
+    if (frame_rate > 65535) begin
+      frame_rate = 65535;
+    end
+    plan_frame_rate[engine][bank][flow] = int'(frame_rate);
+  endfunction
+
+  function automatic bit [63:0] calendar_flows(int engine, int bank);
+    bit [63:0] named;
+    named = '0;
+    if (plan_calendar_valid[engine][bank]) begin
+      for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+        bit [15:0] half;
+        half = plan_calendar[engine][bank][slot];
+        if (half[15:12] != 4'd0 || half[5:0] == half[11:6]) begin
+          named[half[5:0]] = 1'b1;
+        end
+        if (half[15:12] != 4'd15 || half[5:0] == half[11:6]) begin
+          named[half[11:6]] = 1'b1;
+        end
+      end
+    end
+    return named;
+  endfunction
+
+  task automatic write_calendar(int engine, int bank);
+    bit written [CALENDAR_SLOTS];
+    foreach (written[slot]) begin
+      written[slot] = 1'b0;
+    end
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      bit [15:0] half;
+      if (written[slot]) begin
+        continue;
+      end
+      half = plan_calendar[engine][bank][slot];
+      for (int other = slot; other < CALENDAR_SLOTS; other++) begin
+        if (!written[other] && plan_calendar[engine][bank][other] == half) begin
+          table_write(engine, TABLE_CALENDAR, (bank << 8) | other, {48'h0, half});
+          boards[engine].set_calendar(bank, other, half);
+          written[other] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic write_rate(int engine, int bank, int flow);
+    bit [63:0] word;
+    word = {36'h0, 12'(plan_ingress[engine][bank][flow]), 16'(plan_frame_rate[engine][bank][flow])};
+    table_write(engine, TABLE_RATE, (bank << 6) | flow, word);
+    models[engine].set_rate(bank, flow, plan_ingress[engine][bank][flow]);
+    boards[engine].set_rate(bank, flow, plan_frame_rate[engine][bank][flow]);
+  endtask
+
+  // Bring-up of the interface specification, first part: contexts, rate rows of both banks and the
+  // calendar. Engines are started after all their tables are written, which keeps the run short.
+  task automatic provision_tables(int engine);
+    bit [63:0] named;
+
+    boards[engine].restart();
+    models[engine].restart();
+    named = plan_enable[engine] | calendar_flows(engine, 0) | calendar_flows(engine, 1);
+
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (named[flow]) begin
+        table_write(engine, TABLE_CONTEXT, flow, {22'h0, plan_sequence[engine][flow], 17'h0, 9'h0});
+        boards[engine].next_sequence[flow] = int'(plan_sequence[engine][flow]);
+      end
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        if (named[flow]) begin
+          write_rate(engine, bank, flow);
+        end
+      end
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      if (plan_calendar_valid[engine][bank]) begin
+        write_calendar(engine, bank);
+      end
+    end
+  endtask
+
+  // Second part: EVENT_EN, CTRL, then the flow enables
+  task automatic provision_start(int engine);
+    longint start_cycle;
+    engine_write(engine, REG_EVENT_EN, 32'hF);
+    boards[engine].running = 1'b1;
+    start_cycle = core_cycle;
+    engine_write(engine, REG_CTRL, 32'h1);
+    models[engine].enable(start_cycle, core_cycle);
+    engine_write(engine, REG_FLOW_EN_LO, plan_enable[engine][31:0]);
+    engine_write(engine, REG_FLOW_EN_HI, plan_enable[engine][63:32]);
+    models[engine].flow_enable = plan_enable[engine];
+  endtask
+
+  task automatic provision(int engine);
+    provision_tables(engine);
+    provision_start(engine);
+  endtask
+
+  task automatic provision_pair(int first, int second);
+    provision_tables(first);
+    provision_tables(second);
+    provision_start(first);
+    provision_start(second);
+  endtask
+
+  // Bank switch through SWITCH, polled until it has taken place
+  task automatic bank_switch(int engine);
+    int        from_bank;
+    longint    start_cycle;
+    bit [31:0] status;
+
+    from_bank = models[engine].active_bank;
+    boards[engine].switch_begin(from_bank);
+    models[engine].switch_begin(core_cycle);
+    start_cycle = core_cycle;
+    engine_write(engine, REG_SWITCH, 32'h1);
+    forever begin
+      engine_read(engine, REG_SWITCH, status);
+      if (!status[0]) begin
+        break;
+      end
+      if (core_cycle - start_cycle > MULTIFRAME + 4 * SLOT_CYCLES + 400) begin
+        bench_error($sformatf("engine %0d: bank switch still pending after %0d cycles", engine,
+                              core_cycle - start_cycle));
+        break;
+      end
+      repeat (40) @(posedge clk_core);
+    end
+    if (status[1] != 1'(1 - from_bank)) begin
+      bench_error($sformatf("engine %0d: active bank %0d after a switch from bank %0d", engine, status[1], from_bank));
+    end
+    models[engine].switch_end_at(core_cycle);
+    boards[engine].switch_end();
+  endtask
+
+  // ==========================================================================
+  // Drain and end-of-run checks
+  // ==========================================================================
+
+  // Each flow with blocks in the engine gets eight data blocks, which complete its last group
+  // and one more unit, so every earlier block can leave in whole bytes
+  task automatic drain(bit [ENGINES-1:0] lanes, int timeout_cycles);
+    int  waited;
+    bit  done;
+
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      if (lanes[lane]) begin
+        traffic[lane].stop();
+      end
+    end
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      int flush [$];
+      if (!lanes[lane]) begin
+        continue;
+      end
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        if (models[lane].expected[flow].size() > 0 && models[lane].flow_enable[flow]) begin
+          models[lane].tail_mode[flow] = 1'b1;
+          flush.push_back(flow);
+        end
+      end
+      for (int count = 0; count < 8; count++) begin
+        foreach (flush[index]) begin
+          traffic[lane].add_step(flush[index], KIND_DATA);
+        end
+      end
+    end
+
+    waited = 0;
+    done   = 1'b0;
+    while (!done && waited < timeout_cycles) begin
+      repeat (128) @(posedge clk_core);
+      waited += 128;
+      done = 1'b1;
+      for (int lane = 0; lane < ENGINES; lane++) begin
+        if (!lanes[lane]) begin
+          continue;
+        end
+        if (!traffic[lane].script_done()) begin
+          done = 1'b0;
+        end
+        for (int flow = 0; flow < FLOWS; flow++) begin
+          if (models[lane].awaited_before_tail(flow) > 0) begin
+            done = 1'b0;
+          end
+        end
+      end
+    end
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      if (lanes[lane]) begin
+        traffic[lane].stop();
+        for (int flow = 0; flow < FLOWS; flow++) begin
+          models[lane].tail_mode[flow] = 1'b0;
+        end
+      end
+    end
+    repeat (32) @(posedge clk_core);
+  endtask
+
+  // Counters and events against the model, with the lane quiet
+  task automatic check_counters(int engine, int drops, bit [3:0] events_allowed, bit [3:0] events_required,
+                                int frame_slack);
+    bit [31:0] value;
+    int        low;
+    int        high;
+    longint    frames_before;
+
+    engine_read(engine, REG_CNT_BLOCKS, value);
+    if (value != 32'(models[engine].accepted_blocks)) begin
+      bench_error($sformatf("engine %0d: CNT_BLOCKS %0d, model %0d", engine, value, models[engine].accepted_blocks));
+    end
+
+    engine_read(engine, REG_CNT_IDLES, value);
+    if (!models[engine].idles_deleted_possible(longint'(value))) begin
+      models[engine].idles_deleted_range(low, high);
+      bench_error($sformatf("engine %0d: CNT_IDLES %0d, model %0d to %0d", engine, value, low, high));
+    end
+
+    engine_read(engine, REG_CNT_UNITS, value);
+    models[engine].units_range(low, high);
+    if (int'(value) + drops < low || int'(value) + drops > high) begin
+      bench_error($sformatf("engine %0d: CNT_UNITS %0d with %0d drops, model %0d to %0d", engine, value, drops,
+                            low, high));
+    end
+
+    engine_check(engine, REG_CNT_DROPS, 32'(drops));
+
+    frames_before = boards[engine].epoch_frames;
+    engine_read(engine, REG_CNT_FRAMES, value);
+    if (longint'(value) < frames_before || longint'(value) > boards[engine].epoch_frames + frame_slack) begin
+      bench_error($sformatf("engine %0d: CNT_FRAMES %0d, scoreboard %0d to %0d", engine, value, frames_before,
+                            boards[engine].epoch_frames + frame_slack));
+    end
+
+    engine_read(engine, REG_EVENT, value);
+    if ((value[3:0] & ~events_allowed) != 4'h0 || (value[3:0] & events_required) != events_required ||
+        value[31:4] != 28'h0) begin
+      bench_error($sformatf("engine %0d: EVENT %h, allowed %h, required %h", engine, value, events_allowed,
+                            events_required));
+    end
+    if (value != 32'h0) begin
+      engine_write(engine, REG_EVENT, value);
+    end
+    engine_check(engine, REG_EVENT, 32'h0);
+  endtask
+
+  task automatic check_reset_values(int engine);
+    engine_check(engine, REG_CTRL, 32'h0);
+    engine_check(engine, REG_SWITCH, 32'h0);
+    engine_check(engine, REG_FLOW_EN_LO, 32'h0);
+    engine_check(engine, REG_FLOW_EN_HI, 32'h0);
+    engine_check(engine, REG_TBL_WDATA_LO, 32'h0);
+    engine_check(engine, REG_TBL_WDATA_HI, 32'h0);
+    engine_check(engine, REG_TBL_CMD, 32'h0);
+    engine_check(engine, REG_TBL_RDATA_LO, 32'h0);
+    engine_check(engine, REG_TBL_RDATA_HI, 32'h0);
+    engine_check(engine, REG_EVENT, 32'h0);
+    engine_check(engine, REG_EVENT_EN, 32'h0);
+    engine_check(engine, REG_CNT_BLOCKS, 32'h0);
+    engine_check(engine, REG_CNT_IDLES, 32'h0);
+    engine_check(engine, REG_CNT_UNITS, 32'h0);
+    engine_check(engine, REG_CNT_FRAMES, 32'h0);
+    engine_check(engine, REG_CNT_DROPS, 32'h0);
+  endtask
+
+  task automatic check_irq_quiet();
+    repeat (10) @(posedge clk_fab);
+    ahb_check(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+    if (ahb_irq !== 1'b0) begin
+      bench_error("ahb_irq high with no enabled event");
+    end
+  endtask
+
+  task automatic finish_run();
+    longint frames;
+    longint units;
+    longint matched;
+    frames     = 0;
+    units      = 0;
+    matched    = 0;
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      models[lane].finish();
+      frames  += boards[lane].frames;
+      units   += boards[lane].units;
+      matched += models[lane].matched_blocks;
+      $display("lane %0d: %0d blocks sent, %0d frames (%0d with data, %0d bytes, %0d cut), %0d units, %s",
+               lane, traffic[lane].blocks_sent, boards[lane].frames, boards[lane].data_frames,
+               boards[lane].data_bytes, boards[lane].partial_frames_cut, boards[lane].units,
+               $sformatf("%0d stalls, %0d hypotheses", boards[lane].stalls, $countones(models[lane].live)));
+    end
+    $display("run %s: %0d frames, %0d units, %0d non-idle blocks matched, %0d AHB transfers, most engine waits %0d",
+             test_name, frames, units, matched, ahb_transfers, ahb_engine_waits);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic start_bench();
+    bit [31:0] value;
+    rst_core_n = 1'b0;
+    rst_otn_n  = 1'b0;
+    rst_fab_n  = 1'b0;
+    repeat (24) @(posedge clk_fab);
+    @(negedge clk_fab);
+    #(0.13);
+    rst_fab_n = 1'b1;
+    @(negedge clk_core);
+    #(0.05);
+    rst_core_n = 1'b1;
+    @(negedge clk_otn);
+    #(0.11);
+    rst_otn_n = 1'b1;
+    repeat (4) @(posedge clk_otn);
+    monitor_on = 1'b1;
+
+    // The engine count is the design's parameter; the bench serves the lanes that exist
+    ahb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    ahb_read(ADDR_CONFIG, value);
+    engines_present = int'(value[2:0]);
+    if (value[31:3] != 29'h0 || engines_present < 2 || engines_present > ENGINES) begin
+      bench_error($sformatf("CONFIG %h outside the engine range 2 to %0d", value, ENGINES));
+      engines_present = 2;
+    end
+    if (engines_present != ENGINES) begin
+      $display("note: the design has %0d engines, so the bench drives %0d lanes of %0d", engines_present,
+               engines_present, ENGINES);
+    end
+    ahb_check(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+    for (int engine = 0; engine < engines_present; engine++) begin
+      table_low_known[engine]  = 1'b1;
+      table_high_known[engine] = 1'b1;
+      table_data_low[engine]   = 32'h0;
+      table_data_high[engine]  = 32'h0;
+      engine_check(engine, REG_CTRL, 32'h0);
+    end
+  endtask
+
+  // Core reset alone: the model forgets the engine's contents, frames may finish but not start
+  task automatic core_reset_assert();
+    rst_core_n = 1'b0;
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      models[lane].accepting = 1'b0;
+      models[lane].mark_all_optional();
+      boards[lane].core_reset_begin($realtime + 4.0 * otn_period);
+      table_low_known[lane]  = 1'b1;
+      table_high_known[lane] = 1'b1;
+      table_data_low[lane]   = 32'h0;
+      table_data_high[lane]  = 32'h0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Common plans
+  // ==========================================================================
+
+  // All 64 flows in round robin, four whole slots each, one block in 64 cycles each
+  function automatic void plan_round_robin(int engine);
+    int flows [$];
+    plan_clear(engine);
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      flows.push_back(flow);
+    end
+    plan_slots(engine, 0, flows);
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      plan_rate(engine, 0, flow, 16);
+      plan_rate(engine, 1, flow, 16);
+    end
+    plan_enable[engine] = '1;
+  endfunction
+
+  // Sixteen flows, sixteen slots each, one block in 16 cycles each
+  function automatic void plan_sixteen(int engine);
+    int flows [$];
+    plan_clear(engine);
+    for (int flow = 0; flow < 16; flow++) begin
+      flows.push_back(flow);
+    end
+    plan_slots(engine, 0, flows);
+    for (int flow = 0; flow < 16; flow++) begin
+      plan_rate(engine, 0, flow, 64);
+      plan_rate(engine, 1, flow, 64);
+    end
+    plan_enable[engine] = 64'h0000_0000_0000_FFFF;
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Sustained full load on four lanes; gives the throughput figure and the power activity
+  task automatic test_workload();
+    longint carried;
+    real    gbps;
+
+    for (int engine = 0; engine < engines_present; engine++) begin
+      plan_round_robin(engine);
+      provision_tables(engine);
+    end
+    for (int engine = 0; engine < engines_present; engine++) begin
+      provision_start(engine);
+    end
+    for (int lane = 0; lane < engines_present; lane++) begin
+      traffic[lane].round_robin(0, FLOWS, 100);
+      traffic[lane].set_mix(5, 3, 4);
+    end
+    repeat (1024) @(posedge clk_core);
+
+    measure_window = 1'b1;
+    repeat (4096) @(posedge clk_core);
+    for (int lane = 0; lane < engines_present; lane++) begin
+      traffic[lane].balanced_runs(0, FLOWS, 4, 4, 100);
+    end
+    repeat (4096) @(posedge clk_core);
+    measure_window = 1'b0;
+
+    drain(4'((1 << engines_present) - 1), 3 * MULTIFRAME);
+    for (int engine = 0; engine < engines_present; engine++) begin
+      check_counters(engine, 0, 4'b0000, 4'b0000, 3);
+    end
+    check_irq_quiet();
+
+    carried = 0;
+    for (int lane = 0; lane < engines_present; lane++) begin
+      carried += models[lane].carried;
+    end
+    gbps = 64.0 * real'(carried) / (real'(window_cycles) * core_period);
+    $display("workload: %0d blocks carried in %0d cycles of %0.3f ns", carried, window_cycles, core_period);
+    $display("FIGURE client_gbps %0.3f", gbps);
+  endtask
+
+  // One flow sending whole groups back to back, control blocks in every position
+  task automatic test_groups();
+    int pair [$];
+
+    plan_clear(0);
+    pair = '{5};
+    plan_slots(0, 0, pair);
+    plan_rate(0, 0, 5, 1024);
+    plan_rate(0, 1, 5, 1024);
+    plan_enable[0] = 64'h20;
+
+    plan_clear(1);
+    pair = '{9, 10};
+    plan_slots(1, 0, pair);
+    foreach (pair[index]) begin
+      plan_rate(1, 0, pair[index], 512);
+      plan_rate(1, 1, pair[index], 512);
+    end
+    plan_enable[1] = 64'h600;
+    provision_pair(0, 1);
+
+    traffic[0].round_robin(5, 1, 100);
+    traffic[0].group_masks = 1'b1;
+    traffic[1].balanced_runs(9, 2, 8, 7, 100);
+    traffic[1].group_masks = 1'b1;
+    repeat (2560) @(posedge clk_core);
+
+    drain(4'b0011, 3 * MULTIFRAME);
+    check_counters(0, 0, 4'b0000, 4'b0000, 3);
+    check_counters(1, 0, 4'b0000, 4'b0000, 3);
+    check_irq_quiet();
+  endtask
+
+  // Idle deletion against the rate and the high mark; ordered sets always kept
+  task automatic test_idles();
+    int flows [$];
+    int weights [$];
+
+    plan_clear(0);
+    flows = '{0, 1, 2, 3, 6};
+    plan_slots(0, 0, flows);
+    flows = '{0, 1, 2, 3, 4, 6};
+    plan_slots(0, 1, flows);
+    plan_calendar_valid[0][1] = 1'b0;
+    for (int bank = 0; bank < 2; bank++) begin
+      plan_ingress[0][bank][0] = 0;
+      plan_ingress[0][bank][1] = 64;
+      plan_ingress[0][bank][2] = 16;
+      plan_ingress[0][bank][3] = 1024;
+      plan_ingress[0][bank][4] = 1024;
+      plan_ingress[0][bank][6] = 64;
+      for (int flow = 0; flow < 7; flow++) begin
+        plan_frame_rate[0][bank][flow] = RATE_FULL;
+      end
+    end
+    plan_enable[0] = 64'h1F;
+    provision(0);
+    models[0].parked[4] = 1'b1;
+
+    // Every token count reaches its top before traffic, so the model knows each one exactly
+    repeat (1100) @(posedge clk_core);
+
+    flows   = '{0, 1, 2, 3, 4, 6, -1};
+    weights = '{10, 25, 10, 10, 3, 3, 39};
+    traffic[0].drawn(flows, weights);
+    traffic[0].set_flow_mix(0, 0, 20, 80);
+    traffic[0].set_flow_mix(1, 5, 5, 80);
+    traffic[0].set_flow_mix(2, 0, 5, 95);
+    traffic[0].set_flow_mix(3, 5, 5, 80);
+    traffic[0].set_flow_mix(4, 0, 8, 92);
+    traffic[0].set_flow_mix(6, 0, 0, 0);
+    repeat (4000) @(posedge clk_core);
+
+    // Flow 4 stops short of twelve units, then gets slots through the standby calendar
+    weights = '{10, 25, 10, 10, 0, 3, 42};
+    traffic[0].drawn(flows, weights);
+    plan_calendar_valid[0][1] = 1'b1;
+    write_calendar(0, 1);
+    models[0].parked[4] = 1'b0;
+    bank_switch(0);
+    repeat (1500) @(posedge clk_core);
+
+    drain(4'b0001, 3 * MULTIFRAME);
+    check_counters(0, 0, 4'b0100, 4'b0100, 3);
+    check_irq_quiet();
+  endtask
+
+  // Calendar shares: four unequal flows filling a whole lane
+  function automatic void plan_shares(int engine);
+    int rates [4];
+    int credit [7];
+    int quota [7];
+
+    plan_clear(engine);
+    rates = '{410, 307, 205, 102};
+    quota = '{98, 73, 49, 24, 1, 1, 10};
+    foreach (credit[index]) begin
+      credit[index] = 0;
+    end
+
+    // Smooth weighted round robin over whole slots, two shared slots and ten spare; each flow
+    // has at most one share below a whole slot
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      int best;
+      best = 0;
+      foreach (quota[index]) begin
+        credit[index] += quota[index];
+        if (credit[index] > credit[best]) begin
+          best = index;
+        end
+      end
+      credit[best] -= CALENDAR_SLOTS;
+      case (best)
+        0, 1, 2, 3: plan_calendar[engine][0][slot] = half_word(20 + best, 20 + best, 0);
+        4:          plan_calendar[engine][0][slot] = half_word(20, 23, 7);
+        5:          plan_calendar[engine][0][slot] = half_word(21, 22, 12);
+        default:    plan_calendar[engine][0][slot] = half_word(40, 40, 0);
+      endcase
+    end
+    plan_calendar_valid[engine][0] = 1'b1;
+    for (int index = 0; index < 4; index++) begin
+      plan_rate(engine, 0, 20 + index, rates[index]);
+      plan_rate(engine, 1, 20 + index, rates[index]);
+    end
+    plan_enable[engine] = 64'h0000_0000_00F0_0000;
+  endfunction
+
+  // Bank switch with a rate increase and a decrease, and a standby rewrite during traffic
+  task automatic test_switch();
+    int flows [$];
+    int weights [$];
+    int other_old;
+    int other_new;
+
+    plan_clear(0);
+    other_old = 0;
+    other_new = 0;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      int flow;
+      if (slot % 4 == 0) begin
+        flow = 0;
+      end else if (slot % 4 == 1) begin
+        flow = 1;
+      end else begin
+        flow      = 2 + other_old % 8;
+        other_old = other_old + 1;
+      end
+      plan_calendar[0][0][slot] = half_word(flow, flow, 0);
+      if (slot % 2 == 0) begin
+        flow = 0;
+      end else if (slot % 8 == 1) begin
+        flow = 1;
+      end else begin
+        flow      = 2 + other_new % 9;
+        other_new = other_new + 1;
+      end
+      plan_calendar[0][1][slot] = half_word(flow, flow, 0);
+    end
+    plan_calendar_valid[0][0] = 1'b1;
+    plan_calendar_valid[0][1] = 1'b1;
+    plan_rate(0, 0, 0, 205);
+    plan_rate(0, 0, 1, 205);
+    plan_rate(0, 1, 0, 460);
+    plan_rate(0, 1, 1, 102);
+    for (int flow = 2; flow < 10; flow++) begin
+      plan_rate(0, 0, flow, 41);
+      plan_rate(0, 1, flow, 41);
+    end
+    plan_rate(0, 1, 10, 41);
+    plan_enable[0] = 64'h3FF;
+    plan_calendar_valid[0][1] = 1'b0;
+    plan_shares(1);
+    provision_pair(0, 1);
+
+    // Shares lane: every cycle, in proportion 410 : 307 : 205 : 102
+    flows   = '{20, 21, 22, 23};
+    weights = '{410, 307, 205, 102};
+    traffic[1].weighted(flows, weights);
+    traffic[1].set_mix(5, 2, 10);
+
+    flows   = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, -1};
+    weights = '{20, 20, 4, 4, 4, 4, 4, 4, 4, 4, 28};
+    traffic[0].weighted(flows, weights);
+    traffic[0].set_mix(5, 3, 5);
+    repeat (2000) @(posedge clk_core);
+
+    // Decrease before the switch: flow 1 down to 10%; new flow 10 gets its context and rate row
+    weights = '{20, 10, 4, 4, 4, 4, 4, 4, 4, 4, 38};
+    traffic[0].weighted(flows, weights);
+    traffic[0].set_mix(5, 3, 5);
+    table_write(0, TABLE_CONTEXT, 10, {22'h0, plan_sequence[0][10], 17'h0, 9'h0});
+    boards[0].next_sequence[10] = int'(plan_sequence[0][10]);
+    write_rate(0, 1, 10);
+    plan_calendar_valid[0][1] = 1'b1;
+    write_calendar(0, 1);
+    bank_switch(0);
+
+    // Increase after it: flow 0 up to 45%, and flow 10 enabled
+    plan_enable[0][10] = 1'b1;
+    engine_write(0, REG_FLOW_EN_LO, plan_enable[0][31:0]);
+    models[0].flow_enable = plan_enable[0];
+    flows   = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, -1};
+    weights = '{45, 10, 4, 4, 4, 4, 4, 4, 4, 4, 4, 9};
+    traffic[0].weighted(flows, weights);
+    traffic[0].set_mix(5, 3, 5);
+    repeat (1000) @(posedge clk_core);
+
+    // Standby bank 0 rewritten while bank 1 is live, then switched back to
+    other_old = 0;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      int flow;
+      if (slot % 2 == 1) begin
+        flow = 0;
+      end else if (slot % 8 == 0) begin
+        flow = 1;
+      end else begin
+        flow      = 2 + other_old % 9;
+        other_old = other_old + 1;
+      end
+      plan_calendar[0][0][slot] = half_word(flow, flow, 0);
+    end
+    plan_rate(0, 0, 0, 460);
+    plan_rate(0, 0, 1, 102);
+    for (int flow = 2; flow < 11; flow++) begin
+      plan_rate(0, 0, flow, 41);
+    end
+    for (int flow = 0; flow < 11; flow++) begin
+      write_rate(0, 0, flow);
+    end
+    write_calendar(0, 0);
+    bank_switch(0);
+    repeat (1500) @(posedge clk_core);
+
+    drain(4'b0011, 3 * MULTIFRAME);
+    check_counters(0, 0, 4'b0100, 4'b0100, 3);
+    check_counters(1, 0, 4'b0000, 4'b0000, 3);
+    check_irq_quiet();
+  endtask
+
+  // Two engines under traffic for the reset runs
+  task automatic reset_setup();
+    plan_round_robin(0);
+    plan_sixteen(1);
+    provision_pair(0, 1);
+    traffic[0].round_robin(0, FLOWS, 100);
+    traffic[0].set_mix(5, 3, 4);
+    traffic[1].balanced_runs(0, 16, 16, 4, 100);
+    traffic[1].set_mix(5, 3, 4);
+  endtask
+
+  // Core reset alone in mid-traffic, with an engine access waiting when it begins
+  task automatic test_reset_core();
+    realtime   address_edges [$];
+    bit        errors [$];
+    bit [31:0] values [$];
+    realtime   third_edge;
+    int        fab_edges_seen;
+    int        early_errors;
+
+    reset_setup();
+    repeat (2500) @(posedge clk_core);
+
+    fork
+      begin
+        ahb_read_error(engine_address(0, REG_CTRL));
+      end
+      begin
+        int count;
+        count = ahb_address_count;
+        wait (ahb_address_count != count);
+        #(0.3);
+        core_reset_assert();
+        ready_mode[0] = READY_LOW;
+        ready_mode[1] = READY_LOW;
+      end
+    join
+
+    // The frame started before the reset completes under a late server_ready
+    repeat (60) @(posedge clk_otn);
+    ready_mode[0] = READY_ALWAYS;
+    ready_mode[1] = READY_ALWAYS;
+
+    // In reset: engines answer ERROR, global registers answer, interrupts fall
+    ahb_read_error(engine_address(1, REG_FLOW_EN_LO));
+    ahb_write_error(engine_address(0, REG_CTRL), 32'h1);
+    ahb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    repeat (8) @(posedge clk_fab);
+    ahb_check(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+    repeat (300) @(posedge clk_core);
+
+    // Release mid-cycle, then engine reads from the first cycle on
+    @(negedge clk_core);
+    #(0.05);
+    rst_core_n = 1'b1;
+    repeat (12) begin
+      bit [31:0] data;
+      bit        error;
+      int        waits;
+      ahb_transfer(1'b0, engine_address(0, REG_CTRL), 32'h0, 3'd2, HTRANS_NONSEQ, 1'b1, data, error, waits);
+      address_edges.push_back(ahb_address_edge);
+      errors.push_back(error);
+      values.push_back(data);
+    end
+    third_edge     = 0.0;
+    fab_edges_seen = 0;
+    early_errors   = 0;
+    foreach (fab_edge_times[index]) begin
+      if (fab_edge_times[index] > core_leave_time && fab_edges_seen < 3) begin
+        fab_edges_seen++;
+        third_edge = fab_edge_times[index];
+      end
+    end
+    if (fab_edges_seen < 3 || address_edges[0] >= third_edge) begin
+      bench_error("the engine reads after the core reset did not start before the third fab edge");
+    end
+    foreach (errors[index]) begin
+      if (errors[index]) begin
+        early_errors++;
+      end
+      if (!errors[index] && values[index] != 32'h0) begin
+        bench_error($sformatf("CTRL read %h right after the core reset", values[index]));
+      end
+      if (errors[index] && address_edges[index] >= third_edge) begin
+        bench_error($sformatf("engine access at %0.3f ns ended in ERROR, core left reset at %0.3f ns",
+                              address_edges[index], core_leave_time));
+      end
+    end
+    $display("reset_core: %0d of the first %0d engine reads after the reset ended in ERROR", early_errors,
+             errors.size());
+
+    // Every engine register is back at its reset value
+    for (int engine = 0; engine < engines_present; engine++) begin
+      check_reset_values(engine);
+    end
+
+    // Blocks sent to a disabled engine are dropped; then bring the engines up again
+    repeat (600) @(posedge clk_core);
+    traffic[0].stop();
+    traffic[1].stop();
+    repeat (16) @(posedge clk_core);
+    reset_setup();
+    repeat (2000) @(posedge clk_core);
+
+    drain(4'b0011, 3 * MULTIFRAME);
+    check_counters(0, 0, 4'b0000, 4'b0000, 3);
+    check_counters(1, 0, 4'b0000, 4'b0000, 3);
+    check_irq_quiet();
+  endtask
+
+  // Otn reset alone in mid-frame
+  task automatic test_reset_otn();
+    reset_setup();
+    repeat (2500) @(posedge clk_core);
+
+    do begin
+      @(negedge clk_otn);
+    end while (!(boards[0].in_frame && boards[0].beats >= 3));
+    #(0.2);
+    rst_otn_n = 1'b0;
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      boards[lane].otn_reset_begin();
+    end
+    repeat (120) @(posedge clk_otn);
+
+    // Ready may be high from the first edge after the release
+    @(negedge clk_otn);
+    #(0.1);
+    rst_otn_n = 1'b1;
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      boards[lane].otn_reset_end();
+    end
+    repeat (16) @(posedge clk_core);
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      models[lane].mark_optional_before(core_cycle + 64);
+    end
+    repeat (2500) @(posedge clk_core);
+
+    drain(4'b0011, 3 * MULTIFRAME);
+    check_counters(0, 0, 4'b1000, 4'b1000, 3 + 200);
+    check_counters(1, 0, 4'b1000, 4'b1000, 3 + 200);
+    check_irq_quiet();
+  endtask
+
+  // Fab reset alone, once during an engine write and once during an engine read
+  task automatic test_reset_fab();
+    bit [31:0] value;
+    realtime   release_time;
+    int        edges;
+
+    reset_setup();
+    repeat (2000) @(posedge clk_core);
+
+    for (int round = 0; round < 2; round++) begin
+      bit [31:0] old_low;
+      bit [31:0] new_low;
+      old_low = table_data_low[0];
+      new_low = 32'h1234_5678 + 32'(round);
+
+      @(negedge clk_fab);
+      fork
+        begin
+          bit [31:0] unused;
+          if (round == 0) begin
+            ahb_access(1'b1, engine_address(0, REG_TBL_WDATA_LO), new_low, 1'b0, unused);
+          end else begin
+            ahb_access(1'b0, engine_address(1, REG_CNT_BLOCKS), 32'h0, 1'b0, unused);
+          end
+        end
+        begin
+          @(posedge clk_fab);
+          @(posedge clk_fab);
+          #(0.7);
+          rst_fab_n = 1'b0;
+        end
+      join
+      if (!ahb_aborted) begin
+        bench_error("AHB access completed across the fab reset");
+      end
+      ahb_idle();
+      table_low_known[0] = 1'b0;
+      repeat (24) @(posedge clk_fab);
+
+      // Release mid-cycle; the address phase on the third edge is answered normally
+      @(negedge clk_fab);
+      #(0.2);
+      rst_fab_n    = 1'b1;
+      release_time = $realtime;
+      engine_check(0, REG_CTRL, 32'h1);
+      edges = 0;
+      foreach (fab_edge_times[index]) begin
+        if (fab_edge_times[index] > release_time && fab_edge_times[index] <= ahb_address_edge) begin
+          edges++;
+        end
+      end
+      if (edges != 3) begin
+        bench_error($sformatf("first access after the fab reset taken on edge %0d, not the third", edges));
+      end
+      ahb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+      engine_check(0, REG_FLOW_EN_LO, 32'hFFFF_FFFF);
+      engine_check(0, REG_FLOW_EN_HI, 32'hFFFF_FFFF);
+      engine_check(0, REG_EVENT_EN, 32'hF);
+      engine_check(1, REG_CTRL, 32'h1);
+      engine_check(1, REG_FLOW_EN_LO, 32'h0000_FFFF);
+      engine_read(0, REG_TBL_WDATA_LO, value);
+      if (value != old_low && value != new_low) begin
+        bench_error($sformatf("TBL_WDATA_LO %h after a write cut by the fab reset, expected %h or %h", value,
+                              old_low, new_low));
+      end
+      table_data_low[0]  = value;
+      table_low_known[0] = 1'b1;
+      repeat (1000) @(posedge clk_core);
+    end
+
+    drain(4'b0011, 3 * MULTIFRAME);
+    check_counters(0, 0, 4'b0000, 4'b0000, 3);
+    check_counters(1, 0, 4'b0000, 4'b0000, 3);
+    check_irq_quiet();
+  endtask
+
+  // Register responses, errors, sizes, read-back, tables, events and the interrupt
+  task automatic test_ahb();
+    bit [31:0] value;
+    bit [63:0] word;
+    bit        error;
+    int        waits;
+    bit [15:0] unmapped [$];
+    int        single [$];
+
+    // Reset values, then global registers: no wait state, writes to read-only registers ignored
+    for (int engine = 0; engine < engines_present; engine++) begin
+      check_reset_values(engine);
+    end
+    ahb_write(ADDR_ID, 32'h0);
+    ahb_check(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    ahb_write(ADDR_CONFIG, 32'hFFFF_FFFF);
+    ahb_check(ADDR_CONFIG, 32'(engines_present), 32'hFFFF_FFFF);
+
+    // Unmapped addresses and engines at or above N
+    unmapped = '{16'h000C, 16'h0010, 16'h0100, 16'h0FFC, 16'h102C, 16'h1044, 16'h1048, 16'h1100, 16'h1FFC,
+                 16'h202C, 16'h2044, 16'h6000, 16'h8000, 16'hF000, 16'hFFFC};
+    for (int engine = engines_present; engine <= ENGINES; engine++) begin
+      unmapped.push_back(engine_address(engine, REG_CTRL));
+      unmapped.push_back(engine_address(engine, REG_CNT_DROPS));
+    end
+    foreach (unmapped[index]) begin
+      ahb_read_error(unmapped[index]);
+      ahb_write_error(unmapped[index], 32'hFFFF_FFFF);
+    end
+
+    // Wrong sizes and misaligned addresses: ERROR and no effect
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) begin
+        continue;
+      end
+      ahb_transfer(1'b0, ADDR_ID, 32'h0, 3'(size), HTRANS_NONSEQ, 1'b1, value, error, waits);
+      if (!error) begin
+        bench_error($sformatf("read of ID with size %0d answered OKAY", size));
+      end
+      ahb_transfer(1'b1, engine_address(1, REG_CTRL), 32'h1, 3'(size), HTRANS_SEQ, 1'b1, value, error, waits);
+      if (!error) begin
+        bench_error($sformatf("write of CTRL with size %0d answered OKAY", size));
+      end
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb_read_error(16'(ADDR_ID + offset));
+      ahb_write_error(engine_address(1, 12'(REG_CTRL + offset)), 32'hFFFF_FFFF);
+    end
+    engine_check(1, REG_CTRL, 32'h0);
+
+    // IDLE and BUSY transfers, and a transfer with the slave not selected
+    ahb_transfer(1'b1, engine_address(1, REG_CTRL), 32'h1, 3'd2, HTRANS_IDLE, 1'b1, value, error, waits);
+    if (error || waits != 0) begin
+      bench_error("IDLE transfer not answered OKAY without wait state");
+    end
+    ahb_transfer(1'b1, engine_address(1, REG_CTRL), 32'h1, 3'd2, HTRANS_BUSY, 1'b1, value, error, waits);
+    if (error || waits != 0) begin
+      bench_error("BUSY transfer not answered OKAY without wait state");
+    end
+    ahb_transfer(1'b1, engine_address(1, REG_CTRL), 32'h1, 3'd2, HTRANS_NONSEQ, 1'b0, value, error, waits);
+    if (error || waits != 0) begin
+      bench_error("transfer to another slave not ignored");
+    end
+    engine_check(1, REG_CTRL, 32'h0);
+
+    // An address phase while the bus ready is low is not taken
+    @(negedge clk_fab);
+    hready_block = 1'b1;
+    ahb_hsel     = 1'b1;
+    ahb_htrans   = HTRANS_NONSEQ;
+    ahb_hwrite   = 1'b1;
+    ahb_hsize    = 3'd2;
+    ahb_haddr    = engine_address(1, REG_CTRL);
+    @(negedge clk_fab);
+    ahb_idle();
+    hready_block = 1'b0;
+    @(negedge clk_fab);
+    ahb_hwdata = 32'h1;
+    repeat (4) @(negedge clk_fab);
+    engine_check(1, REG_CTRL, 32'h0);
+
+    // Read-back and reserved bits on a disabled engine
+    engine_write(1, REG_CTRL, 32'hFFFF_FFFE);
+    engine_check(1, REG_CTRL, 32'h0);
+    engine_write(1, REG_FLOW_EN_LO, 32'hA5C3_0F96);
+    engine_write(1, REG_FLOW_EN_HI, 32'h5A3C_F069);
+    engine_write(1, REG_TBL_WDATA_LO, 32'hDEAD_BEEF);
+    engine_write(1, REG_TBL_WDATA_HI, 32'h0123_4567);
+    engine_write(1, REG_EVENT_EN, 32'hFFFF_FFFF);
+    engine_check(1, REG_FLOW_EN_LO, 32'hA5C3_0F96);
+    engine_check(1, REG_FLOW_EN_HI, 32'h5A3C_F069);
+    engine_check(1, REG_TBL_WDATA_LO, 32'hDEAD_BEEF);
+    engine_check(1, REG_TBL_WDATA_HI, 32'h0123_4567);
+    engine_check(1, REG_EVENT_EN, 32'hF);
+    engine_check(1, REG_TBL_CMD, 32'h0);
+    engine_check(1, REG_SWITCH, 32'h0);
+    engine_write(1, REG_CNT_BLOCKS, 32'hFFFF_FFFF);
+    engine_check(1, REG_CNT_BLOCKS, 32'h0);
+    engine_write(1, REG_TBL_RDATA_LO, 32'hFFFF_FFFF);
+    engine_check(1, REG_TBL_RDATA_LO, 32'h0);
+    engine_write(1, REG_EVENT, 32'hFFFF_FFFF);
+    engine_check(1, REG_EVENT, 32'h0);
+    engine_write(1, REG_FLOW_EN_LO, 32'h0);
+    engine_write(1, REG_FLOW_EN_HI, 32'h0);
+    engine_write(1, REG_EVENT_EN, 32'h0);
+    table_low_known[1]  = 1'b0;
+    table_high_known[1] = 1'b0;
+    engine_check(engines_present - 1, REG_CTRL, 32'h0);
+
+    // Tables on the disabled engine: calendar halves kept apart, rate and context words, index bits
+    table_write(1, TABLE_CALENDAR, 9'h007, 64'h0000_0000_0000_A1C3);
+    table_write(1, TABLE_CALENDAR, 9'h107, 64'hFFFF_FFFF_FFFF_5E2D);
+    table_write(1, TABLE_CALENDAR, 9'h008, 64'h0000_0000_0000_FFFF);
+    table_read(1, TABLE_CALENDAR, 9'h007, word);
+    if (word != 64'h0000_0000_0000_A1C3) begin
+      bench_error($sformatf("calendar bank 0 slot 7 read %h", word));
+    end
+    table_read(1, TABLE_CALENDAR, 9'h107, word);
+    if (word != 64'h0000_0000_0000_5E2D) begin
+      bench_error($sformatf("calendar bank 1 slot 7 read %h", word));
+    end
+    table_write(1, TABLE_CALENDAR, 9'h007, 64'h0000_0000_0000_3C3C);
+    table_read(1, TABLE_CALENDAR, 9'h107, word);
+    if (word != 64'h0000_0000_0000_5E2D) begin
+      bench_error($sformatf("calendar bank 1 slot 7 read %h after a bank 0 write", word));
+    end
+    table_write(1, TABLE_RATE, 9'h1C9, 64'h0000_0000_0ABC_1234);
+    table_write(1, TABLE_RATE, 9'h009, 64'h0000_0000_0123_4321);
+    table_read(1, TABLE_RATE, 9'h049, word);
+    if (word != 64'h0000_0000_0ABC_1234) begin
+      bench_error($sformatf("rate bank 1 flow 9 read %h", word));
+    end
+    table_read(1, TABLE_RATE, 9'h009, word);
+    if (word != 64'h0000_0000_0123_4321) begin
+      bench_error($sformatf("rate bank 0 flow 9 read %h", word));
+    end
+    table_write(1, TABLE_CONTEXT, 9'h1CC, 64'h0000_03A5_5A5A_50F3);
+    table_read(1, TABLE_CONTEXT, 9'h00C, word);
+    if (word != 64'h0000_03A5_5A5A_50F3) begin
+      bench_error($sformatf("context flow 12 read %h", word));
+    end
+    engine_check(1, REG_TBL_RDATA_LO, 32'h5A5A_50F3);
+    ahb_write_error(engine_address(1, REG_TBL_CMD), 32'h8300_0005);
+    ahb_write_error(engine_address(1, REG_TBL_CMD), 32'h0300_0005);
+    engine_check(1, REG_TBL_RDATA_LO, 32'h5A5A_50F3);
+    engine_check(1, REG_TBL_RDATA_HI, 32'h0000_03A5);
+
+    // Engine 0: every slot to flow 0 with no frame rate, flow 1 enabled without a slot
+    plan_clear(0);
+    single   = '{0};
+    plan_slots(0, 0, single);
+    plan_slots(0, 1, single);
+    plan_enable[0] = 64'h3;
+    provision(0);
+    models[0].optional_mode[1] = 1'b1;
+    engine_write(0, REG_EVENT_EN, 32'h0);
+    engine_check(0, REG_CTRL, 32'h1);
+    engine_check(0, REG_EVENT_EN, 32'h0);
+
+    // Switch done: event without interrupt, then with it, then cleared
+    bank_switch(0);
+    engine_check(0, REG_SWITCH, 32'h2);
+    engine_check(0, REG_EVENT, 32'h4);
+    repeat (10) @(posedge clk_fab);
+    ahb_check(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+    if (ahb_irq !== 1'b0) begin
+      bench_error("ahb_irq high for a disabled event");
+    end
+    engine_write(0, REG_EVENT_EN, 32'h4);
+    repeat (8) @(posedge clk_fab);
+    ahb_check(ADDR_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF);
+    if (ahb_irq !== 1'b1) begin
+      bench_error("ahb_irq low with an enabled event");
+    end
+    engine_write(0, REG_EVENT, 32'h4);
+    repeat (8) @(posedge clk_fab);
+    ahb_check(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF);
+    if (ahb_irq !== 1'b0) begin
+      bench_error("ahb_irq high after the event was cleared");
+    end
+    engine_check(0, REG_EVENT, 32'h0);
+
+    // A request while one is pending is ignored: two writes, one switch
+    boards[0].switch_begin(1);
+    models[0].switch_begin(core_cycle);
+    engine_write(0, REG_SWITCH, 32'h1);
+    engine_write(0, REG_SWITCH, 32'h1);
+    do begin
+      repeat (200) @(posedge clk_core);
+      engine_read(0, REG_SWITCH, value);
+    end while (value[0]);
+    models[0].switch_end_at(core_cycle);
+    boards[0].switch_end();
+    repeat (MULTIFRAME + 200) @(posedge clk_core);
+    engine_check(0, REG_SWITCH, 32'h0);
+    engine_check(0, REG_EVENT, 32'h4);
+    engine_write(0, REG_EVENT, 32'h4);
+
+    // Fourteen units for a flow without a slot: twelve kept, two dropped
+    engine_write(0, REG_EVENT_EN, 32'h1);
+    for (int count = 0; count < 56; count++) begin
+      traffic[0].add_step(1, KIND_DATA);
+    end
+    repeat (120) @(posedge clk_core);
+    engine_check(0, REG_CNT_BLOCKS, 32'd56);
+    engine_check(0, REG_CNT_UNITS, 32'd12);
+    engine_check(0, REG_CNT_DROPS, 32'd2);
+    engine_check(0, REG_EVENT, 32'h1);
+    repeat (8) @(posedge clk_fab);
+    if (ahb_irq !== 1'b1) begin
+      bench_error("ahb_irq low after a unit drop");
+    end
+    engine_write(0, REG_EVENT, 32'h1);
+    engine_write(0, REG_EVENT_EN, 32'hF);
+
+    // Disabled engine: no slots and no intake; enabled again, it resumes at the next slot
+    begin
+      longint frames_before;
+      models[0].accepting = 1'b0;
+      engine_write(0, REG_CTRL, 32'h0);
+      repeat (4 * SLOT_CYCLES) @(posedge clk_core);
+      frames_before = boards[0].frames;
+      for (int count = 0; count < 8; count++) begin
+        traffic[0].add_step(0, KIND_DATA);
+      end
+      repeat (20 * SLOT_CYCLES) @(posedge clk_core);
+      if (boards[0].frames != frames_before) begin
+        bench_error($sformatf("%0d frames from a disabled engine", boards[0].frames - frames_before));
+      end
+      engine_check(0, REG_CNT_BLOCKS, 32'd56);
+      engine_write(0, REG_CTRL, 32'h1);
+      models[0].accepting = 1'b1;
+      repeat (10 * SLOT_CYCLES) @(posedge clk_core);
+      if (boards[0].frames < frames_before + 8) begin
+        bench_error("engine did not resume its slots");
+      end
+    end
+
+    // Flow 0 has a frame rate of 0, so its units stay in the buffer and every frame is stuff
+    models[0].optional_mode[0] = 1'b1;
+    for (int count = 0; count < 16; count++) begin
+      traffic[0].add_step(0, KIND_DATA);
+    end
+    repeat (20 * SLOT_CYCLES) @(posedge clk_core);
+    check_counters(0, 2, 4'b0000, 4'b0000, 3);
+    check_irq_quiet();
+  endtask
+
+  // Server ready toggling, and a flow owning pairs of consecutive slots while ready is low
+  task automatic test_backpressure();
+    int drops;
+    int flows [$];
+    int weights [$];
+    int others [$];
+    int next_other;
+
+    plan_round_robin(0);
+
+    plan_clear(1);
+    for (int flow = 0; flow < 16; flow++) begin
+      if (flow != 5) begin
+        others.push_back(flow);
+      end
+    end
+    next_other = 0;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      int flow;
+      if (slot % 8 == 2 || slot % 8 == 3) begin
+        flow = 5;
+      end else begin
+        flow       = others[next_other % others.size()];
+        next_other = next_other + 1;
+      end
+      plan_calendar[1][0][slot] = half_word(flow, flow, 0);
+    end
+    plan_calendar_valid[1][0] = 1'b1;
+    plan_rate(1, 0, 5, 128);
+    plan_rate(1, 1, 5, 128);
+    foreach (others[index]) begin
+      plan_rate(1, 0, others[index], 32);
+      plan_rate(1, 1, others[index], 32);
+    end
+    plan_enable[1] = 64'hFFFF;
+    provision_pair(0, 1);
+
+    ready_mode[0]    = READY_RANDOM;
+    ready_percent[0] = 60;
+    ready_mode[1]    = READY_BURSTS;
+    traffic[0].balanced_runs(0, FLOWS, 4, 4, 40);
+    traffic[0].set_mix(5, 3, 4);
+    flows   = '{5};
+    weights = '{50};
+    foreach (others[index]) begin
+      flows.push_back(others[index]);
+      weights.push_back(5);
+    end
+    flows.push_back(-1);
+    weights.push_back(1000 - 50 - 5 * others.size());
+    traffic[1].weighted(flows, weights);
+    traffic[1].set_mix(5, 3, 4);
+    repeat (9000) @(posedge clk_core);
+
+    ready_mode[0] = READY_ALWAYS;
+    ready_mode[1] = READY_ALWAYS;
+    drain(4'b0011, 4 * MULTIFRAME);
+    check_counters(0, 0, 4'b0000, 4'b0000, 3);
+    check_counters(1, 0, 4'b0000, 4'b0000, 3);
+
+    // Ready held low under full data traffic from empty buffers: every unit beyond twelve is
+    // dropped whole, so the blocks missing at the output come in fours and match CNT_DROPS.
+    // The buffers drain for a multiframe before the flush, so no flush block is dropped.
+    ready_mode[0] = READY_LOW;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      models[0].optional_mode[flow] = 1'b1;
+    end
+    traffic[0].round_robin(0, FLOWS, 100);
+    traffic[0].set_mix(0, 0, 0);
+    repeat (3600) @(posedge clk_core);
+    traffic[0].stop();
+    repeat (16) @(posedge clk_core);
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      models[0].optional_mode[flow] = 1'b0;
+    end
+    ready_mode[0] = READY_ALWAYS;
+    repeat (MULTIFRAME) @(posedge clk_core);
+
+    drain(4'b0001, 2 * MULTIFRAME);
+    drops = int'(models[0].skipped_blocks / 4);
+    if (models[0].skipped_blocks % 4 != 0 || drops == 0) begin
+      bench_error($sformatf("lane 0: %0d blocks missing after the long stall, not a positive multiple of 4",
+                            models[0].skipped_blocks));
+    end
+    check_counters(0, drops, 4'b0001, 4'b0001, 3);
+    check_irq_quiet();
+  endtask
+
+  // clk_otn off nominal by a few hundred ppm, full load
+  task automatic test_ppm();
+    int last;
+    last = engines_present - 1;
+    plan_round_robin(0);
+    plan_round_robin(last);
+    provision_pair(0, last);
+    traffic[0].round_robin(0, FLOWS, 100);
+    traffic[0].set_mix(5, 3, 4);
+    traffic[last].balanced_runs(0, FLOWS, 4, 4, 100);
+    traffic[last].set_mix(5, 3, 4);
+    repeat (3000) @(posedge clk_core);
+
+    // Second half with clk_otn faster than nominal by the same amount
+    otn_period = OTN_NOMINAL * (1.0 - otn_ppm * 1.0e-6);
+    repeat (3000) @(posedge clk_core);
+    drain(4'(1 | (1 << last)), 3 * MULTIFRAME);
+    check_counters(0, 0, 4'b0000, 4'b0000, 3);
+    check_counters(last, 0, 4'b0000, 4'b0000, 3);
+    check_irq_quiet();
+  endtask
+
+  // Tail pointers aligned so that every unit of a 64-flow burst falls in one bank
+  task automatic test_samebank();
+    real gbps;
+
+    plan_round_robin(0);
+    plan_round_robin(1);
+    provision_pair(0, 1);
+
+    // Flow f's next entry becomes (-f) mod 3, so (entry + f) mod 3 = 0 for every flow
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int count = 0; count < 8; count++) begin
+        for (int flow = 0; flow < FLOWS; flow++) begin
+          if (flow % 3 == 1 || (flow % 3 == 2 && count < 4)) begin
+            traffic[lane].add_step(flow, KIND_DATA);
+          end
+        end
+      end
+    end
+    while (!traffic[0].script_done() || !traffic[1].script_done()) begin
+      @(posedge clk_core);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      traffic[lane].round_robin(0, FLOWS, 100);
+      traffic[lane].set_mix(10, 0, 0);
+    end
+    repeat (512) @(posedge clk_core);
+    measure_window = 1'b1;
+    repeat (5120) @(posedge clk_core);
+    measure_window = 1'b0;
+
+    drain(4'b0011, 3 * MULTIFRAME);
+    check_counters(0, 0, 4'b0000, 4'b0000, 3);
+    check_counters(1, 0, 4'b0000, 4'b0000, 3);
+    check_irq_quiet();
+
+    // Both lanes full throughout, every block carried
+    gbps = 64.0 * real'(models[0].carried + models[1].carried) / (real'(window_cycles) * core_period);
+    $display("FIGURE samebank_gbps %0.3f", gbps);
+    if (models[0].carried != window_cycles || models[1].carried != window_cycles) begin
+      bench_error($sformatf("same-bank lanes carried %0d and %0d blocks in %0d cycles", models[0].carried,
+                            models[1].carried, window_cycles));
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence: each run in its own process, started by its name
+  // ==========================================================================
+
+  localparam string TEST_NAMES [11] = '{"workload", "groups", "idles", "switch", "reset_core", "reset_otn",
+                                        "reset_fab", "ahb", "backpressure", "ppm", "samebank"};
+
+  int test_code = -1;
+  bit test_done = 1'b0;
+
+  initial begin : run_workload
+    wait (test_code == 0);
+    test_workload();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_groups
+    wait (test_code == 1);
+    test_groups();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_idles
+    wait (test_code == 2);
+    test_idles();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_switch
+    wait (test_code == 3);
+    test_switch();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_reset_core
+    wait (test_code == 4);
+    test_reset_core();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_reset_otn
+    wait (test_code == 5);
+    test_reset_otn();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_reset_fab
+    wait (test_code == 6);
+    test_reset_fab();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_ahb
+    wait (test_code == 7);
+    test_ahb();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_backpressure
+    wait (test_code == 8);
+    test_backpressure();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_ppm
+    wait (test_code == 9);
+    test_ppm();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_samebank
+    wait (test_code == 10);
+    test_samebank();
+    test_done = 1'b1;
+  end
+
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("otn_ppm=%f", otn_ppm));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if (test_name == "ppm" && otn_ppm == 0.0) begin
+      otn_ppm = 400.0;
+    end
+    otn_period = OTN_NOMINAL * (1.0 + otn_ppm * 1.0e-6);
+
+    bench_random = new(seed);
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      models[lane]        = new(lane);
+      boards[lane]        = new(lane, models[lane]);
+      traffic[lane]       = new(lane, seed);
+      ready_mode[lane]    = READY_ALWAYS;
+      ready_percent[lane] = 100;
+      ready_left[lane]    = 0;
+      ready_state[lane]   = 1'b1;
+      plan_clear(lane);
+      table_low_known[lane]  = 1'b0;
+      table_high_known[lane] = 1'b0;
+      table_data_low[lane]   = 32'h0;
+      table_data_high[lane]  = 32'h0;
+    end
+    if ($value$plusargs("trace=%d", trace_lane)) begin
+      boards[trace_lane].trace = 1'b1;
+    end
+    $display("run %s: seed %0d, clk_core %0.4f ns, clk_otn %0.6f ns", test_name, seed, core_period, otn_period);
+    bench_ready = 1'b1;
+
+    start_bench();
+    test_code = -2;
+    foreach (TEST_NAMES[index]) begin
+      if (TEST_NAMES[index] == test_name) begin
+        test_code = index;
+      end
+    end
+    if (test_code < 0) begin
+      bench_error($sformatf("unknown test %s", test_name));
+    end else begin
+      wait (test_done);
+    end
+    finish_run();
+  end
+
+  initial begin : watchdog
+    wait (bench_ready);
+    #(watchdog_us * 1000.0);
+    bench_error($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
