@@ -44,6 +44,7 @@ module imp_scheduler (
 );
 
   localparam logic [4:0]  TICK_LAST  = 5'd21;
+  localparam logic [4:0]  TICK_HELD  = 5'd18;
   localparam logic [17:0] RATE_CAP   = 18'd47104;
   localparam logic [7:0]  DATA_LIMIT = 8'd184;
 
@@ -87,6 +88,7 @@ module imp_scheduler (
   logic        frame_outstanding;
   logic        slot_bank;
   logic        flip_now;
+  logic        held_due;
   logic        issue_accept;
 
   // Macro ports, scheduler side
@@ -214,6 +216,11 @@ module imp_scheduler (
   // The bank flips before slot 0 of a multiframe is read
   assign flip_now = (phase == PHASE_CALENDAR) & engine_enable & (slot == 8'd0) & switch_pending;
 
+  // The held count is sampled four cycles before the tick, not right after
+  // the free. An earlier sample leaves the units of that wait in the buffer
+  // for another slot, and a full lane then overflows twelve units.
+  assign held_due = tick_pending | (tick_count >= TICK_HELD);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       phase      <= PHASE_CALENDAR;
@@ -223,7 +230,7 @@ module imp_scheduler (
     else if (engine_enable) begin
       case (phase)
         PHASE_WAIT_DONE: begin
-          if (!frame_outstanding) begin
+          if (!frame_outstanding && held_due) begin
             phase <= PHASE_HELD;
           end
         end
