@@ -53,7 +53,8 @@
       "+test=ahb",
       "+test=backpressure",
       "+test=ppm",
-      "+test=samebank"
+      "+test=samebank",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",

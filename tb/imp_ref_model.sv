@@ -13,6 +13,7 @@ package imp_ref_model_pkg;
     bit [65:0] block;
     bit        idle;
     bit        optional;
+    bit        lost;
     bit        tail;
     bit        window;
     bit [63:0] keep_mask;
@@ -74,6 +75,8 @@ package imp_ref_model_pkg;
     longint    carried;
     longint    matched_blocks;
     longint    skipped_blocks;
+    longint    lost_blocks;
+    longint    lost_seen;
 
     function new(int lane_index);
       lane = lane_index;
@@ -85,6 +88,8 @@ package imp_ref_model_pkg;
       carried        = 0;
       matched_blocks = 0;
       skipped_blocks = 0;
+      lost_blocks    = 0;
+      lost_seen      = 0;
       window_open    = 1'b0;
       restart();
     endfunction
@@ -228,8 +233,9 @@ package imp_ref_model_pkg;
       return kept / 4 - freed_units[flow];
     endfunction
 
-    // One client block at the pins in bench cycle `cycle`
-    function void accept(longint cycle, int flow, bit [65:0] block);
+    // One client block at the pins in bench cycle `cycle`; `lost` marks a block whose unit the
+    // engine must drop, which the matcher then counts in lost_blocks when it is passed over
+    function void accept(longint cycle, int flow, bit [65:0] block, bit lost);
       entry_t    entry;
       bit        high_mark_clear;
       bit        high_mark_set;
@@ -244,13 +250,15 @@ package imp_ref_model_pkg;
 
       entry.block       = block;
       entry.idle        = is_idle(block);
-      entry.optional    = optional_mode[flow];
+      entry.optional    = optional_mode[flow] | lost;
+      entry.lost        = lost;
       entry.tail        = tail_mode[flow];
       entry.window      = window_open;
       entry.cycle       = cycle;
       entry.keep_mask   = '0;
       entry.delete_mask = '0;
 
+      // Held units are bounded by the blocks kept over all phases, and within one phase by its own count
       high_mark_clear = (kept_most[flow] / 4 - freed_units[flow]) < HIGH_MARK;
       high_mark_set   = parked[flow] && held_least(flow, cycle) >= HIGH_MARK;
       rate_bounds(flow, enable_fresh[flow] ? enable_start : last_cycle[flow], cycle, rate_low, rate_high);
@@ -283,7 +291,8 @@ package imp_ref_model_pkg;
           entry.delete_mask[phase] = 1'b1;
           delete_low[phase]++;
           delete_high[phase]++;
-        end else if (low >= TOKEN_BLOCK && high_mark_clear) begin
+        end else if (low >= TOKEN_BLOCK &&
+                     (high_mark_clear || (kept_high[phase][flow] / 4 - freed_units[flow]) < HIGH_MARK)) begin
           entry.keep_mask[phase] = 1'b1;
           low  = saturate(low - TOKEN_BLOCK);
           high = saturate(high - TOKEN_BLOCK);
@@ -433,6 +442,12 @@ package imp_ref_model_pkg;
         end
         if (index < found && entry.optional && !entry.idle) begin
           skipped_blocks++;
+          if (entry.lost) begin
+            lost_blocks++;
+          end
+        end
+        if (index == found && entry.lost) begin
+          lost_seen++;
         end
       end
       matched_blocks++;

@@ -231,18 +231,19 @@ module imp_tb;
         bit        valid;
         int        flow;
         bit [65:0] block;
+        bit        lost;
         bit [63:0] noise;
 
-        traffic[lane].next(core_cycle, valid, flow, block);
+        traffic[lane].next(core_cycle, valid, flow, block, lost);
         noise = bench_random.next();
         client_valid[lane] <= valid;
         if (valid) begin
           client_flow[6*lane +: 6]   <= 6'(flow);
           client_block[66*lane +: 66] <= block;
           models[lane].window_open = measure_window;
-          models[lane].accept(core_cycle, flow, block);
+          models[lane].accept(core_cycle, flow, block, lost);
         end else begin
-          client_flow[6*lane +: 6]   <= noise[5:0];
+          client_flow[6*lane +: 6]   <= (flow >= 0) ? 6'(flow) : noise[5:0];
           client_block[66*lane +: 66] <= {noise, 2'b10};
         end
       end
@@ -1136,34 +1137,60 @@ module imp_tb;
     check_irq_quiet();
   endtask
 
+  // Flow 13 sends an idle in every second cycle at one block per 64 cycles, so that its refill
+  // falls on the idles in one half of the run and on the empty cycles between them, which carry
+  // its flow number, in the other. Once its tokens run low, exactly one idle per refill is kept.
+  function automatic void script_refill_edges(int lane);
+    traffic[lane].add_step(13, KIND_DATA);
+    for (int period = 0; period < 24; period++) begin
+      if (period == 12) begin
+        traffic[lane].add_empty(13);
+      end
+      for (int pair = 0; pair < 32; pair++) begin
+        traffic[lane].add_empty(13);
+        traffic[lane].add_step(13, KIND_IDLE);
+      end
+    end
+    traffic[lane].add_step(13, KIND_DATA);
+  endfunction
+
   // Idle deletion against the rate and the high mark; ordered sets always kept
   task automatic test_idles();
     int flows [$];
     int weights [$];
 
     plan_clear(0);
-    flows = '{0, 1, 2, 3, 6};
+    flows = '{0, 1, 2, 3, 6, 13};
     plan_slots(0, 0, flows);
-    flows = '{0, 1, 2, 3, 4, 6};
+    flows = '{0, 1, 2, 3, 4, 6, 13};
     plan_slots(0, 1, flows);
     plan_calendar_valid[0][1] = 1'b0;
     for (int bank = 0; bank < 2; bank++) begin
-      plan_ingress[0][bank][0] = 0;
-      plan_ingress[0][bank][1] = 64;
-      plan_ingress[0][bank][2] = 16;
-      plan_ingress[0][bank][3] = 1024;
-      plan_ingress[0][bank][4] = 1024;
-      plan_ingress[0][bank][6] = 64;
-      for (int flow = 0; flow < 7; flow++) begin
+      plan_ingress[0][bank][0]  = 0;
+      plan_ingress[0][bank][1]  = 64;
+      plan_ingress[0][bank][2]  = 16;
+      plan_ingress[0][bank][3]  = 1024;
+      plan_ingress[0][bank][4]  = 1024;
+      plan_ingress[0][bank][6]  = 64;
+      plan_ingress[0][bank][13] = 16;
+      for (int flow = 0; flow < 14; flow++) begin
         plan_frame_rate[0][bank][flow] = RATE_FULL;
       end
     end
-    plan_enable[0] = 64'h1F;
-    provision(0);
+    plan_enable[0] = 64'h201F;
+
+    plan_clear(1);
+    flows = '{13};
+    plan_slots(1, 0, flows);
+    plan_rate(1, 0, 13, 16);
+    plan_rate(1, 1, 13, 16);
+    plan_enable[1] = 64'h2000;
+    provision_pair(0, 1);
     models[0].parked[4] = 1'b1;
 
     // Every token count reaches its top before traffic, so the model knows each one exactly
     repeat (1100) @(posedge clk_core);
+    script_refill_edges(1);
 
     flows   = '{0, 1, 2, 3, 4, 6, -1};
     weights = '{10, 25, 10, 10, 3, 3, 39};
@@ -1185,8 +1212,28 @@ module imp_tb;
     bank_switch(0);
     repeat (1500) @(posedge clk_core);
 
-    drain(4'b0001, 3 * MULTIFRAME);
+    // Flow 13 alone on lane 0 as on lane 1
+    script_refill_edges(0);
+    while (!traffic[0].script_done() || !traffic[1].script_done()) begin
+      @(posedge clk_core);
+    end
+    repeat (64) @(posedge clk_core);
+
+    drain(4'b0011, 3 * MULTIFRAME);
     check_counters(0, 0, 4'b0100, 4'b0100, 3);
+    check_counters(1, 0, 4'b0000, 4'b0000, 3);
+
+    // Lane 1 offers no choice: one idle count fits every refill phase still possible
+    begin
+      int        low;
+      int        high;
+      bit [31:0] value;
+      models[1].idles_deleted_range(low, high);
+      engine_read(1, REG_CNT_IDLES, value);
+      if (low != high || value != 32'(low)) begin
+        bench_error($sformatf("engine 1: CNT_IDLES %0d, model %0d to %0d where it must be exact", value, low, high));
+      end
+    end
     check_irq_quiet();
   endtask
 
@@ -1309,6 +1356,9 @@ module imp_tb;
     traffic[0].weighted(flows, weights);
     traffic[0].set_mix(5, 3, 5);
     repeat (1000) @(posedge clk_core);
+    check_context_live(0, 0);
+    check_context_live(0, 3);
+    check_context_live(1, 20);
 
     // Standby bank 0 rewritten while bank 1 is live, then switched back to
     other_old = 0;
@@ -1452,37 +1502,54 @@ module imp_tb;
     check_irq_quiet();
   endtask
 
-  // Otn reset alone in mid-frame
+  // Otn reset alone in mid-frame: a long reset falling mid-cycle, then a pulse just over the
+  // shortest length falling 100 ps ahead of an edge. Slices stop at the first clk_otn edge of it.
   task automatic test_reset_otn();
+    realtime low_time [2];
+    realtime lead_time [2];
+
+    low_time  = '{120.0 * OTN_NOMINAL, 32.3};
+    lead_time = '{otn_period / 2.0 - 0.2, 0.1};
     reset_setup();
     repeat (2500) @(posedge clk_core);
 
-    do begin
-      @(negedge clk_otn);
-    end while (!(boards[0].in_frame && boards[0].beats >= 3));
-    #(0.2);
-    rst_otn_n = 1'b0;
-    for (int lane = 0; lane < ENGINES; lane++) begin
-      boards[lane].otn_reset_begin();
-    end
-    repeat (120) @(posedge clk_otn);
+    for (int round = 0; round < 2; round++) begin
+      do begin
+        @(negedge clk_otn);
+      end while (!(boards[0].in_frame && boards[0].beats >= 3 && server_valid[0]));
+      #(otn_period / 2.0 - lead_time[round]);
+      if (server_valid[0] !== 1'b1) begin
+        bench_error("lane 0: frame not in progress when the otn reset falls");
+      end
+      rst_otn_n = 1'b0;
+      for (int lane = 0; lane < ENGINES; lane++) begin
+        boards[lane].otn_reset_begin();
+      end
+      @(posedge clk_otn);
+      #(0.05);
+      for (int lane = 0; lane < engines_present; lane++) begin
+        if (server_valid[lane] !== 1'b0 || server_sof[lane] !== 1'b0) begin
+          bench_error($sformatf("lane %0d: server_valid or server_sof high after the first clk_otn edge of reset",
+                                lane));
+        end
+      end
+      #(low_time[round] - lead_time[round] - 0.05);
 
-    // Ready may be high from the first edge after the release
-    @(negedge clk_otn);
-    #(0.1);
-    rst_otn_n = 1'b1;
-    for (int lane = 0; lane < ENGINES; lane++) begin
-      boards[lane].otn_reset_end();
+      // Release mid-cycle; ready may be high from the first edge after it
+      rst_otn_n = 1'b1;
+      for (int lane = 0; lane < ENGINES; lane++) begin
+        boards[lane].otn_reset_end();
+      end
+      repeat (16) @(posedge clk_core);
+      for (int lane = 0; lane < ENGINES; lane++) begin
+        models[lane].mark_optional_before(core_cycle + 64);
+      end
+      repeat (2000) @(posedge clk_core);
     end
-    repeat (16) @(posedge clk_core);
-    for (int lane = 0; lane < ENGINES; lane++) begin
-      models[lane].mark_optional_before(core_cycle + 64);
-    end
-    repeat (2500) @(posedge clk_core);
 
     drain(4'b0011, 3 * MULTIFRAME);
-    check_counters(0, 0, 4'b1000, 4'b1000, 3 + 200);
-    check_counters(1, 0, 4'b1000, 4'b1000, 3 + 200);
+    check_counters(0, 0, 4'b1000, 4'b1000, 3 + 400);
+    check_counters(1, 0, 4'b1000, 4'b1000, 3 + 400);
     check_irq_quiet();
   endtask
 
@@ -1562,10 +1629,116 @@ module imp_tb;
     check_irq_quiet();
   endtask
 
+  task automatic check_table_word(int engine, int table_id, int index, bit [63:0] expected, string name);
+    bit [63:0] word;
+    table_read(engine, table_id, index, word);
+    if (word != expected) begin
+      bench_error($sformatf("engine %0d: %s read %h, expected %h", engine, name, word, expected));
+    end
+  endtask
+
+  // Context read of a flow in service: it holds the values for the flow's next frame, so once the
+  // frame before that one has come out, the read equals the scoreboard's offset, accumulator and
+  // sequence. Frames issued during the read make either value correct, and a read that frames
+  // seen during it have already passed is checked on its sequence alone.
+  task automatic check_context_live(int engine, int flow);
+    bit [63:0] word;
+    int        seen_first;
+    int        seen_last;
+    int        number;
+    int        waited;
+    int        bank;
+
+    seen_first = boards[engine].next_sequence[flow];
+    table_read(engine, TABLE_CONTEXT, flow, word);
+    seen_last  = boards[engine].next_sequence[flow];
+    number     = int'(word[41:26]);
+    if (word[63:42] != 22'h0 || ((number - seen_first) & 16'hFFFF) > ((seen_last - seen_first) & 16'hFFFF) + 4) begin
+      bench_error($sformatf("engine %0d flow %0d: context %h read with sequences %0d to %0d seen", engine, flow, word,
+                            seen_first, seen_last));
+      return;
+    end
+    waited = 0;
+    while (((number - boards[engine].next_sequence[flow]) & 16'hFFFF) < 16'h8000 &&
+           boards[engine].next_sequence[flow] != number && waited < 40 * MULTIFRAME / 22) begin
+      @(negedge clk_otn);
+      waited++;
+    end
+    if (((number - boards[engine].next_sequence[flow]) & 16'hFFFF) >= 16'h8000) begin
+      return;
+    end
+    if (boards[engine].next_sequence[flow] != number) begin
+      bench_error($sformatf("engine %0d flow %0d: context read with sequence %0d, frames stopped at %0d", engine,
+                            flow, number, boards[engine].next_sequence[flow]));
+      return;
+    end
+    if (longint'(word[8:0]) != boards[engine].stream_bits[flow] % UNIT_BITS) begin
+      bench_error($sformatf("engine %0d flow %0d: context offset %0d, stream at bit %0d", engine, flow, word[8:0],
+                            boards[engine].stream_bits[flow]));
+    end
+    bank = boards[engine].banks[1] ? 1 : 0;
+    if (boards[engine].banks != 2'b11 && !boards[engine].accumulator_loose[flow] &&
+        int'(word[25:9]) != boards[engine].accumulator[bank][flow]) begin
+      bench_error($sformatf("engine %0d flow %0d: context accumulator %0d, scoreboard %0d", engine, flow, word[25:9],
+                            boards[engine].accumulator[bank][flow]));
+    end
+  endtask
+
+  // Table words of one disabled engine, with patterns in both halves of TBL_WDATA
+  task automatic check_tables(int engine);
+    bit [31:0] patterns [4];
+
+    // Write data registers hold all 32 bits of each half
+    patterns = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FFFF, 32'h0000_0000};
+    foreach (patterns[index]) begin
+      engine_write(engine, REG_TBL_WDATA_LO, patterns[index]);
+      engine_write(engine, REG_TBL_WDATA_HI, ~patterns[index]);
+      engine_check(engine, REG_TBL_WDATA_LO, patterns[index]);
+      engine_check(engine, REG_TBL_WDATA_HI, ~patterns[index]);
+    end
+    table_data_low[engine]   = 32'h0000_0000;
+    table_data_high[engine]  = 32'hFFFF_FFFF;
+    table_low_known[engine]  = 1'b1;
+    table_high_known[engine] = 1'b1;
+
+    // Calendar: one bank's half-word per access, 0 above it
+    table_write(engine, TABLE_CALENDAR, 9'h007, 64'h0000_0000_0000_A1C3);
+    table_write(engine, TABLE_CALENDAR, 9'h107, 64'hFFFF_FFFF_FFFF_5E2D);
+    table_write(engine, TABLE_CALENDAR, 9'h008, 64'h0000_0000_0000_FFFF);
+    check_table_word(engine, TABLE_CALENDAR, 9'h007, 64'h0000_0000_0000_A1C3, "calendar bank 0 slot 7");
+    check_table_word(engine, TABLE_CALENDAR, 9'h107, 64'h0000_0000_0000_5E2D, "calendar bank 1 slot 7");
+    table_write(engine, TABLE_CALENDAR, 9'h007, 64'h0000_0000_0000_3C3C);
+    check_table_word(engine, TABLE_CALENDAR, 9'h107, 64'h0000_0000_0000_5E2D, "calendar bank 1 slot 7 after bank 0");
+    check_table_word(engine, TABLE_CALENDAR, 9'h008, 64'h0000_0000_0000_FFFF, "calendar bank 0 slot 8");
+
+    // Rate words: bits 63:28 written as 0, the rest in patterns
+    table_write(engine, TABLE_RATE, 9'h1C9, 64'h0000_0000_0ABC_1234);
+    table_write(engine, TABLE_RATE, 9'h009, 64'h0000_0000_0123_4321);
+    table_write(engine, TABLE_RATE, 9'h00A, 64'h0000_0000_0FFF_FFFF);
+    check_table_word(engine, TABLE_RATE, 9'h049, 64'h0000_0000_0ABC_1234, "rate bank 1 flow 9");
+    check_table_word(engine, TABLE_RATE, 9'h009, 64'h0000_0000_0123_4321, "rate bank 0 flow 9");
+    check_table_word(engine, TABLE_RATE, 9'h00A, 64'h0000_0000_0FFF_FFFF, "rate bank 0 flow 10");
+
+    // Context words: the high half carries sequence bits 41:32, bits 63:42 written as 0
+    table_write(engine, TABLE_CONTEXT, 9'h1CC, 64'h0000_03A5_5A5A_50F3);
+    table_write(engine, TABLE_CONTEXT, 9'h00D, 64'h0000_005A_A5A5_AF0C);
+    table_write(engine, TABLE_CONTEXT, 9'h03F, 64'h0000_03FF_FFFF_FFFF);
+    check_table_word(engine, TABLE_CONTEXT, 9'h00C, 64'h0000_03A5_5A5A_50F3, "context flow 12");
+    check_table_word(engine, TABLE_CONTEXT, 9'h00D, 64'h0000_005A_A5A5_AF0C, "context flow 13");
+    check_table_word(engine, TABLE_CONTEXT, 9'h03F, 64'h0000_03FF_FFFF_FFFF, "context flow 63");
+    check_table_word(engine, TABLE_CONTEXT, 9'h14C, 64'h0000_03A5_5A5A_50F3, "context flow 12 by its long index");
+
+    // A reserved table leaves the last result in place
+    engine_check(engine, REG_TBL_RDATA_LO, 32'h5A5A_50F3);
+    ahb_write_error(engine_address(engine, REG_TBL_CMD), 32'h8300_0005);
+    ahb_write_error(engine_address(engine, REG_TBL_CMD), 32'h0300_0005);
+    engine_check(engine, REG_TBL_RDATA_LO, 32'h5A5A_50F3);
+    engine_check(engine, REG_TBL_RDATA_HI, 32'h0000_03A5);
+  endtask
+
   // Register responses, errors, sizes, read-back, tables, events and the interrupt
   task automatic test_ahb();
     bit [31:0] value;
-    bit [63:0] word;
     bit        error;
     int        waits;
     bit [15:0] unmapped [$];
@@ -1671,43 +1844,12 @@ module imp_tb;
     table_high_known[1] = 1'b0;
     engine_check(engines_present - 1, REG_CTRL, 32'h0);
 
-    // Tables on the disabled engine: calendar halves kept apart, rate and context words, index bits
-    table_write(1, TABLE_CALENDAR, 9'h007, 64'h0000_0000_0000_A1C3);
-    table_write(1, TABLE_CALENDAR, 9'h107, 64'hFFFF_FFFF_FFFF_5E2D);
-    table_write(1, TABLE_CALENDAR, 9'h008, 64'h0000_0000_0000_FFFF);
-    table_read(1, TABLE_CALENDAR, 9'h007, word);
-    if (word != 64'h0000_0000_0000_A1C3) begin
-      bench_error($sformatf("calendar bank 0 slot 7 read %h", word));
+    // Tables on every disabled engine: calendar halves kept apart, rate and context words, index bits
+    for (int engine = 0; engine < engines_present; engine++) begin
+      check_tables(engine);
     end
-    table_read(1, TABLE_CALENDAR, 9'h107, word);
-    if (word != 64'h0000_0000_0000_5E2D) begin
-      bench_error($sformatf("calendar bank 1 slot 7 read %h", word));
-    end
-    table_write(1, TABLE_CALENDAR, 9'h007, 64'h0000_0000_0000_3C3C);
-    table_read(1, TABLE_CALENDAR, 9'h107, word);
-    if (word != 64'h0000_0000_0000_5E2D) begin
-      bench_error($sformatf("calendar bank 1 slot 7 read %h after a bank 0 write", word));
-    end
-    table_write(1, TABLE_RATE, 9'h1C9, 64'h0000_0000_0ABC_1234);
-    table_write(1, TABLE_RATE, 9'h009, 64'h0000_0000_0123_4321);
-    table_read(1, TABLE_RATE, 9'h049, word);
-    if (word != 64'h0000_0000_0ABC_1234) begin
-      bench_error($sformatf("rate bank 1 flow 9 read %h", word));
-    end
-    table_read(1, TABLE_RATE, 9'h009, word);
-    if (word != 64'h0000_0000_0123_4321) begin
-      bench_error($sformatf("rate bank 0 flow 9 read %h", word));
-    end
-    table_write(1, TABLE_CONTEXT, 9'h1CC, 64'h0000_03A5_5A5A_50F3);
-    table_read(1, TABLE_CONTEXT, 9'h00C, word);
-    if (word != 64'h0000_03A5_5A5A_50F3) begin
-      bench_error($sformatf("context flow 12 read %h", word));
-    end
-    engine_check(1, REG_TBL_RDATA_LO, 32'h5A5A_50F3);
-    ahb_write_error(engine_address(1, REG_TBL_CMD), 32'h8300_0005);
-    ahb_write_error(engine_address(1, REG_TBL_CMD), 32'h0300_0005);
-    engine_check(1, REG_TBL_RDATA_LO, 32'h5A5A_50F3);
-    engine_check(1, REG_TBL_RDATA_HI, 32'h0000_03A5);
+    table_low_known[1]  = 1'b0;
+    table_high_known[1] = 1'b0;
 
     // Engine 0: every slot to flow 0 with no frame rate, flow 1 enabled without a slot
     plan_clear(0);
@@ -1806,6 +1948,10 @@ module imp_tb;
       traffic[0].add_step(0, KIND_DATA);
     end
     repeat (20 * SLOT_CYCLES) @(posedge clk_core);
+    for (int round = 0; round < 4; round++) begin
+      check_context_live(0, 0);
+      check_context_live(0, 1);
+    end
     check_counters(0, 2, 4'b0000, 4'b0000, 3);
     check_irq_quiet();
   endtask
@@ -1898,6 +2044,104 @@ module imp_tb;
     check_irq_quiet();
   endtask
 
+  // Flows holding eleven units each take two units that leave the write queue back to back. The
+  // lane runs all 64 flows in phase, so that units complete in every cycle of each fourth round
+  // and bank reads back the queue up behind them. A target's first unit completes last in such
+  // a round and its second one four cycles later: the first is written, the second dropped. In
+  // each group before the targets' own, another flow sends two units the same way, and both
+  // must be written.
+  task automatic test_overflow();
+    int targets [$];
+    int pairs [$];
+    int drops;
+
+    targets = '{1, 53, 7, 46};
+    for (int flow = FLOWS - 1; flow >= 0; flow--) begin
+      if (!(flow inside {targets})) begin
+        pairs.push_back(flow);
+      end
+    end
+
+    // Targets keep their units while their frame rate is 0, which also keeps their accumulators at 0
+    plan_round_robin(0);
+    plan_round_robin(1);
+    for (int lane = 0; lane < 2; lane++) begin
+      foreach (targets[index]) begin
+        plan_frame_rate[lane][0][targets[index]] = 0;
+      end
+    end
+    provision_pair(0, 1);
+
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int group = 0; group < 12 + targets.size(); group++) begin
+        int pair;
+        pair = (group < 12) ? pairs[group] : -1;
+        for (int round = 0; round < 4; round++) begin
+          int last;
+          last = -1;
+          for (int flow = 0; flow < FLOWS; flow++) begin
+            int target;
+            target = -1;
+            foreach (targets[index]) begin
+              if (targets[index] == flow) begin
+                target = index;
+              end
+            end
+            if (round == 3 && flow == pair) begin
+              continue;
+            end
+            if (target < 0 || group < 11 || (group == 12 + target && round < 3)) begin
+              traffic[lane].add_step(flow, KIND_DATA);
+            end else if (group == 12 + target) begin
+              last = flow;
+            end else begin
+              traffic[lane].add_empty(flow);
+            end
+          end
+          if (round == 3 && pair >= 0) begin
+            for (int count = 0; count < 5; count++) begin
+              traffic[lane].add_step(pair, KIND_DATA);
+            end
+          end
+          if (last >= 0) begin
+            traffic[lane].add_step(last, KIND_DATA);
+            for (int count = 0; count < 4; count++) begin
+              traffic[lane].add_lost(last, KIND_DATA);
+            end
+          end
+        end
+      end
+    end
+    while (!traffic[0].script_done() || !traffic[1].script_done()) begin
+      @(posedge clk_core);
+    end
+    repeat (64) @(posedge clk_core);
+
+    // Both drops are counted and raise EVENT[0] before the targets drain
+    for (int lane = 0; lane < 2; lane++) begin
+      engine_check(lane, REG_CNT_DROPS, 32'(targets.size()));
+      ahb_check(engine_address(lane, REG_EVENT), 32'h1, 32'h1);
+      foreach (targets[index]) begin
+        plan_rate(lane, 0, targets[index], 16);
+        write_rate(lane, 0, targets[index]);
+      end
+    end
+    repeat (MULTIFRAME + 8 * SLOT_CYCLES) @(posedge clk_core);
+
+    drain(4'b0011, 3 * MULTIFRAME);
+    for (int lane = 0; lane < 2; lane++) begin
+      drops = targets.size();
+      check_counters(lane, drops, 4'b0001, 4'b0001, 3);
+      if (models[lane].lost_blocks != 4 * drops || models[lane].lost_seen != 0 ||
+          models[lane].skipped_blocks != 4 * drops) begin
+        bench_error($sformatf("lane %0d: %0d of %0d dropped blocks missing, %0d came out, %0d blocks missing in all",
+                              lane, models[lane].lost_blocks, 4 * drops, models[lane].lost_seen,
+                              models[lane].skipped_blocks));
+      end
+    end
+    check_irq_quiet();
+  endtask
+
   // clk_otn off nominal by a few hundred ppm, full load
   task automatic test_ppm();
     int last;
@@ -1968,8 +2212,8 @@ module imp_tb;
   // Sequence: each run in its own process, started by its name
   // ==========================================================================
 
-  localparam string TEST_NAMES [11] = '{"workload", "groups", "idles", "switch", "reset_core", "reset_otn",
-                                        "reset_fab", "ahb", "backpressure", "ppm", "samebank"};
+  localparam string TEST_NAMES [12] = '{"workload", "groups", "idles", "switch", "reset_core", "reset_otn",
+                                        "reset_fab", "ahb", "backpressure", "ppm", "samebank", "overflow"};
 
   int test_code = -1;
   bit test_done = 1'b0;
@@ -2037,6 +2281,12 @@ module imp_tb;
   initial begin : run_samebank
     wait (test_code == 10);
     test_samebank();
+    test_done = 1'b1;
+  end
+
+  initial begin : run_overflow
+    wait (test_code == 11);
+    test_overflow();
     test_done = 1'b1;
   end
 

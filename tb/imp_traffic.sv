@@ -18,9 +18,13 @@ package imp_traffic_pkg;
     PATTERN_SCRIPT
   } pattern_t;
 
+  // An empty step drives no block but puts its flow on the lane's flow field; a lost step is a
+  // block whose unit the engine must drop
   typedef struct {
     int          flow;
     block_kind_t kind;
+    bit          empty;
+    bit          lost;
   } script_step_t;
 
   // A data block carries its lane, flow and a per-flow serial number, so any block seen at the
@@ -134,10 +138,22 @@ package imp_traffic_pkg;
 
     function void add_step(int flow, block_kind_t kind);
       script_step_t step;
-      step.flow = flow;
-      step.kind = kind;
+      step.flow  = flow;
+      step.kind  = kind;
+      step.empty = 1'b0;
+      step.lost  = 1'b0;
       script.push_back(step);
       pattern = PATTERN_SCRIPT;
+    endfunction
+
+    function void add_empty(int flow);
+      add_step(flow, KIND_DATA);
+      script[$].empty = 1'b1;
+    endfunction
+
+    function void add_lost(int flow, block_kind_t kind);
+      add_step(flow, kind);
+      script[$].lost = 1'b1;
     endfunction
 
     function bit script_done();
@@ -241,14 +257,16 @@ package imp_traffic_pkg;
       return {payload, SYNC_CONTROL};
     endfunction
 
-    function void next(longint cycle, output bit valid, output int flow, output bit [65:0] block);
+    // Flow -1 on an empty cycle leaves the lane's flow field to the caller
+    function void next(longint cycle, output bit valid, output int flow, output bit [65:0] block, output bit lost);
       block_kind_t kind;
       longint      count;
       int          position;
 
       valid = 1'b0;
-      flow  = 0;
+      flow  = -1;
       block = '0;
+      lost  = 1'b0;
       kind  = KIND_DATA;
 
       case (pattern)
@@ -328,7 +346,11 @@ package imp_traffic_pkg;
             return;
           end
           flow = step.flow;
+          if (step.empty) begin
+            return;
+          end
           kind = step.kind;
+          lost = step.lost;
         end
         default: begin
           return;
