@@ -1,0 +1,70 @@
+# ==============================================================================
+# tests.mk
+# Scan shift, four-state and equivalence checks
+# ==============================================================================
+
+ifeq ($(and $(LAYOUT),$(FOURSTATE_SIM),$(EQUIVALENCE)),)
+$(error tests/tests.mk needs tools/tools.mk and tools/verify.mk included first)
+endif
+
+TEST_DIR    ?= $(BUILD_DIR)/tests
+NETLIST_DIR  = $(TEST_DIR)/netlists
+
+.PHONY: scan-sim fourstate equiv
+
+# ------------------------------------------------------------------------------
+# Netlists of layout stages
+# ------------------------------------------------------------------------------
+
+$(NETLIST_DIR)/%.v: $(BUILD_DIR)/%.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
+	DATABASE=$< NETLIST=$@ $(LAYOUT) tests/scan/write_netlist.tcl > $(NETLIST_DIR)/$*.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+SCAN_STAGE  ?= 3_place
+
+scan-sim: $(NETLIST_DIR)/$(SCAN_STAGE).v
+	tclsh tests/scan/scan_sim.tcl $< $(REPORT_DIR)/scan_chains.txt $(TEST_DIR)/scan
+
+# ------------------------------------------------------------------------------
+# Four-state reset of the RTL
+# ------------------------------------------------------------------------------
+
+FOURSTATE_TOP    = fourstate_tb
+FOURSTATE_DIR    = $(TEST_DIR)/fourstate
+FOURSTATE_FILES  = $(FOURSTATE_DIR)/files.f
+FOURSTATE_LOG    = $(FOURSTATE_DIR)/run.log
+FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The RTL instantiates the kit's clock gate, whose model is among the flops
+FOURSTATE_CELLS  = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
+
+fourstate:
+	@mkdir -p $(FOURSTATE_DIR)
+	@test -n "$(FOURSTATE_RTL)" || { echo "fourstate: design.json lists no RTL"; exit 1; }
+	@test -n "$(FOURSTATE_CELLS)" || { echo "fourstate: no flop models in $(PLATFORM_DIR)"; exit 1; }
+	@printf '%s\n' $(abspath $(FOURSTATE_RTL) $(wildcard models/*.v) tests/fourstate/fourstate_tb.sv) \
+	  $(FOURSTATE_CELLS) > $(FOURSTATE_FILES)
+	@status=0; $(FOURSTATE_SIM) > $(FOURSTATE_LOG) 2>&1 || status=$$?; \
+	  cat $(FOURSTATE_LOG); \
+	  if [ $$status -ne 0 ]; then echo "fourstate: FAIL, simulation exit $$status"; exit 1; fi; \
+	  if grep -q '$(FOURSTATE_WARNING)' $(FOURSTATE_LOG); then echo "fourstate: FAIL, case on an unknown"; exit 1; fi; \
+	  if ! grep -q '^1 passed, 0 failed$$' $(FOURSTATE_LOG); then echo "fourstate: FAIL, no verdict"; exit 1; fi
+	@echo "fourstate: PASS"
+
+# ------------------------------------------------------------------------------
+# Equivalence of a netlist with the RTL
+# ------------------------------------------------------------------------------
+
+# EQUIV_STAGE names a layout stage (3_place, final), or synth for the
+# netlist of synthesis. Every netlist is checked with the stages of the
+# synthesis run that the layout started from.
+EQUIV_STAGE  ?= synth
+EQUIV_STAGES ?= $(BUILD_DIR)/synth.stages
+EQUIV_NETLIST = $(if $(filter synth,$(EQUIV_STAGE)),$(BUILD_DIR)/synth.v,$(NETLIST_DIR)/$(EQUIV_STAGE).v)
+
+equiv: $(EQUIV_NETLIST)
+	$(EQUIVALENCE) $< $(EQUIV_STAGES) $(TEST_DIR)/equiv/$(EQUIV_STAGE)
