@@ -1,0 +1,15 @@
+# ==============================================================================
+# verify.mk
+# Simulator and equivalence checker commands of the checks
+# ==============================================================================
+
+# Four-state simulation: compiles and runs at once, and exits 1 on $error
+# or $fatal. RTL files without a time unit take the testbench's.
+FOURSTATE_SIM     = poppy sim --seed 1 --timescale 1ns/1ps --top $(FOURSTATE_TOP) -f $(FOURSTATE_FILES)
+
+# A unique case on an unknown selector is only a warning of the simulator,
+# so the check fails on this text in the log
+FOURSTATE_WARNING = warning: violation
+
+# Equivalence of a netlist with the RTL, guided by the stages of synthesis
+EQUIVALENCE       = tclsh tools/equiv.tcl
