@@ -152,12 +152,21 @@ module imp_ingress (
   logic [5:0]         last_refill_flow;
   logic signed [10:0] last_refill_tokens;
 
-  function automatic logic signed [10:0] current_tokens(logic [5:0] flow, logic signed [10:0] read_value);
-    if (last_block_valid && last_block_flow == flow) begin
-      return last_block_tokens;
+  function automatic logic signed [10:0] current_tokens(
+    input logic [5:0]         flow,
+    input logic signed [10:0] read_value,
+    input logic               block_valid,
+    input logic [5:0]         block_flow,
+    input logic signed [10:0] block_value,
+    input logic               held_valid,
+    input logic [5:0]         held_flow,
+    input logic signed [10:0] held_value
+  );
+    if (block_valid && block_flow == flow) begin
+      return block_value;
     end
-    if (last_refill_valid && last_refill_flow == flow) begin
-      return last_refill_tokens;
+    if (held_valid && held_flow == flow) begin
+      return held_value;
     end
     return read_value;
   endfunction
@@ -177,8 +186,12 @@ module imp_ingress (
   logic signed [10:0] block_next;
   logic signed [10:0] refill_next;
 
-  assign block_tokens   = current_tokens(decode_flow, decode_tokens);
-  assign refill_current = current_tokens(decode_refill_flow, refill_tokens);
+  assign block_tokens   = current_tokens(decode_flow, decode_tokens,
+                                         last_block_valid, last_block_flow, last_block_tokens,
+                                         last_refill_valid, last_refill_flow, last_refill_tokens);
+  assign refill_current = current_tokens(decode_refill_flow, refill_tokens,
+                                         last_block_valid, last_block_flow, last_block_tokens,
+                                         last_refill_valid, last_refill_flow, last_refill_tokens);
   assign same_flow      = refill_valid & (decode_refill_flow == decode_flow);
 
   // Decision on the count before this cycle's refill; charge, then refill
