@@ -15,8 +15,11 @@ The plan was reviewed before design work, with only the requirements and the
 plan as input, and again where later work changed the architecture. Each
 case below was worked through the plan step by step, and the plan now carries
 its fix. Cases AR-1 to AR-11 come from the Architecture review, and cases
-R2-1 to R2-5 from the review of the later changes. The table lists each
-failing case, its severity, the fix and the run that covers it.
+R2-1 to R2-5 from the review of the later changes. Cases R2-6 to R2-11 were
+found later, one by the bench and five by the protocol and pipeline models
+(specification, section 5.7), and changed the design in the same way. The
+table lists each failing case, its severity, the fix and the run or model
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +35,10 @@ failing case, its severity, the fix and the run that covers it.
        With bank = e mod 3 they all go to one bank, the builder waits about 58
        cycles and the slice carries about 99 Gb/s against 100.4 needed.
      - Serious
-     - Bank (e + f) mod 3, a stated peak of one unit per cycle, units read two
-       ahead of the packer, and a derived same-bank bound.
-     - workload, samebank
+     - Bank (e + f) mod 3, a stated peak of one unit per cycle, units read up
+       to four ahead of the packer, and a derived same-bank bound.
+     - workload (``client_gbps``), samebank (both lanes full, every block
+       carried)
    * - AR-2
      - After a rate increase a frame asks for bytes the flow does not hold yet.
        Frames paced by ``clk_otn`` drain or fill a buffer in under 1 ms at a
@@ -43,7 +47,8 @@ failing case, its severity, the fix and the run that covers it.
      - Data count capped at the held bytes with the shortfall kept in the
        accumulator. Slots paced by ``clk_core`` every 22 cycles, with the 8-byte
        header inside the 15.3 bytes of room.
-     - switch, ppm
+     - switch (rate increase and decrease, capped frames), ppm (400 ppm each
+       way, no drop)
    * - AR-3
      - A read waits through a 10 us core reset and then ends OKAY with a reset
        value. A fab reset alone leaves a request that the core side takes as
@@ -52,7 +57,8 @@ failing case, its severity, the fix and the run that covers it.
      - Reset indications between core and fab in both directions, ERROR while
        the core is seen in reset, and each handshake back to idle on the other
        side's reset.
-     - reset_core, reset_fab, ahb
+     - reset_core (waiting access ends in ERROR, accesses from the first
+       cycle after), reset_fab (write and read cut, third-edge access), ahb
    * - AR-4
      - A core reset changes three Gray bits of the write pointer at once, so
        the otn side can send stale words. Reset storage zeroes a finished frame,
@@ -60,35 +66,42 @@ failing case, its severity, the fix and the run that covers it.
      - Serious
      - Reset indications between core and otn, storage not reset, whole-frame
        start, a started frame finished, crossings bounded at 0.640 ns.
-     - reset_core, reset_otn, and the crossing and timing checks of sign-off
+     - reset_core, reset_otn (scoreboard rejects stale or partial frames),
+       the message model, and the crossing and timing checks of sign-off
    * - AR-5
      - A closed clock gate hides the synchronous reset, so ``server_valid`` is
        unknown after power-up and a flow's pointers survive a reset in traffic.
      - Serious
-     - Every clock gate is open while its domain is in reset.
-     - Four-state reset simulation, reset_core
+     - Every clock gate is open while its domain is in reset. The FIFO word
+       gates open in reset only while the otn side holds too, since their
+       storage is not reset.
+     - Four-state reset simulation, reset_core (re-enabled engines send no
+       pre-reset unit)
    * - AR-6
      - At two engines the two southern quadrants give a 300 x 152 um outline,
        1.97:1.
      - Moderate
-     - Two engines take the south and north halves of a square of about 214 um.
-     - None until a two-engine build. The floorplan script takes the
-       outline from ``NUM_ENGINES``
+     - Two engines take the south and north halves of a square die. The
+       outline follows the synthesized area, 244.6 um in run R02.
+     - Run R02 (two engines, aspect 1.0), floorplan rule script
    * - AR-7
      - Three banks and three side macros fill 126.5 um of a 150 um quadrant,
        which leaves 5 um channels for about 600 nets and no room at the south
        middle for the AHB slave.
      - Serious
      - Outline of about 350 x 258 um, 10 um bank channels, small macros beside
-       the channel mouths, a 17 um gap at the south middle.
-     - First placement and global route without overflow, floorplan rule script
+       the channel mouths, a 17 um gap at the south middle. At two engines
+       each row is split across the gap with the bank pins toward it.
+     - Run R02 (global route without overflow), floorplan rule script
    * - AR-8
      - The ``clk_core`` tree reaches about 330 ps, so a 120 ps late offset gives
        450 ps, and macro pins hung after the tree are 61 to 86 ps late.
      - Serious
-     - Segment budget of 40, 110 and 200 ps, macro pins on the quadrant taps
+     - Segment budget of 40, 110 and 200 ps, macro pins on the engine taps
        (early offsets), late offsets only on listed loop flops, within 380 ps.
-     - Insertion, skew and offset script on the clock-tree and routed databases
+       The committed table holds early macro offsets only.
+     - Clock check (insertion, skew, offsets against the table) on the
+       clock-tree and routed databases
    * - AR-9
      - 6,452 macro inputs need 50 ps of hold each, so 75 ps of late macro clock
        uses the whole 1,050 um2 hold-buffer budget.
@@ -103,13 +116,15 @@ failing case, its severity, the fix and the run that covers it.
      - Serious
      - The last payload written to each macro is kept with its flow and
        replaces the read data on a match.
-     - groups
+     - groups (one flow every cycle, control blocks in every position), the
+       pipeline model
    * - AR-11
      - The calendar macro has no write mask, so writing the standby half-word
        overwrites the active one.
      - Moderate
      - Calendar writes are read-modify-write in the scheduler.
-     - switch, ahb
+     - ahb (both halves of a slot read back on every engine), switch (standby
+       calendar rewritten while the active one runs)
    * - R2-1
      - Unequal flows rounded up to whole slots of 408 Mb/s need up to 64 more
        slots than their rates, against 10.2 spare, so 256 slots cannot carry a
@@ -117,14 +132,16 @@ failing case, its severity, the fix and the run that covers it.
      - Serious
      - Half-word of two flows and a 4-bit share split by bit-reversed
        multiframe, with rounding of at most 4 slots per engine.
-     - workload, switch
+     - switch (four unequal flows with shared slots fill lane 1)
    * - R2-2
      - Round-robin traffic with tails aligned on one bank. Writes always win,
        so the builder waits for the whole burst.
      - Serious
-     - A 12-entry write queue in which a waiting read wins unless the queue is
-       full. At most 12 reads meet one burst.
-     - samebank
+     - A 12-entry write queue and a bank write register. An accepted read
+       always wins its bank, and reads are refused while the queue holds 12
+       units, or 11 with a read just accepted. At most 12 reads meet one
+       burst.
+     - samebank, overflow (the queue backed up behind bank reads)
    * - R2-3
      - A reset indication that asserts asynchronously into the other domain's
        live logic can leave part of it reset and part not.
@@ -138,20 +155,77 @@ failing case, its severity, the fix and the run that covers it.
      - Serious
      - Core writes wait until the otn side reports that its started frame has
        ended and the FIFO is empty.
-     - reset_core
+     - reset_core (started frame completes under a low ``server_ready``),
+       the message model
    * - R2-5
      - With a second frame issued before the first one's context is written
        back, the scheduler promises the same bytes to two frames.
      - Serious
      - One outstanding frame, and the context written back at issue.
-     - workload, backpressure, switch
+     - workload, backpressure, switch, the message model
+   * - R2-6
+     - A flow owning every slot at one block per cycle. The held count was
+       taken two cycles after the previous frame's free, then the slot waited
+       up to ten cycles for its tick, so every unit written in that window
+       waited a whole slot more. The flow reached twelve units and dropped
+       groups.
+     - Serious
+     - The held count is sampled at tick count 18, four cycles before the
+       frame issues. The service rule becomes (G + L) x r <= 45,056 with L
+       the sample-to-free time.
+     - groups (one flow owning a whole lane, no drop), switch
+   * - R2-7
+     - A core reset while the server FIFO's core side releases its hold after
+       a flush. The otn side may still be stepping over words for that flush,
+       and a core side that starts writing after its reset overwrites them.
+     - Serious
+     - The core side writes only in its run state, enters hold at a reset and
+       releases only on a drained report with no otn hold. The write pointer
+       survives a core reset alone, so the report still describes an empty
+       FIFO.
+     - The message model (core reset during a release), reset_core
+   * - R2-8
+     - Two otn resets close together. The core side sees the drained report
+       of the first with the hold low for a moment, releases, and writes
+       while the otn side flushes for the second.
+     - Serious
+     - The report is cleared at the otn reset, and after it the otn side
+       waits seven cycles and for the core hold before it drains and reports.
+     - The message model. The reset_otn run spaces its two resets 2,000 core
+       cycles apart and does not reach this case
+   * - R2-9
+     - The scheduler takes a frame's done before the builder's free has moved
+       the head. The next lookup of the same flow counts units already sent
+       and promises their bytes again.
+     - Serious
+     - Free and done leave in the same cycle, the head moves on the edge that
+       ends them, and the next sample comes at least one cycle later.
+     - The message model, workload, groups
+   * - R2-10
+     - A builder that reads ahead past the last unit of its frame reads an
+       entry that its flow does not hold yet, or one that a later write
+       fills, and the lap check raises a unit error.
+     - Serious
+     - The builder reads exactly the frame's units, k plus one when the last
+       data byte ends inside a unit, up to four ahead of the packer.
+     - The message model, workload and samebank (EVENT[1] stays clear)
+   * - R2-11
+     - A block of a flow in the cycle after that flow's refill. A decision
+       bypass that takes only the previous block write misses the refill, and
+       the token count drifts from the rule.
+     - Moderate
+     - Both token writes of the previous cycle, block and refill, are held
+       and bypassed, the block's first, and a refill in the block's own cycle
+       is added after the cost.
+     - The pipeline model, idles (exact idle count over refill edges)
 
 2. Bench runs
 =============
 
 Each run named above is a run of the self-checking testbench, and its
-scoreboard checks every frame against the interface specification. The table
-below gives what each run must show beyond that.
+scoreboard checks every frame against the interface specification. At the
+end of each run the counters and events are checked against the reference
+model. The table below gives what each run must show beyond that.
 
 .. list-table::
    :header-rows: 1
@@ -160,44 +234,64 @@ below gives what each run must show beyond that.
    * - Run
      - Must show
    * - workload
-     - 64 flows in round robin and in phase on every lane, then unequal flows
-       with shared slots filling each lane. ``client_gbps`` at least 100 per
-       engine (400 at four), no gap inside a frame, no unit dropped, and the
+     - 64 flows in round robin and in phase on every lane, then balanced runs
+       of four blocks per flow. ``client_gbps`` at least 100 per engine (200
+       at two engines), no gap inside a frame, no unit dropped, and the
        activity for power.
    * - groups
-     - One flow sending whole groups on consecutive cycles, with every mix of
-       data and control blocks and every type as the first control block. The
-       decoded stream equals the blocks sent.
+     - One flow owning a whole lane at one block per cycle, and two flows
+       sharing a lane, each sending whole groups on consecutive cycles with
+       every mix of data and control blocks and every type as the first
+       control block. The decoded stream equals the blocks sent, and no unit
+       is dropped.
    * - idles
-     - Kept blocks per flow within the interface specification's tolerance of
-       the provisioned rate, ordered sets never deleted, idles deleted at the
-       high mark.
+     - Idle deletion against the rate and the high mark, ordered sets never
+       deleted, a flow stopped short of twelve units and then served after a
+       switch, and refills falling on idles and on empty cycles. CNT_IDLES
+       exact where the token rule leaves one count.
    * - switch
-     - A bank switch in mid-traffic with a rate increase and new flows, the
-       standby calendar rewritten while the active one runs. No block lost,
-       repeated or reordered, capped frames stuffed, EVENT[2] set.
+     - Bank switches in mid-traffic with a rate decrease, a rate increase and
+       a new flow, the standby calendar rewritten while the active one runs,
+       and live context reads. A second lane runs four unequal flows with
+       shared slots. No block lost, repeated or reordered, capped frames
+       stuffed, EVENT[2] set.
    * - reset_core
-     - A core reset alone in mid-frame, with an AHB access waiting and one
-       started during the reset (ERROR), and an access and traffic in the
-       first cycle after. No stale, partial or repeated frame, and the started
-       frame completes under a low ``server_ready``.
+     - A core reset alone in mid-traffic, with an engine access waiting when
+       it begins (ERROR), engine accesses during it (ERROR), global registers
+       and a falling interrupt, and engine reads from the first cycle after
+       its release (OKAY from the third ``clk_fab`` edge). The started frame
+       completes under a low ``server_ready``, registers read their reset
+       values, and no stale, partial or repeated frame follows.
    * - reset_otn
-     - An otn reset alone in mid-frame. Only the interrupted frame is cut
-       short, lost frames appear as sequence gaps and EVENT[3], and the first
-       frame after is whole.
+     - An otn reset alone in mid-frame, once long and once just over the
+       shortest length. ``server_valid`` and ``server_sof`` low from the
+       first ``clk_otn`` edge, lost frames seen as sequence gaps with
+       EVENT[3], and the first frame after whole.
    * - reset_fab
-     - A fab reset alone during an engine access and in mid-traffic. No
-       spurious register change, traffic unaffected, an access in the first
-       cycle after answered normally.
+     - A fab reset alone during an engine write and during an engine read.
+       The access is abandoned, the write takes effect or not, the access on
+       the third edge after the release is answered normally, and traffic and
+       registers are unaffected.
    * - ahb
-     - Every register, reset values, ERROR for bad size, alignment, address,
-       engine and table 3, table reads and writes, RW1C, interrupt.
+     - Every register and its reset value, no wait state on global registers,
+       ERROR for size, alignment, address, engine and table 3, IDLE and BUSY,
+       read-back and reserved bits, table words on every engine, RW1C and the
+       interrupt, a switch request while one is pending, two units dropped
+       for a flow with no slot, and a disabled engine sending no frame.
    * - backpressure
-     - ``server_ready`` held low and toggled at random. Beats hold while
-       stalled, no beat lost or repeated, drops counted when buffers fill.
+     - ``server_ready`` held low, toggled at random and in bursts, with a flow
+       owning pairs of consecutive slots. Beats hold while stalled, no beat
+       lost or repeated, and under a long stall the blocks missing come in
+       whole units that match CNT_DROPS.
    * - ppm
-     - ``clk_otn`` a few hundred ppm above and below nominal. Same results as
-       the workload, no unit dropped.
+     - ``clk_otn`` 400 ppm below and then above nominal at full load. Same
+       results as the workload, no unit dropped.
    * - samebank
-     - 64 flows whose tails put a round-robin burst of 64 units in one bank.
-       No unit dropped, ``client_gbps`` at 100 on the lane.
+     - Tail pointers aligned so that a round-robin burst of 64 units falls in
+       one bank, on both lanes. Every block carried in the measured window,
+       no unit dropped.
+   * - overflow
+     - Flows holding eleven units take two units that leave the write queue
+       back to back, while bank reads back the queue up. Exactly one unit
+       dropped for each such flow, counted and raising EVENT[0], and both
+       units written for the other flows.

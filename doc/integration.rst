@@ -12,10 +12,12 @@ Huningue-IMP integration notes
 ========
 
 Huningue-IMP is one hard block, ``imp_top``, with no hierarchy of its own
-below the chip. At ``NUM_ENGINES`` = 4 it is a rectangle of about 350 x 258 um
-with 48 SRAM macros, and at 2 engines a square of about 214 um. The exact
-outline comes from the synthesized cell area and is given by the LEF of the
-hand-off. The ports and their behaviour are in the interface specification.
+below the chip. It is built with ``NUM_ENGINES`` = 2 and carries 200 Gb/s on
+client lanes 0 and 1 and server slices 0 and 1. At two engines it is a square
+of 244.6 um (run R02) with 24 SRAM macros and 595 pins. At four engines it
+would be a rectangle of about 350 x 258 um with 48 macros. The exact outline
+comes from the synthesized cell area and is given by the LEF of the hand-off.
+The ports and their behaviour are in the interface specification.
 
 2. Clocks
 =========
@@ -37,9 +39,17 @@ No clock is divided or generated inside the block. Each port is timed to the
 clock named in the interface specification, and the chip must launch or
 capture it on that clock. ``clk_core`` reaches its sinks with at most 380 ps of
 insertion delay at the slow corner, and the chip clock tree balances to the
-block's pin. Some sinks carry scheduled offsets. Their table, planned against
-routed with the reason for each, comes with the block's clock tree and is part
-of the hand-off.
+block's pin. The macro clock pins carry scheduled early offsets of 30 to 50 ps
+against the mean register arrival, listed with their reasons in the
+Huningue-IMP specification, section 7.5. No register carries a late offset.
+
+The hand-off table of every scheduled offset, planned against routed, is
+written by ``make check-clock`` with ``CHECK_DEF`` set to the routed DEF. It
+lands in ``build/imp_top/reports/`` as ``<stage>.clock_offsets.csv``, named
+after the DEF's stage, with one line per macro clock pin: group, pin, planned
+and measured offset, their difference and the reason. The same run checks the
+insertion delay, the unscheduled skew and each offset against the
+specification's limits, and fails when it cannot judge them.
 
 3. Resets and test
 ==================
@@ -49,7 +59,10 @@ asynchronous and active low, and each has its own synchronizer inside. They
 may be asserted and released in any order, and each may be asserted alone at
 any time. Each must stay low for at least 32 ns with all three functional
 clocks running, because the logic takes the reset synchronously. At power-up
-the chip holds all three low until the clocks are stable.
+the chip holds all three low until the clocks are stable. After a core reset
+the first engine register access that is sure to succeed has its address
+phase on the third ``clk_fab`` edge after the core leaves reset, and software
+must provision the engines again before it enables them.
 
 ``test_mode`` is static. It is 0 in functional mode, and 1 in scan shift,
 where every domain runs on ``clk_scan`` and the resets are held inactive.
@@ -60,10 +73,11 @@ scan chains each stay within one clock domain and hold at most 1,000 flops.
 ==================
 
 Each interface has its own edge. The client lanes, ``clk_core`` and
-``rst_core_n`` are on the west edge, the server slices, ``clk_otn`` and
-``rst_otn_n`` on the east edge, both on M4 in the band between the macro rows,
-lane 0 southmost. AHB-Lite, ``clk_fab``, ``rst_fab_n`` and the test ports are
-on the south edge on M5 and M7, in a 17 um gap at the middle. The order within
+``rst_core_n`` are on the west edge (148 pins), the server slices, ``clk_otn``
+and ``rst_otn_n`` on the east edge (264 pins), both on M4 in the band between
+the macro rows, lane 0 southmost with the clock and reset between lanes 0 and
+1. AHB-Lite, ``clk_fab``, ``rst_fab_n`` and the test ports are on the south
+edge on M5 and M7, in the 17 um gap at the middle (183 pins). The order within
 each edge is given in the Huningue-IMP specification, section 7.3.
 
 Signals inside the block use M2 to M7. M8 and M9 carry the block's power grid,
@@ -73,12 +87,17 @@ so no chip signal may cross the block.
 ========
 
 The block has one supply pair, VDD and VSS. It is fed from the chip's bumps
-straight onto its M9 straps, one VDD and one VSS site per 50 um square, about
-35 pairs over the die. The block meets a static IR drop of 3% per rail from its
-M9 straps down. The drop of the chip's own grid and bumps adds to it, so the
-chip budget must hold that share separately. For early analysis the macros
-draw 4 mW for each 256x256 bank and 1 mW for each other macro at full load,
-84 mW in all, and the logic power comes from the workload run's activity.
+straight onto its M9 straps, which run at a 25 um pitch, over M8 straps at
+21.6 um. There is one VDD and one VSS site per 50 um square, which on the
+244.6 um die is 5 x 5 squares of 48.9 um and 25 pairs, each on the strap of
+its net nearest the square's centre. The sign-off power sources hold these
+sites. They are generated from the final layout by the repository's bump
+source script, so the chip's bump map must place its sites on the same
+straps. The block meets a static IR drop of 3% per rail from its M9 straps
+down. The drop of the chip's own grid and bumps adds to it, so the chip budget
+must hold that share separately. For early analysis the macros draw 4 mW for
+each 256x256 bank and 1 mW for each other macro at full load, 42 mW in all,
+and the logic power comes from the workload run's activity.
 
 6. Hand-off
 ===========
@@ -94,7 +113,7 @@ Liberty      Timing abstract of the ports at the slow and fast corners
 Netlist      Verilog of the routed block
 SPEF         Parasitics of the routed block
 SDC          Constraints for the ``func`` and ``shift`` modes
-Offsets      Table of scheduled clock offsets, planned against routed
+Offsets      Table of scheduled clock offsets, planned against routed, from ``make check-clock``
 ===========  =============================================================
 
 Figures that rest on the SRAM models are estimates, because those models are

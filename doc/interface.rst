@@ -11,7 +11,9 @@ Huningue-IMP interface specification
 1. Overview
 ===========
 
-Huningue-IMP has ``NUM_ENGINES`` engines (N, 4 by default, 2 to 4). Engine i
+Huningue-IMP has ``NUM_ENGINES`` engines (N, from 2 to 4). The block is built
+with N = 2, which carries lanes 0 and 1, and every rule below holds for any N
+in the range. Engine i
 takes client lane i on ``clk_core`` and drives server slice i on ``clk_otn``,
 and it serves 64 flows numbered 0 to 63 within that engine. An AHB-Lite slave
 on ``clk_fab`` carries the registers and tables of all engines. The lanes of a
@@ -39,8 +41,8 @@ Port               Dir  Width         Clock      Description
 ``scan_in``        in   40            scan       Scan chain inputs (unused before stitching)
 ``scan_out``       out  40            scan       Scan chain outputs (0 before stitching)
 ``client_valid``   in   N             core       Lane i carries a block in this cycle
-``client_flow``    in   6N            core       Flow of lane i's block, bits 6i+5:6i
-``client_block``   in   66N           core       Block of lane i, bits 66i+65:66i
+``client_flow``    in   6N            core       Flow of lane i's block, bits 6i+5:6i, ignored while ``client_valid`` is low
+``client_block``   in   66N           core       Block of lane i, bits 66i+65:66i, ignored while ``client_valid`` is low
 ``server_valid``   out  N             otn        Slice i presents a beat
 ``server_ready``   in   N             otn        Slice i takes the beat presented
 ``server_sof``     out  N             otn        High on beat 0 of a frame, low otherwise and while ``server_valid`` is low
@@ -82,7 +84,8 @@ Every port                             shift     1,000 ps     1,000 ps
 
 A lane carries at most one block per ``clk_core`` cycle. A block is presented
 with ``client_valid`` high and is registered on the rising edge of
-``clk_core``. There is no ready: the lane is never stalled. Any mix of flows
+``clk_core``. While ``client_valid`` is low, ``client_flow`` and
+``client_block`` may carry any value and have no effect. There is no ready: the lane is never stalled. Any mix of flows
 is allowed, including one flow in every cycle.
 
 A block is taken when the engine is enabled (CTRL[0] = 1) and its flow is
@@ -111,20 +114,31 @@ type 0x1E with any other payload is not an idle. An ordered set has type 0x4B.
 
 Only idle blocks are ever deleted. Data blocks, ordered sets and every other
 control block are always kept. Each flow has a token count in sixteenths of a
-block, from -1024 to +256, which is 0 after a core reset.
+block, from -1024 to +256, which is 0 after a core reset. The count follows
+the rules below exactly.
 
-* In every core cycle with the engine enabled, flow r = (cycle count mod 64)
-  gains its ingress rate from the active bank (Section 8.3), limited to +256.
-  A rate of 1024 is one block per cycle, and one step is 97.7 Mb/s.
-* An idle block is deleted when the count is below 16 or the flow holds at
-  least 8 units. A deleted idle costs no token.
+* A refill counter is 0 after a core reset and advances by one in every core
+  cycle with the engine enabled. In each such cycle, flow r = (counter mod 64)
+  gains its ingress rate from the active bank (Section 8.3), limited to +256,
+  whether the flow is enabled or not. A rate of 1024 is one block per cycle,
+  and one step is 97.7 Mb/s.
+* An idle block is deleted when the count is below 16, or when the flow held
+  at least 8 units two cycles before the decision. A deleted idle costs no
+  token.
 * Every kept block costs 16 tokens, limited to -1024.
+* The decision takes the count before the refill of its own cycle. When a
+  block and its flow's refill fall in one cycle, the cost is taken first, so
+  a kept block leaves min(max(count - 16, -1024) + rate, 256).
 
-The phase of the cycle count is not visible at the ports, so a testbench
-checks rates over a window. Over W cycles in which a flow offers blocks evenly
-at more than its rate and holds fewer than 8 units, its kept blocks equal
-rate x W / 1024 within 80 + rate / 16 blocks, and within 17 + rate / 16 when it
-sends only idles. Kept blocks are CNT_BLOCKS minus CNT_IDLES.
+Two quantities of the rule are not visible at the ports: the phase of the
+refill counter against the lane, and the held count. The phase is one of 64
+values. It is fixed from the first enabled cycle after a core reset and holds
+while the engine is disabled. A testbench predicts the kept
+and deleted blocks exactly for each phase and accepts the counters when they
+fit a phase consistent with every earlier check. Where every remaining phase
+gives the same count, the count is exact. Where the high mark can act, the
+decision also depends on the held count, which a testbench bounds from the
+units kept and the units freed. Kept blocks are CNT_BLOCKS minus CNT_IDLES.
 
 5. Server slices
 ================
@@ -197,10 +211,10 @@ reset (Section 11.3) and units dropped at a full buffer (Section 10).
 
 Each flow has an egress context {s, A, seq} (Section 8.4) and a frame rate R
 (8.8 fixed point, above 184.0 taken as 184.0). For each frame of flow f, with
-u units held when the frame is issued and A, R in 1/256 byte, the following
-holds.
+A and R in 1/256 byte, the following holds.
 
-* H = floor((257u - s) / 8), taken as 0 when negative.
+* H = floor((257u - s) / 8), taken as 0 when negative, with u the units held
+  four core cycles before the frame issues.
 * D = min(floor((A + R) / 256), 184, H).
 * A becomes min(A + R - 256 D, 184 x 256), and s becomes (s + 8D) mod 257.
 * The frame carries the sequence number seq, and seq then rises by one
@@ -242,11 +256,22 @@ slot and a frame rate R, as follows.
 * R = ceil(256 x 706.75 x r / q), in 8.8 fixed point.
 
 The q sixteenths of all flows of an engine must not exceed 4,096. They are laid
-over the slots so that a slot holds at most two flows. The longest gap G in
-core cycles between two frames of a flow must meet G x r <= 45,056, so that
-the flow never exceeds eleven units. A full lane (r = 1024) allows one foreign
-slot between two of its own. A flow with j sixteenths of its only slot meets
-the rule for every j, thanks to the bit-reversed order.
+over the slots so that a slot holds at most two flows. Let G be the longest
+gap in core cycles between two frames of a flow. Each frame takes its held
+count four cycles before it issues and frees its units some cycles after, so
+a unit can wait G + L cycles, with L at most 15. The flow never exceeds eleven
+units when the rule below holds.
+
+  (G + 15) x r <= 45,056
+
+A flow at full lane rate (r = 1024) must be served in every slot time (G =
+22), and one foreign slot between two of its own breaks the rule. A flow with
+j sixteenths of its only slot meets the rule for every j, thanks to the
+bit-reversed order. The rule counts kept blocks at the rate r. Data blocks are
+never deleted, so a flow whose client sends data faster than r keeps to the
+rule only where its slots serve it faster than r, which the rounding up of q
+and R gives as slack. Elsewhere its traffic must hold idle blocks for the
+ingress to delete.
 
 7.2 Bringing up an engine
 -------------------------
@@ -273,8 +298,9 @@ switch, and a removed flow is disabled early enough for the old calendar to
 drain it.
 
 A switch loses no block, duplicates none and reorders none when every flow's
-gap from its last frame under the old tables to its first under the new meets
-G x r <= 45,056, with r the larger of its two rates. A longer gap costs idle
+gap G from its last frame under the old tables to its first under the new
+meets (G + 15) x r <= 45,056, with r the larger of its two rates. A flow at
+full lane rate therefore keeps a slot in every slot time across the switch. A longer gap costs idle
 blocks at the high mark before it costs data.
 
 8. Registers
@@ -341,7 +367,9 @@ Table  Name         Index                            Data
 =====  ===========  ===============================  ==============================================
 
 Index bits that a table does not use are ignored. A calendar write changes only
-the addressed bank's half-word of the slot.
+the addressed bank's half-word of the slot. A table read returns the stored
+word. The bits that the word formats reserve are written as 0 (Sections 8.3
+and 8.4) and then read as 0, and a calendar read returns 0 in bits 63:16.
 
 8.3 Rate word
 -------------
@@ -356,10 +384,15 @@ cycle). Bits 63:28 are written as 0.
 The context word holds s in bits 8:0 (stream offset in the head unit, 0 to
 256), A in bits 25:9 (9.8 fixed point, 0 to 184.0) and the sequence number in
 bits 41:26. Bits 63:42 are written as 0. The scheduler rewrites it at every
-frame of the flow, so a read shows the values for the flow's next frame.
+frame of the flow, with 0 in bits 63:42, so a read shows the values for the
+flow's next frame. A read made while a frame of that flow issues returns
+either the values before that frame or those after it.
 
 9. AHB-Lite transfers
 =====================
+
+9.1 Responses
+-------------
 
 The slave follows AHB-Lite. An address phase is taken on a rising edge of
 ``clk_fab`` with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high
@@ -370,15 +403,46 @@ Transfer                                                   Response
 =========================================================  ==================================================
 IDLE or BUSY                                               OKAY, no wait state
 Global register, word size, aligned                        OKAY, no wait state
-Engine register, core domain out of reset                  OKAY after 1 to 20 wait states
-Size other than word, or ``ahb_haddr[1:0]`` not 0          ERROR
-Unmapped address, engine at or above N, TBL_CMD table 3    ERROR
-Engine register while the core domain is seen in reset     ERROR
+Engine register, core domain out of reset                  OKAY after 1 to 20 wait states (Section 9.2)
+Size other than word, or ``ahb_haddr[1:0]`` not 0          ERROR at once
+Other global offset, engine at or above N                  ERROR at once
+Engine register while the core domain is seen in reset     ERROR at once
+Unmapped engine offset, TBL_CMD of table 3                 ERROR after the bridge's wait states
+Engine access waiting when the core reset is seen          ERROR within 3 ``clk_fab`` edges of the core entering reset
 =========================================================  ==================================================
 
 An ERROR takes two cycles, the first with ``ahb_hreadyout`` low and
-``ahb_hresp`` high and the second with both high. A transfer that ends in
-ERROR has no effect.
+``ahb_hresp`` high and the second with both high. An ERROR at once has its
+first cycle in the first data-phase cycle. A transfer that ends in ERROR has
+no effect, with one exception. An engine write that the core side has already
+taken when the core reset begins ends in ERROR, and if it was a table command
+its table write may have been made. A read returns
+``ahb_hrdata`` in the cycle where ``ahb_hreadyout`` is high, and
+``ahb_hrdata`` is undefined otherwise.
+
+9.2 Wait states
+---------------
+
+An engine access crosses to the core domain as a four-phase handshake. The
+request rises in the first data-phase cycle and falls once the acknowledge is
+seen, and a new access waits until the previous acknowledge is seen low. The
+wait states that follow from this at the nominal clock frequencies are listed
+below. The crossings are asynchronous, so a testbench allows 1 to 20.
+
+==================================================  ===========
+Access                                              Wait states
+==================================================  ===========
+Global register                                     0
+Engine register, bridge idle                        5
+Engine register right after another engine access   6
+TBL_CMD, rate or context write                      6
+TBL_CMD, table read                                 7
+TBL_CMD, calendar write                             7
+==================================================  ===========
+
+A table command takes one more wait state when the scheduler's own access
+holds the macro in the cycle of the grant, and one more when it follows
+another engine access directly.
 
 10. Events, interrupt and counters
 ==================================
@@ -393,7 +457,7 @@ Bit  Event            Raised when
 0    Unit dropped     A unit arrives for a flow that holds 12 units, also counted in CNT_DROPS
 1    Unit error       A unit read from a bank has a parity or lap mismatch, and is still sent
 2    Switch done      A bank switch has taken place at slot 0
-3    Frame dropped    The core side drops a frame because of an otn reset
+3    Frame dropped    The core side drops a frame built while it sees the otn side in reset or flushing
 ===  ===============  ======================================================================
 
 IRQ_STATUS bit e is high while engine e has any EVENT bit set whose EVENT_EN
@@ -422,8 +486,10 @@ traffic. All registers return to the values in Section 8. Tables are not reset.
 While the core domain is in reset, client blocks are ignored and an AHB access
 to an engine register ends with ERROR, including one that was waiting when the
 reset began. Global registers answer normally, and IRQ_STATUS and ``ahb_irq``
-fall. The otn side completes the frame it has started and drops every whole
-frame it has not started, so no partial, stale or repeated frame is sent.
+fall. The otn side completes the frame it has started, even under a low
+``server_ready``, and then steps past every word it has not sent, so no
+partial, stale or repeated frame is sent. The core side writes no new frame
+until the otn side has reported this flush done.
 After the reset, an engine sends no frame until software has enabled it
 again. Flow pointers and tokens are reset, so software rewrites each served
 flow's context (offset 0) and its rate rows in both banks before enabling the
@@ -435,8 +501,10 @@ engine (Section 7.2).
 ``server_valid`` and ``server_sof`` are low from the first ``clk_otn`` edge
 after ``rst_otn_n`` falls until the otn domain has left reset and a whole new
 frame is stored. A frame being sent is cut short, and frames stored but not
-sent are lost. From the time the core side sees the reset until it sees the
-end of it, it drops every frame it builds and counts each in EVENT[3]. A lost
+sent are lost. The otn side's hold rises with the reset and falls only after
+the otn side has left reset and flushed the FIFO. While the core side sees
+that hold, it drops every frame it builds, sets EVENT[3], and still frees each
+dropped frame's units. A lost
 frame has consumed its sequence number and its data bytes, so the receiver
 sees a gap in both, and the next frame of the flow continues the stream after
 the lost bytes. Everything else in the engines runs on.
@@ -474,9 +542,10 @@ Case                                                Outcome
 One flow on consecutive cycles                      Each block is handled as if the blocks were apart
 Same flow number on two lanes                       Two different flows, one per engine
 Bank read and write in one cycle                    The read wins and the write waits in the 12-entry queue, unseen at the ports
-Bank write with a full write queue                  The write wins and the read waits, unseen at the ports
+Read while the write queue holds 12 units           The read is refused until the queue drains, unseen at the ports
 Unit for a flow that holds 12 units                 Unit dropped, CNT_DROPS and EVENT[0]
 Table write and the scheduler's read of the entry   The scheduler goes first. Frames issued after the AHB write completes use the new value, a frame issued during it either value
+Context read for a flow while its frame issues      Either the values before that frame or those after it
 Context write for a flow being served               Free order with the scheduler's own rewrite, so software writes a context only while the flow is in no active slot
 Calendar write of one bank's half-word              The other half-word is kept, and the scheduler sees the whole old or whole new word
 Rate write to the active bank                       Takes effect in the scheduler and the ingress at once, without a switch
@@ -489,6 +558,9 @@ Engine access while the core domain is in reset     ERROR
 Any access while the fab domain is in reset         Ignored
 ``server_ready`` while the otn domain is in reset   Ignored, ``server_valid`` is low
 Client block while the core domain is in reset      Ignored, not counted
+``client_flow`` while ``client_valid`` is low       Ignored
+Table read of a reserved bit                        0, when the word was written with 0 there as Section 8 requires
+Frame built while the core side sees the otn hold   Dropped whole, EVENT[3] set, its units freed
 ==================================================  ==================================================================================
 
 13. Throughput
@@ -499,4 +571,4 @@ payload), when its flows are provisioned by Section 7. This holds for any
 traffic, including 64 flows in round robin and in phase and units that all
 fall in one bank. The workload figure ``client_gbps`` counts 64 bits for every
 client block carried to a server slice over the measured window, and it must
-reach 100 per engine, 400 for four engines.
+reach 100 per engine, which is 200 for the two engines built (400 at four).

@@ -13,10 +13,16 @@ Huningue-IMP specification
 
 Huningue-IMP maps fine-grain Ethernet flows into 192-byte OSU frames. It is one
 flat block, ``imp_top``, on ASAP7 with a 640 ps core clock. The parameter
-``NUM_ENGINES`` sets the number of engines (4 planned, 2 to 4 accepted). Each
-engine takes one client lane of 66-bit blocks on ``clk_core``, serves 64 flows
-and drives one 128-bit server slice on ``clk_otn``. One AHB-Lite slave on
-``clk_fab`` carries the registers and the table writes of every engine.
+``NUM_ENGINES`` sets the number of engines, from 2 to 4. Each engine takes one
+client lane of 66-bit blocks on ``clk_core``, serves 64 flows and drives one
+128-bit server slice on ``clk_otn``. One AHB-Lite slave on ``clk_fab`` carries
+the registers and the table writes of every engine.
+
+The block is built with ``NUM_ENGINES`` = 2. The rule is the engine count
+whose first synthesis comes nearest to 85,000 cells, and run R01 gave 166,392
+cells at four engines and 85,566 at two. The two engines carry 200 Gb/s on
+lanes 0 and 1. The RTL, the constraints and the flow keep the full range of the
+parameter, and the four-engine figures are given below where they differ.
 
 An engine deletes idle blocks that exceed each flow's provisioned rate,
 transcodes each flow's blocks four at a time into 257-bit units, queues up to
@@ -31,13 +37,15 @@ is the reference for verification.
 ----------------
 
 Every figure of the design follows from the core clock. One block per core
-cycle at 1562.5 MHz carries 64 payload bits, which is 100 Gb/s per lane and
-400 Gb/s for four engines. The table below derives the others.
+cycle at 1562.5 MHz carries 64 payload bits, which is 100 Gb/s per lane, 200
+Gb/s for the two engines built and 400 Gb/s at four. The table below derives
+the others.
 
 ===============================  =============================  ================
 Figure                           Derivation                     Value
 ===============================  =============================  ================
 Client payload per lane          1.5625 G/s x 64 bit            100.0 Gb/s
+Client payload, block as built   2 lanes x 100.0 Gb/s           200.0 Gb/s
 Units needed by a full lane      1.5625 G/s / 4 x 257 bit       100.39 Gb/s
 Calendar slot                    22 x 0.640 ns                  14.08 ns
 Frames per slice                 1536 bit / 14.08 ns            109.09 Gb/s
@@ -73,7 +81,7 @@ Module                 Clock         Function and state
 =====================  ============  ===========================================================
 ``imp_ingress``        core          Block decode and idle deletion, with tokens and two rate copies per flow in flops
 ``imp_transcoder``     core          256b/257b code, with blocks 0 to 2 in three 64x64 two-port macros and fill counts in flops
-``imp_flow_buffer``    core          Twelve units per flow in three banks, 12-entry write queue, pointers in flops
+``imp_flow_buffer``    core          Twelve units per flow in three banks, 12-entry write queue, bank write register, pointers in flops
 ``imp_scheduler``      core          Calendar walk, sigma-delta, table access, bank switch
 ``imp_frame_builder``  core          Frames at up to 16 bytes per cycle from a 128-bit window over two units
 ``imp_server_fifo``    core to otn   16 words of 129 bits in flops, Gray pointers, whole-frame start
@@ -82,34 +90,50 @@ Module                 Clock         Function and state
 
 The shared units are ``imp_ahb_slave`` (fab), ``imp_config_bridge`` (fab to
 core), one ``imp_reset_sync`` and one ``imp_clock_mux`` per domain, and
-``imp_engine``, which wires one engine with its clock gate. The leaf wrappers
-are ``imp_sram_1rw``, ``imp_sram_2p``, ``imp_clock_gate`` and ``imp_sync``.
+``imp_engine``, which wires one engine with its lane register and clock gate.
+The leaf wrappers are ``imp_sram_1rw``, ``imp_sram_2p``, ``imp_clock_gate``
+and ``imp_sync``.
 
 2.2 Ingress pipeline
 --------------------
 
 A completed unit must be written into its bank within eight core cycles of its
 last block at the client pins, barring a bank conflict (a non-empty write
-queue or a read that wins the bank). Cycle 1 is the first clock edge, which
-registers the block. The stages are listed below.
+queue or a read that wins the bank). Edges are counted from the one that
+registers the block at the lane, which is edge 1. The stages are listed below.
 
-=====  ==================================================================
-Cycle  Stage
-=====  ==================================================================
-1      Input register in ``imp_engine``, on the ungated core clock
-(2)    Engines 1 and 3 only: register at mid-span of the neighbouring quadrant
-2      Token count read with bypass, type decode
-3      Idle decision and token write
-4      Fill count and flags read with bypass, macro write or read of slots 0 to 2
-5      257-bit assembly with the same-cycle write bypass
-6      Bank write, straight from the transcoder when the write queue is empty
-=====  ==================================================================
+=====  ==========================================================================
+Edge   Stage
+=====  ==========================================================================
+1      Lane register in ``imp_engine``, on the ungated core clock
+(2)    Engine 1 (and 3 at four engines) only: register at mid-span of the neighbouring engine's area
+2      Enables and idle compare, token and high mark read, the refill flow's token and rate read
+3      Idle decision and token write, with both token writes of the previous cycle bypassed
+4      Fill count and flags updated in their own flops, payload registered for its slot, or slots read for a fourth block
+5      Slot write, 257-bit assembly with the bypass of the slot written on this edge
+6      Bank write register: entry, bank, row, lap and parity, with the tail of a unit of the same flow chained
+7      Bank and side macro write, tail pointer update
+=====  ==========================================================================
 
-The worst case is seven cycles (engines 1 and 3), one inside the rule. Every
-per-flow state in flops (tokens, fill count and flags, tail pointer) is read,
-merged and written in one cycle, with the previous cycle's update bypassed
-onto the read. This loop must close in 640 ps when one flow sends blocks on
-consecutive cycles.
+A unit reaches its bank on edge 7, or edge 8 on engine 1, within the rule
+(run R03). Each per-flow state in flops is read, merged and written in one
+cycle, so that one flow can send a block in every cycle. The token count is
+read one stage ahead of its decision, and the decision takes the block and
+refill writes of the previous cycle in place of the read. The fill count and
+flags of each flow are updated from that flow's own flops and need no bypass.
+A unit whose flow was written from the bank write register in the same cycle
+takes the entry after that one. These loops must close in 640 ps. Section 5.7
+lists what the pipeline model checked of them.
+
+2.3 Read path
+-------------
+
+The frame builder asks for one unit per cycle with ``rd_valid`` and
+``rd_ready``. An accepted request is registered with its bank, row and lap,
+reads its bank on the next edge, and always wins it. The unit is answered in
+the third cycle after the accepting cycle, and the parity and lap check of the
+registered read data follows one cycle after the unit. The flow buffer counts
+an error as an event, and the builder uses the unit regardless.
 
 3. Algorithms
 =============
@@ -144,19 +168,22 @@ and +256 and reset to 0. The flow enable bitmap and the engine enable gate the
 intake. A block of a disabled flow, and every block while the engine is
 disabled or the core domain is in reset, is dropped and not counted.
 
-* Refill. In every cycle with the engine enabled, flow r = (cycle count mod
-  64) gains its active rate copy, saturating at +256. A rate copy is 12 bits in
-  sixteenths of a block per 64 cycles, so 1024 is one block per cycle and one
-  step is 97.7 Mb/s.
-* Decision. An idle block is deleted when the count is below 16 or the flow
-  holds at least 8 units (the high mark). Every other block is kept: data,
-  ordered sets and all other control blocks.
+* Refill. A refill counter starts at 0 after a core reset and advances in
+  every cycle with the engine enabled. Flow r = (counter mod 64) gains its
+  active rate copy in that cycle, saturating at +256, whether the flow is
+  enabled or not. A rate copy is 12 bits in sixteenths of a block per 64
+  cycles, so 1024 is one block per cycle and one step is 97.7 Mb/s.
+* Decision. An idle block is deleted when the count is below 16 or the high
+  mark of its flow is set. Every other block is kept: data, ordered sets and
+  all other control blocks.
 * Cost. A kept block costs 16 tokens, saturating at -1024. A deleted idle
   costs nothing.
 
-The decision uses the count before the refill of the same cycle, with the
-previous cycle's update bypassed. The new count is count + refill - cost,
-limited to the range.
+The decision uses the count before the refill of the same cycle. When a block
+and its flow's refill fall in one cycle, the cost is taken first and the
+refill added to the result, so the new count is min(max(count - 16, -1024) +
+rate, 256) for a kept block. The high mark that the decision sees is the one
+registered two cycles earlier.
 
 3.3 Transcoder
 --------------
@@ -166,10 +193,11 @@ payload is written into slot macro k at address flow, its data flag is
 stored, and the fill count rises by one. For k = 3 the three macros are read
 at address flow, the unit is assembled and the fill count returns to 0.
 
-A read and a write of one address can share a clock edge, so each macro keeps
-its last written payload and flow in flops. When the flow matches, that payload
-replaces the read data. This covers two blocks of one flow on consecutive
-cycles.
+A slot write lands one edge after its block's context update, so the read for
+a fourth block can share its edge with the write of the third. The payload
+register keeps the last written payload and flow, and when the flow matches
+it replaces the macro's read data for that slot. This covers the blocks of
+one flow on consecutive cycles.
 
 3.4 Flow buffer and write queue
 -------------------------------
@@ -184,21 +212,25 @@ The tail (written units) and head (freed units) pointers of each flow are 5
 bits, {lap, entry}, and count modulo 24: the entry wraps from 11 to 0 and the
 lap toggles. The flow holds (tail - head) mod 24 units, from 0 to 12. A unit
 counts as held only once it is written into its bank. The high mark vector is
-hm[f] = held(f) >= 8.
+registered as hm[f] = held(f) >= 8.
 
-The transcoder hands units to a write queue of 12 entries of {flow, unit}. The
-head of the queue is written to its bank unless the frame builder reads that
-bank in the same cycle. The read then wins and the write waits. When the queue
-is full, the write wins and reads wait. On a write the flow's tail is read,
-merged and written in one cycle. A unit whose flow already holds 12 units is
-dropped and counted, and the unit-dropped event is raised.
+A unit from the transcoder goes straight to the bank write register when the
+queue is empty and the register is free, and otherwise into a write queue of
+12 entries of {flow, unit}. The register forms the unit's entry, bank, row,
+lap and parity, and decides there whether the flow is full. A free of the same
+flow in that cycle counts as room. In the next cycle the unit is written into
+its bank unless an accepted read holds that bank, in which case it waits in
+the register. A unit whose flow already holds 12 units is dropped from the
+register and counted, and the unit-dropped event is raised.
 
-A read request {flow, lap, entry} is answered two cycles after it is
-accepted, with the unit and an error flag. The flag is set when a byte parity
-differs or the stored lap is not the lap that the request expects. The error
-is counted as an event, and the unit is still used. A free {flow, count}
-advances the head by count, and a lookup returns the flow's head and held
-count one cycle after the request.
+A read is never made to wait for a bank. It is refused instead before the
+queue can overflow: ``rd_ready`` is low after an edge that leaves 12 units in
+the queue, or 11 when that edge also accepted a read. The
+queue therefore holds at most 12 units and never loses one. A read request
+{flow, lap, entry} is answered as Section 2.3 describes. The error flag is set
+when a byte parity differs or the stored lap is not the lap that the request
+expects. A free {flow, count} advances the head by count on the next edge, and
+a lookup returns the flow's head and held count one cycle after the request.
 
 3.5 Calendar and scheduler
 --------------------------
@@ -213,14 +245,22 @@ otherwise, where bitrev4 reverses the four bits. Over 16 multiframes flow_a
 gets share of the slot's 16 frames and flow_b the other 16 - share. A half-word
 with flow_a = flow_b gives the whole slot to one flow.
 
-A slot tick comes every 22 core cycles while the engine is enabled. The
-scheduler issues one frame per slot and never has more than one frame
-outstanding. A slot waits until the frame builder reports that the previous
-frame's units are read and freed. A tick that comes while a slot waits is
-held, and at most one tick is held. The slot counter advances only when its
-frame issues, so no slot is skipped. The calendar alone chooses the flow. A
-slot that names a disabled flow still sends a frame, with data while that
-flow holds units and stuff once it is empty.
+A tick counter runs from 0 to 21 in the cycles with the engine enabled, and
+each pass through 21 is a slot tick. The scheduler issues one frame per tick
+and never has more than one frame outstanding. For each slot it reads the
+calendar word, chooses the flow, reads the rate word and the egress context,
+forms the rate bytes, and then waits for the previous frame to be done. It
+samples the flow's held units at tick count 18, four cycles before the tick,
+or as soon as the previous frame is done when that comes later. The frame
+issues on the tick, or at once when the tick is already held. A tick that
+comes while a slot waits is held, and at most one tick is held. The slot
+counter advances only when its frame issues, so no slot is skipped. The
+calendar alone chooses the flow. A slot that names a disabled flow still sends
+a frame, with data while that flow holds units and stuff once it is empty.
+
+The sample point matters to the buffer bound of Section 8.4. A unit written
+just after the sample waits for the next frame of its flow, so the held count
+is taken as late as the data count arithmetic allows.
 
 3.6 Sigma-delta data count
 --------------------------
@@ -235,7 +275,8 @@ offset s (0 to 256) in the head unit, bits 25:9 the accumulator A (9.8 fixed
 point, 0 to 184.0) and bits 41:26 the sequence number. Software writes it
 before the flow is first served.
 
-At issue for flow f, with u units held, the scheduler computes the following.
+At issue for flow f, with u units held at the sample, the scheduler computes
+the following.
 
 * Held bytes H = floor((257u - s) / 8), taken as 0 when negative.
 * Data count D = min(floor((A + R) / 256), 184, H), where A and R are in
@@ -246,7 +287,7 @@ At issue for flow f, with u units held, the scheduler computes the following.
 * seq' = seq + 1. The frame carries the old sequence number.
 
 The context is written back at issue, before the next slot can issue. Because
-only one frame is outstanding and its units are freed before the next issue,
+only one frame is outstanding and its units are freed before the next sample,
 the same bytes can never be promised to two frames.
 
 3.7 Frame format
@@ -273,16 +314,27 @@ byte bit 0. The remaining bytes up to 191 are stuff (0x00).
 3.8 Frame builder and server FIFO
 ---------------------------------
 
-For each issued frame the builder sends beat 0 (header and the first 8 data
-bytes) and beats 1 to 11 (16 bytes each), at up to one beat per cycle. It reads
-units from the head entry onward at least two units ahead of the packer, so a
-one-cycle bank wait costs no beat. After the unit holding the last data byte is
-read it frees k units and reports the frame done.
+The builder takes a frame only when the previous one is fully read and
+sequenced. It reads exactly the frame's units, k plus one more when the last
+data byte ends inside a unit, from the head entry onward into a ring of four
+units, so it reads up to four units ahead of the packer and never past the
+frame. When the last request is accepted it sends the free of k units and
+reports the frame done in the same cycle, and the head moves on the edge that
+ends them. The scheduler's next sample comes at least one cycle after that
+edge, so it sees the new head.
+
+The builder sends beat 0 (header and the first 8 data bytes) and beats 1 to 11
+(16 bytes each), at up to one beat per cycle, through a two-stage shifter and
+an output register. A beat waits for its two units, and beat 0 also waits for
+those of beat 1, so a late unit at the start delays the whole frame instead of
+opening a gap inside it.
 
 The server FIFO holds 16 words of {sof, data[127:0]} in flops, which are not
-reset, and passes its pointers between the domains in Gray code. The otn side starts a frame only
-when all 12 of its beats are stored. Inside a frame ``server_valid`` stays high
-until the last beat is taken, and ``server_ready`` only stalls it.
+reset, and passes its pointers between the domains in Gray code. The otn side
+starts a frame only on a start word with all 12 beats stored and no other
+start word among them, and it steps past any other word. Inside a frame
+``server_valid`` stays high until the last beat is taken, and
+``server_ready`` only stalls it.
 
 3.9 Bank switch
 ---------------
@@ -301,9 +353,10 @@ pending switch waits for the first slot 0 after the engine is enabled.
 4. Memories
 ===========
 
-Every engine has twelve macros, so four engines have 48. All are on the
-ungated core clock with their chip and write enables as the only enables, and
-none is reset. The table below lists their use, address and word.
+Every engine has twelve macros, so the two engines built have 24 (48 at four
+engines). All are on the ungated core clock with their chip and write enables
+as the only enables, and none is reset. The table below lists their use,
+address and word.
 
 ===============  ==================  ===  ==============  =============  =====================================
 Use              Macro               No.  Size (um)       Address        Word
@@ -316,12 +369,16 @@ Rate table       fakeram7_128x64     1    16.72 x 21.6    {bank, flow}   {0[63:2
 Egress contexts  fakeregfile_64x64   1    8.36 x 28.0     flow           {0[63:42], seq, A, s}
 ===============  ==================  ===  ==============  =============  =====================================
 
-The macros cover 44,611 um2. Their timing views are typical only (218 ps read
+An engine's macros cover 11,153 um2, so the block's 24 cover 22,306 um2
+(44,611 um2 at four engines). Their timing views are typical only (218 ps read
 access), so sign-off applies a 10% derate to them, and every figure that
 depends on them is an estimate. The calendar macro has no write mask, so a
-calendar write is a read-modify-write of the 32-bit word in the scheduler. The
-scheduler's own accesses win the tables, and a table access from the
-registers completes within 8 core cycles.
+calendar write is a read-modify-write of the 32-bit word in the scheduler.
+The scheduler's own accesses win the tables, and each holds a macro for one
+cycle per slot, so a table access from the registers is delayed by at most one
+cycle. Against a plain register, a table command holds the register access
+4 core cycles longer for a rate or context write, 6 for a table read and 7 for
+a calendar write, so every table access completes within 8 core cycles.
 
 5. Clocks and resets
 ====================
@@ -344,9 +401,14 @@ Clock          Period       Uncertainty     Reaches
 Each domain root is the output of its ``imp_clock_mux``, which selects
 ``clk_scan`` when ``test_mode`` is 1. The clock gates are ``ICGx1_ASAP7_75t_R``
 behind ``imp_clock_gate``, with the test enable on ``scan_en``. There is one
-per engine (engine enable, and open while a table access or a switch request
-waits), eight per engine for the ingress rate copies (eight flows each, both
-banks) and sixteen per engine for the FIFO words.
+per engine, open while the engine is enabled or the core domain is in reset.
+Eight per engine clock the ingress rate copies (eight flows each, both
+banks), open for a rate write to their group or in reset. Sixteen per engine
+clock the FIFO words, open for a write to their word, and in reset only while
+the otn side holds too, so that a core reset alone leaves the stored frames in
+place. The engine's lane register, the scheduler's table port, bank flag and
+macro pins, and every macro run on the ungated clock, so table accesses and
+bank switch requests work while the engine is disabled.
 
 5.2 Reset
 ---------
@@ -359,14 +421,17 @@ a synchronous reset, so the reset fanout is timed as data. ASAP7 scan flops
 have no asynchronous reset, which this also suits. The synchronizer output is
 held inactive while ``test_mode`` is 1. Every clock gate is open while its
 domain is in reset, so that no flop behind a closed gate misses its reset.
+The FIFO words are the one exception, because their storage is not reset.
 Macros are never reset, because provisioning writes every table entry that a
 flow uses.
 
 Where two domains depend on each other (core and fab, core and otn), each
-receives the other's synchronized reset level through a two-flop ``imp_sync``
-on its own clock, so no reset indication asserts asynchronously into live
-logic. The resetting side keeps its pointer and handshake outputs steady
-until the other side has seen the indication.
+receives the other's synchronized reset level, and its handshake or hold
+level, through a two-flop ``imp_sync`` on its own clock. The synchronizers of
+the server FIFO are never reset, so each side always sees the other's live
+level. No reset indication asserts asynchronously into live logic, and the
+resetting side keeps its pointer and handshake outputs steady until the other
+side has seen the indication.
 
 5.3 Reset of one domain alone
 -----------------------------
@@ -377,32 +442,85 @@ below.
 
 **Core domain.** Every core flop returns to its reset value: engines disabled,
 flow enables, counters, events and interrupt enables cleared, active bank 0,
-slot and multiframe counters 0, tokens, fill counts and pointers 0, write
-queue empty, rate copies 0. The tables keep their contents. Client blocks are
-ignored. An AHB access to an engine register gets an ERROR response while the
-fab side sees the core in reset, including one already waiting when the
-indication rises. The otn side finishes the frame it has started, whose beats
-are all stored, and drops the whole frames it has not started. After the core
-leaves reset it writes nothing into the FIFO until the otn side reports that
-its started frame has ended and the FIFO is empty. Software must then rewrite
-the egress context of each flow (offset 0) and its rate table rows in both
-banks, which restores the rate copies, before it enables the engine.
+slot, tick, refill and multiframe counters 0, tokens, fill counts and pointers
+0, write queue empty, rate copies 0. The tables keep their contents, and so do
+the FIFO words and the FIFO's write pointer. Client blocks are ignored. An AHB
+access to an engine register gets an ERROR response while the fab side sees
+the core in reset, including one already waiting when the indication rises.
+The otn side finishes the frame it has started, whose beats are all stored,
+then flushes the frames it has not started (Section 5.4). After the core
+leaves reset it writes nothing into the FIFO until the otn side reports the
+flush done. Software must then rewrite the egress context of each flow
+(offset 0) and its rate table rows in both banks, which restores the rate
+copies, before it enables the engine.
 
 **Otn domain.** ``server_valid`` falls at the first ``clk_otn`` edge of the
-reset and stays low, so a frame being sent is cut short. The core side, on
-seeing the indication, drops the frame it is building and every frame it
-builds until it sees the otn domain out of reset, and counts each as a dropped
-frame. Each dropped frame has already advanced its flow's context, so its data
-bytes are lost and its sequence number is missing at the receiver. Both sides
-then start from an empty FIFO, and the first frame sent is a whole frame built
-after the reset.
+reset and stays low, so a frame being sent is cut short. While the core side
+sees the otn side's hold, which rises with the reset and falls only once the
+otn side has flushed after it, it discards every beat with ``fifo_ready``
+high. Every frame built in that time is dropped whole, sets EVENT[3] and still
+frees its units. Each dropped frame has already advanced its flow's context,
+so its data bytes are lost and its sequence number is missing at the receiver.
+Both sides then start from an empty FIFO, and the first frame sent is a whole
+frame built after the reset.
 
 **Fab domain.** The AHB slave returns to idle with ``ahb_hreadyout`` high,
-OKAY and ``ahb_irq`` low. The core side returns its handshake to idle and drops
-a request in flight. A write in flight may or may not take effect, and no
+OKAY and ``ahb_irq`` low. The core side of the bridge lets an access in
+progress finish without an acknowledge and takes no new request while it sees
+the fab side in reset. A write in flight may or may not take effect, and no
 spurious access happens. Traffic in every engine is unaffected.
 
-5.4 Clock-domain crossings
+5.4 Server FIFO handshake
+-------------------------
+
+The two sides of each server FIFO agree through three levels: the core side's
+hold, the otn side's hold and the otn side's drained report. Each crosses
+through two flops, and a side reacts to the levels as it sees them.
+
+The core side has three states. In run it writes beats. It enters hold at a
+core reset, and from run or release whenever it sees the otn side's hold.
+While it sees the otn hold it flushes, which drops the frame being built. It
+moves from hold to release when it sees the drained report with no otn hold,
+and from release to run when it sees the report cleared. It writes only in
+run, so no word changes while the otn side may be stepping over it.
+
+The otn side has two states. In run it starts whole frames. When it sees the
+core hold it finishes the frame in progress and enters drain. An otn reset
+also puts it in drain, raises its own hold and clears its report. In drain,
+while it sees the core hold, it steps the read pointer one Gray code per cycle
+until it meets the write pointer. Once they meet, with the write pointer
+stable and, after its own reset, seven cycles passed, it sets the drained
+report and drops its hold on the next cycle. When it sees the core hold fall it
+clears the report and returns to run.
+
+The seven cycles after an otn reset give the core side time to see the new
+hold and the cleared report before a new report can come. Without them two
+otn resets close together let the core side pair the fall of the second
+hold with the report of the first, and release while the otn side still
+flushes. The write pointer is cleared only while the core side is in reset
+and sees the otn side in reset, and the read pointer only in the converse
+case, so a reset of one side alone never moves a pointer that the other side
+follows. After a reset of both, the seven cycles also cover the cleared write
+pointer's crossing.
+
+5.5 Configuration bridge
+------------------------
+
+An engine access crosses from ``clk_fab`` to ``clk_core`` as a four-phase
+handshake. The fab side raises the request at the end of the first
+data-phase cycle, with the access held stable in flops that are not reset, and keeps it until it
+sees the acknowledge. The core side copies the access, pulses the engine's
+request, takes its response and raises the acknowledge, then lowers it once
+it sees the request low. A new access waits until the previous acknowledge is
+seen low. At the nominal clocks an engine register takes 5 wait states, and
+one more when the bridge is still returning to idle from the previous engine
+access. A table command adds its table access: 6 wait states for a rate or
+context write, 7 for a table read or a calendar write, and one more when the
+scheduler holds the macro. Global registers take none. The interface
+specification, section 9, states the responses and the first access after
+each reset.
+
+5.6 Clock-domain crossings
 --------------------------
 
 Every crossing uses one listed scheme, as follows.
@@ -410,16 +528,54 @@ Every crossing uses one listed scheme, as follows.
 * Server FIFO pointers, core to otn and back, in Gray code through two flops.
   The FIFO words are read on the otn side only after their write pointer has
   crossed, so they take the same bound and no synchronizer.
-* Config bridge request and acknowledge, with address and data held stable
-  while the request crosses.
+* Server FIFO levels: the core side's reset and hold toward otn, the otn
+  side's reset, hold and drained report toward core, through two flops.
+* Config bridge request and acknowledge, with the access and the response
+  held stable while they cross.
 * Interrupt level of each engine, core to fab, through two flops.
-* Reset indications, core and fab in both directions, core and otn in both
-  directions, through two flops.
+* Reset indications between core and fab in both directions, through two
+  flops.
 
 Each is bounded by ``set_max_delay -ignore_clock_latency`` at the smaller of
 the two clock periods (0.640 ns for every crossing here) and by
 ``set_false_path -hold``, because a Gray pointer may change on every source
 edge.
+
+5.7 Protocol and pipeline models
+--------------------------------
+
+Two small models check the design's protocol at the smallest size at which
+requests collide. The message model runs one engine with two flows of two
+units, two slots in two banks, two-beat frames and a FIFO of one frame,
+through bank switches and resets of the core and otn domains. The pipeline
+model runs the ingress, transcoder and flow buffer cycle by cycle for two
+flows with three entries each and a write queue of two, in two parts that
+meet at the write queue. The message model leaves out idle deletion, grouping,
+the write queue and port timing, and the pipeline model leaves out the rate
+copies, the bank switch, laps and parity, and the extra lane stage. The
+decisions that they fixed are listed below with what the RTL does.
+
+==  ====================================================================  ========================================================================
+No  Decision                                                              RTL
+==  ====================================================================  ========================================================================
+1   One frame outstanding, a tick during the wait held                    As modelled (Section 3.5)
+2   Data count capped at the held bytes, shortfall kept in A              As modelled (Section 3.6)
+3   Bank flip before slot 0 is read                                       As modelled (Section 3.9)
+4   The free is applied before the next lookup sees the flow              Free and done leave together, the sample comes a cycle after the head moves
+5   The builder reads only the frame's units                              As modelled, k units plus the partial one (Section 3.8)
+6   Frames built while the otn side is seen in reset are dropped whole    As modelled, and their units are still freed
+7   Software rewrites every context after a core reset                    As modelled (interface specification, section 11.2)
+8   The otn side finishes a started frame through a core reset            As modelled
+9   Core side writes only while the otn side does not flush               As modelled, writes only in run (Section 5.4)
+10  A core reset during a release lets the release finish first           The hold rises at once. The report stays true, since no word is written outside run and the write pointer survives
+11  After its reset the otn side waits for the core side to see its hold  Drain waits seven cycles and for the core hold (Section 5.4)
+12  Each context loop merges the previous cycle's writes to that table    Tokens take both the block and the refill write. Fill counts need none. The tail chains from the bank write register
+13  A read wins its bank, and a full write queue refuses the read         The read is refused one cycle earlier, at 12 entries or 11 with a read just accepted (Section 3.4)
+14  A slot read that shares its edge with a write takes the held word     As modelled (Section 3.3)
+==  ====================================================================  ========================================================================
+
+``make model`` runs both models outside continuous integration, each within
+five minutes.
 
 6. Modes and test
 =================
@@ -430,11 +586,12 @@ synchronizers are held inactive.
 
 Full scan uses the ASAP7 scan flops, swapped in after the floorplan and
 stitched by location after global placement into 40 chains
-(``SCAN_CHAINS``) of at most 1,000 flops. A chain never mixes clock domains,
-so shift needs no lockup latch, and no chain ends on the first flop of a
-synchronizer. A chain enters each scheduled-offset group once. The scan ports
-are in the RTL, with ``scan_out`` tied low until stitching, so that the views
-and the RTL agree. At 200 MHz a full chain loads in 5 us.
+(``SCAN_CHAINS``) of at most 1,000 flops. Run R02 gave a longest chain of 665
+flops. A chain never mixes clock domains, so shift needs no lockup latch, and
+no chain ends on the first flop of a synchronizer. A chain enters each
+scheduled-offset group once. The scan ports are in the RTL, with ``scan_out``
+tied low until stitching, so that the views and the RTL agree. At 200 MHz a
+full chain loads in 5 us.
 
 7. Floorplan and power
 ======================
@@ -442,50 +599,81 @@ and the RTL agree. At 200 MHz a full chain loads in 5 us.
 7.1 Outline
 -----------
 
-The core area is the synthesized cell area, scan flops included, plus the
-macro area, divided by the starting utilization of 0.66. With about
-15,000 um2 of cells and 44,611 um2 of macros this is about 90,300 um2. The
-outline is wider than tall, about 350 x 258 um (1.36:1), because each quadrant
-must hold a row of three banks with their pin channels. The floorplan script
-takes the outline from the synthesized netlist, so the figure follows the
-measured cell area.
+The core area is the synthesized cell area, with every flop counted as its
+scan twin, plus the macro area, divided by the starting utilization of 0.66.
+The floorplan script takes the outline from the synthesized netlist, so the
+figure follows the measured cell area. At two engines the core is square, and
+run R02 gave a die of 244.6 x 244.6 um at 0.660 starting utilization. The
+plan's 214 um square rested on a cell estimate that the first synthesis
+exceeded (run R01). At four engines the core aspect is 1.36, about 350 x
+258 um.
 
-7.2 Quadrants and macro rows
-----------------------------
+7.2 Macro rows
+--------------
 
-Each engine owns one quadrant of about 175 x 129 um: engine 0 south-west,
-engine 1 south-east, engine 2 north-west, engine 3 north-east. A quadrant has
-one macro row along the die's south or north edge. The row runs outward from a
-17 um gap at the middle of the edge. It holds two columns of side macros (two
-stacked and one) with 4.5 um channels, then the three banks, each followed by
-a 10 um channel on its pin edge. The channels run from the die edge into the
-central band, so that a bank's 523 pins leave on the vertical layers of its
-channel (M3, M5, M7) rather than across the bank. A row is about 157 um long.
+At two engines, engine 0 takes the south half and engine 1 the north half.
+Each engine has one macro row along its die edge, split across a 17 um gap at
+the middle of the edge, in the order below from the gap outward.
 
-The four register files, the calendar and the rate table stand in the
-central band beside the channel mouths, never across them, in data-flow
-order. Inside a quadrant the logic runs west to east as ingress and
-transcoder, buffer channels, scheduler, frame builder and FIFO. The central
-band, about 86 um tall, holds most of the logic and the clock trunk. The lanes
-of engines 1 and 3 cross the western quadrant, and the FIFO writes of engines
-0 and 2 cross the eastern one, each through one register at mid-span. The AHB
-slave and the config bridge sit in the 17 um gap at the middle of the south
-edge. At ``NUM_ENGINES`` = 2 the engines take the south and north halves, each
-with a full-width macro row, in a square of about 214 um.
+=====  ============================================================================================
+Side   Columns from the gap outward
+=====  ============================================================================================
+West   Bank with its pins toward the gap, then a second bank with its pins toward the gap
+East   Bank with its pins toward the gap, then the calendar over one side macro, then two stacked side macros
+=====  ============================================================================================
+
+Each bank has a 10 um channel on its pin edge, and each side column a 4.5 um
+channel. The channels of the two inner banks meet in the gap, so no write or
+read bus crosses a bank. The banks are turned so that their read data faces
+the central band, where the three banks' read data merge. The calendar is
+stacked over the single side macro, since at 42 um tall it would otherwise
+close half of the band. A row is about 84.3 um deep, which in the die of run
+R02 leaves a central band from 86.4 to 158.2 um. Run R02 chose this arrangement: against a
+full-width row of three banks, M6 use fell from 46% to 30% and the global
+route overflow from 33 edges to none.
+
+The three slot files, the egress context file and the rate table stand in the
+band, on the band side of the bank bodies, west to east in data-flow order,
+at most two to a bank. The first stands at the end of its bank beside that
+bank's channel mouth, with its pins toward it, and the second back to back
+with it, so no macro blocks a channel mouth or faces another's pins. Inside an
+engine's half the logic runs west to east as ingress and transcoder, buffer
+channels, scheduler, frame builder and FIFO, and the central band holds most
+of it and the clock trunk. The lane of engine 1 crosses engine 0's area
+through one register stage. The AHB slave and the config bridge sit in the
+17 um gap at the middle of the south edge.
+
+At four engines each engine owns one quadrant (0 south-west, 1 south-east,
+2 north-west, 3 north-east), with one row running outward from the gap on its
+side: the calendar column, the side column, then three banks with their pins
+away from the gap.
 
 7.3 Pins
 --------
 
 Pins are grouped by interface, one edge per group, in the order below. Within a
-port the bits run from index 0 upward, and the lanes run from 0 to N-1.
+port the bits run from index 0 upward, and the lanes run from 0 to N-1. Each
+edge's pins are spread evenly over their span, each on a track of its layer
+and at least two tracks from the previous pin on that layer.
 
 =======  ========  ==========================================================================
 Edge     Layers    Order
 =======  ========  ==========================================================================
 West     M4        Central band, south to north: lanes 0 to N/2-1, then ``clk_core`` and ``rst_core_n``, then the other lanes, each as ``client_valid``, ``client_flow``, ``client_block``
 East     M4        Central band, south to north: slices 0 to N/2-1, then ``clk_otn`` and ``rst_otn_n``, then the other slices, each as ``server_valid``, ``server_sof``, ``server_ready``, ``server_data``
-South    M5, M7    17 um gap, west to east: ``clk_fab``, ``rst_fab_n``, AHB inputs, AHB outputs, ``test_mode``, ``scan_en``, ``clk_scan``, ``scan_in``, ``scan_out``
+South    M5, M7    17 um gap, west to east, alternating layers: ``clk_fab``, ``rst_fab_n``, AHB inputs, AHB outputs, ``test_mode``, ``scan_en``, ``clk_scan``, ``scan_in``, ``scan_out``
 =======  ========  ==========================================================================
+
+The pin counts at two engines follow from the port widths, as listed below.
+
+=======  ====================================================================  =====
+Edge     Ports                                                                 Pins
+=======  ====================================================================  =====
+West     2 lanes of 1 + 6 + 66, clock and reset                                148
+East     2 slices of 1 + 1 + 1 + 128, clock and reset                          264
+South    Fab clock and reset 2, AHB inputs 63, outputs 35, test 3, scan 80     183
+Total                                                                          595
+=======  ====================================================================  =====
 
 Every port is driven by BUFx4_ASAP7_75t_L and loaded with 5 fF in the
 constraints. Port delays count from the mean clock arrival at the registers.
@@ -494,45 +682,85 @@ constraints. Port delays count from the mean clock arrival at the registers.
 -------------------------
 
 Signals use M2 to M7, and macros block M1 to M4. Over the banks, M6 is the only
-horizontal signal layer. M8 and M9 carry power only. The grid has M1 and M2
-rails, straps on M5 (5.4 um pitch) and M6 (10.8 um pitch) that reach the rails
-and the macro supply pins, and main straps on M8 and M9 at a 25 um pitch. The
-block is fed from the chip's bumps on the M9 straps, one VDD and one VSS site
-per 50 um square, which is about 35 pairs over the die.
+horizontal signal layer. M8 and M9 carry power only, and M7 carries signals
+only. The grid is listed below.
+
+=========  ===========  ========  ===================================================
+Layer      Width (um)   Pitch     Role
+=========  ===========  ========  ===================================================
+M1, M2     0.018        rows      Rails along the cell rows
+M5         0.12         5.4 um    Local straps, down to the rails and onto the macros' M4 supply pins
+M6         0.288        10.8 um   Local straps
+M8         1.6          21.6 um   Main straps, between the M6 pairs
+M9         1.6          25 um     Main straps, fed from the bumps
+=========  ===========  ========  ===================================================
+
+M6 reaches M9 by stacked vias of two cut columns, which keeps their M7
+landing narrow and the M7 tracks under an M9 strap free. The block is fed from
+the chip's bumps on the M9 straps, one VDD and one VSS site per 50 um square.
+At 244.6 um that is 5 x 5 squares of 48.9 um and 25 pairs, each on the strap
+of its net nearest the square's centre. The sign-off power sources
+(``signoff/imp_top.power.toml``) are generated from the final DEF by
+``scripts/bump_sources.py``, which finds the M9 straps by query.
 
 Static IR drop must stay within 3% per rail at the power of the workload run.
 The macros are taken at 4 mW for each 256x256 bank and 1 mW for each other
-macro at full load, 21 mW per engine and 84 mW in all. These are estimates.
-The logic power comes from the activity of the workload run.
+macro at full load, 21 mW per engine and 42 mW for the two engines. These are
+estimates. The logic power comes from the activity of the workload run.
 
 7.5 Clock tree
 --------------
 
-``clk_core`` enters at the middle of the west edge, runs on an M6/M7 trunk to
-the die centre and splits into an H-tree to the four quadrant taps. Its
-insertion delay is at most 380 ps and its unscheduled skew at most 60 ps at the
-slow corner. The insertion budget is set by segment, as follows.
+``clk_core`` enters at the middle of the west edge. Its test mux stands at the
+pin, one buffer there drives an M6/M7 trunk along the west-east centre line,
+and the trunk ends in one tap per engine, each placed up to 10 um from the die
+centre toward its engine's sinks. Shared logic hangs on the nearest tap. The
+tree of each engine is built below its tap. Insertion delay is at most 380 ps
+and unscheduled skew at most 60 ps at the slow corner. The insertion budget is
+set by segment, as follows.
 
 ===========================================  ======
 Segment                                      Budget
 ===========================================  ======
 Test clock mux                               40 ps
-Trunk and H-tree to the quadrant taps        110 ps
-Quadrant tree with its clock gate            200 ps
+Trunk to the engine taps                     110 ps
+Engine tree with its clock gate              200 ps
 Base insertion                               350 ps
 ===========================================  ======
 
-Macro clock pins are hung on the quadrant taps ahead of the local levels, so
-their offsets are early by construction. Late offsets go only on listed loop
-flops, each with its hold cost, and never take a sink past 380 ps. Each offset
-is at most 120 ps and within 15 ps of its planned value after routing, and the
-table of offsets is kept with the clock tree. ``clk_otn`` has a short spine
-along the east edge and ``clk_fab`` a small tree at the south middle.
+The macro clock pins are taken off the clock before the tree is built and hung
+on their engine's tap afterwards, through one head buffer per engine and one
+leaf buffer per macro. They skip the tree's levels, so their offsets are early
+by construction. Late offsets were allowed on listed loop flops, and none is
+used. The committed offset table lists the groups below, each with its reason
+and hold cost, against the mean arrival at the core clock's registers.
+
+================  ======  ==================================================================
+Group             Offset  Reason
+================  ======  ==================================================================
+Unit banks        -30 ps  Read data to the builder's unit registers, from the write side's margin
+Side words        -30 ps  Read with their bank, so the parity and lap check sees both at once
+Calendars         -30 ps  Slot word to the share comparison and the issue decision
+Rate tables       -30 ps  Rate word to the sigma-delta adder
+Slot files        -50 ps  In the band beside the taps, early with no delay cell
+Egress contexts   -30 ps  Context read to the data count and offset arithmetic
+================  ======  ==================================================================
+
+Delay cells placed ahead of a macro's leaf buffer bring each macro to its
+planned offset, within 8 ps at the clock tree stage and again after routing.
+The project's clock check measures, on the clock tree or routed database with
+its parasitics, the largest insertion delay (at most 380 ps), the skew of the
+unscheduled clock pins (at most 60 ps), each scheduled offset (at most
+120 ps) and its distance from the plan (at most 15 ps). It fails when the tree
+is not built, when a group matches no clock pin or a pin matches two, or when
+the table cannot be read. It also writes the hand-off table of planned
+against routed offsets. ``clk_otn`` and ``clk_fab`` have small trees from
+their pins on the east and south edges.
 
 Every offset costs hold at the fast corner and in shift, where all domains run
 on ``clk_scan``. Each macro input already needs about 50 ps of hold, and 10 ps
-of late clock on every macro costs about 140 um2 of hold buffers, against a
-budget of 7% of cell area (about 1,050 um2).
+of late clock on every macro costs about 140 um2 of hold buffers, so early
+macro offsets save hold buffers. The budget is 7% of cell area.
 
 8. Sizes and margins
 ====================
@@ -553,12 +781,14 @@ them are in any one bank. At most four frames read units within 64 cycles
 (three slot ticks and the frame in progress). So at most 4 x 3 = 12 reads can
 win against the writes of the longest same-bank burst.
 
-Each winning read leaves one more unit in the queue, and the queue has 12
-entries. It therefore never fills during a burst, and a read never waits for a
-write. The full-queue rule only acts beyond this bound. There the write wins,
-so the queue can never overflow and no unit is lost in it, and a read waits
-only while the queue stays full, which needs a unit in every cycle, at most
-the 52 cycles left of the longest run.
+Each winning read holds one write back by a cycle, which leaves one more unit
+in the queue while a unit arrives in every cycle. After eleven winning reads
+the queue holds 11 units, and from then on a read is refused in the cycle
+after another is accepted. After the twelfth it holds 12, and reads are
+refused until the burst ends and the queue drains. Reads therefore wait only
+near the end of the worst burst. The queue can never exceed 12 entries, so
+no unit is lost in it, and beyond this bound the refused reads are the only
+effect.
 
 8.2 Server FIFO depth
 ---------------------
@@ -578,20 +808,27 @@ to 3.43 ns toward otn (with the start register) and 1.28 to 1.92 ns toward
 core, 4.5 ns on average. The margin is 0.5 ns per frame on average, so any
 further register in the pointer path must be matched by a deeper FIFO.
 
-A one-cycle bank wait costs no beat, because the builder reads two units (four
-beats) ahead. Even when it delays the last beat of a frame it costs 0.64 ns
-once, and the following frames recover it from the 0.5 ns margin.
+A one-cycle bank wait costs no beat, because the builder's ring holds up to
+four units, two beats' worth ahead of the packer. Even when a wait delays the
+last beat of a frame it costs 0.64 ns once, and the following frames recover
+it from the 0.5 ns margin.
 
 8.3 High mark
 -------------
 
-The high mark of 8 units leaves 4 units of room. That room covers the units of
-a flow already past the idle decision when the mark rises: at most one in the
-pipeline and three in the write queue. A flow whose excess over its service is
+The high mark of 8 units leaves 4 units of room for the units of a flow
+already past the idle decision when the mark rises. The decision sees the
+mark two cycles after the held count reaches 8, and a unit reaches its bank
+four cycles after the decision on its last block, plus its wait in the write
+queue. One flow completes at most one unit in four cycles, so 6 + Q cycles
+hold at most ceil((6 + Q) / 4) of its units, and the room covers a queue wait
+Q of up to 10 cycles. A longer wait needs a backlog of more than 10 units,
+which Section 8.1 allows only near the end of a burst of 64 flows in phase,
+in which each flow has a single unit. A flow whose excess over its service is
 idle blocks therefore settles at the high mark and never loses data.
 
-8.4 Calendar shares for unequal flows
--------------------------------------
+8.4 Calendar shares and service gaps
+------------------------------------
 
 Whole slots give a granularity of 408.4 Mb/s, and rounding each of 64 unequal
 flows up to whole slots can cost up to 64 slots, far more than the 10.2 spare.
@@ -608,52 +845,73 @@ One block per cycle (r = 1024) gives q = 3,934 sixteenths (245.9 slots) and
 R = 183.96 bytes. Software lays the flows' sixteenths over the slots so that a
 slot holds at most two flows, and the sum over an engine must not exceed 4,096.
 
+The buffer bound is set by the time a unit can wait. A unit written just after
+a frame's sample waits for the next frame of its flow to issue and then for
+that frame's free. Let G be the longest gap in core cycles between two frames
+of a flow, and L the sample-to-issue time (4 cycles) plus the issue-to-free
+time, which the groups run measured at 10 to 15 cycles in all. Eleven units of
+room, one being kept for the partly sent head unit, require the rule below.
+
+  (G + L) x r <= 45,056
+
+A flow that owns every slot (G = 22) at r = 1024 meets the rule for any L up
+to 22 cycles, and the groups run saw its peak at 11 of 12 units, a margin of
+one unit. A foreign slot between two of its own (G = 44) breaks the rule at
+that rate. Before the sample was
+moved to tick count 18, the held count was taken two cycles after the free,
+L reached a whole slot more, and the same flow dropped units (design review,
+case R2-6).
+
+The rule counts kept blocks at the rate r. Data blocks are never deleted, so
+a flow that sends data faster than r stays within eleven units only where the
+calendar serves it faster than r, which the rounding of q and R up gives as
+slack. A flow served without such slack needs idle blocks in its traffic for
+the ingress to delete.
+
 A flow with j sixteenths of one shared slot (j from 1 to 15) is served in the
 multiframes where bitrev4(mf) is below j, or for flow_b at or above 16 - j.
 The bit-reversed order spreads these evenly, and the longest run of missed
 multiframes is 16 / 2^floor(log2 j) - 1, as listed below. Over its longest gap
-the flow receives j x (missed + 1) / 16 frames' worth of data at R. At R = 184
-bytes the worst case (j = 15) is 1.875 frames, 345 bytes or 10.7 units, which
-with the partly sent head unit stays within twelve. A plain counter order would
-give flow_a with j = 8 a gap of 8 multiframes and 4 frames of data, which
-overflows.
+plus L the flow receives about j x (missed + 1) / 16 frames' worth of data at
+R, since L adds less than a hundredth of a unit. At R = 184 bytes the worst
+case (j = 15) is 1.875 frames, 345 bytes or 10.75 units, within eleven. A
+plain counter order would give flow_a with j = 8 a gap of 8 multiframes and 4
+frames of data, which overflows.
 
 ==========  ==================  ================  ==================
 j           Longest missed run  Data in the gap   Units at R = 184
 ==========  ==================  ================  ==================
-1           15                  1.00 frame        5.7
-2, 3        7                   up to 1.50        up to 8.6
-4 to 7      3                   up to 1.75        up to 10.0
-8 to 15     1                   up to 1.875       up to 10.7
+1           15                  1.00 frame        5.73
+2, 3        7                   up to 1.50        up to 8.60
+4 to 7      3                   up to 1.75        up to 10.03
+8 to 15     1                   up to 1.875       up to 10.75
 ==========  ==================  ================  ==================
-
-The general rule covers every flow. Let G be the longest gap in core cycles
-between two frames of a flow. Eleven units of room, one being kept for the
-partly sent head unit, require G x r <= 45,056. A full lane (r = 1024) allows a
-gap of 44 cycles, two slots.
 
 8.5 Loss-free bank switch
 -------------------------
 
-A switch is loss-free for a flow when the gap from its last frame under the
-old tables to its first frame under the new ones also meets G x r <= 45,056,
-with r the larger of the two rates. Software places each flow's first slot in
-the new calendar early enough for this, counting the multiframe counter, which
-runs on across the switch. A flow whose gap is longer loses idle blocks first,
-at the high mark, and loses data only when its data alone exceeds twelve
-units. After a rate increase the held-bytes cap keeps the first frames within
-what the flow holds, and the shortfall stays in the accumulator.
+A switch is loss-free for a flow when the gap G from its last frame under the
+old tables to its first frame under the new ones also meets
+(G + L) x r <= 45,056, with r the larger of the two rates and L as in Section
+8.4. Software places each flow's first slot in the new calendar early enough
+for this, counting the multiframe counter, which runs on across the switch,
+and the 15 cycles of L. A flow at full lane rate must therefore keep a slot in
+every slot time across the switch. A flow whose gap is longer loses idle
+blocks first, at the high mark, and loses data only when its data alone
+exceeds twelve units. After a rate increase the held-bytes cap keeps the first
+frames within what the flow holds, and the shortfall stays in the
+accumulator.
 
 8.6 Beyond the bounds
 ---------------------
 
 Outside these bounds the engine loses data in one way only. When a flow
-already holds twelve units, its next unit is dropped at the bank write,
-counted in CNT_DROPS and reported by the unit-dropped event. Nothing else is
-lost, duplicated or reordered: the write queue cannot overflow, the builder
-only waits, and a late tick is held. A frame that waits longer than a slot can
-lose at most the ticks beyond the one held, which slows the calendar and
-leaves the data in the buffers.
+already holds twelve units, its next unit is dropped at the bank write
+register, counted in CNT_DROPS and reported by the unit-dropped event.
+Nothing else is lost, duplicated or reordered: the write queue cannot
+overflow, the builder only waits, and a late tick is held. A frame that waits
+longer than a slot can lose at most the ticks beyond the one held, which slows
+the calendar and leaves the data in the buffers.
 
 8.7 Other sizes
 ---------------
@@ -667,7 +925,9 @@ Flow buffer                  12 x 257 bit                                   385.
 Token range                  +256 / 16 burst, -1024 / 16 debt               16 / 64 blocks
 Slice frequency tolerance    0.37 ns slack per 14.08 ns slot                2.6 %
 Insertion left for offsets   380 - 350 ps                                   30 ps
-Pipeline slack               8 - 7 cycles                                   1 cycle
-Macro area                   48 macros                                      44,611 um2
-Cells (estimate)             4 x 20,000 + 3,000                             83,000
+Pipeline slack               8 - 7 edges (engine 1: 8 - 8)                  1 / 0 cycles
+Macro area                   24 macros                                      22,306 um2
+Cells, first synthesis       Run R01, two engines                           85,566
+Cells, flow buffer fixed     Run R03, two engines                           89,540
+Cells placed                 Run R02, taps and buffers included             110,389
 ===========================  =============================================  ==============
