@@ -16,6 +16,13 @@ package imp_scoreboard_pkg;
     SWITCH_CLOSING
   } switch_state_t;
 
+  typedef struct {
+    int      flow;
+    int      count;
+    int      number;
+    realtime at;
+  } frame_record_t;
+
   class imp_lane_scoreboard;
     int             lane;
     imp_lane_model  model;
@@ -51,6 +58,8 @@ package imp_scoreboard_pkg;
     // Per flow
     int             next_sequence [FLOWS];
     bit             jump_allowed [FLOWS];
+    int             frames_lost [FLOWS];
+    bit             lost_known;
     int             accumulator [2][FLOWS];
     bit             accumulator_loose [FLOWS];
     byte unsigned   stream [FLOWS][$];
@@ -59,6 +68,12 @@ package imp_scoreboard_pkg;
     bit             searching [FLOWS];
 
     bit             trace;
+
+    // Frames seen while the log is on, and the first offer after an otn reset
+    bit             log_on;
+    frame_record_t  log [$];
+    bit             awaiting_offer;
+    realtime        first_offer;
 
     // Statistics
     longint         frames;
@@ -83,6 +98,9 @@ package imp_scoreboard_pkg;
         end
       end
       trace              = 1'b0;
+      log_on             = 1'b0;
+      awaiting_offer     = 1'b0;
+      first_offer        = 0.0;
       frames             = 0;
       data_frames        = 0;
       data_bytes         = 0;
@@ -113,9 +131,11 @@ package imp_scoreboard_pkg;
       walk_search  = 1'b0;
       core_down    = 1'b0;
       epoch_frames = 0;
+      lost_known   = 1'b0;
       for (int flow = 0; flow < FLOWS; flow++) begin
         next_sequence[flow]         = 0;
         jump_allowed[flow]     = 1'b0;
+        frames_lost[flow]      = 0;
         accumulator[0][flow]    = 0;
         accumulator[1][flow]    = 0;
         accumulator_loose[flow] = 1'b0;
@@ -145,9 +165,12 @@ package imp_scoreboard_pkg;
       switch_state = SWITCH_CLOSING;
     endfunction
 
+    // A second core reset before the engine is provisioned again keeps the first deadline
     function void core_reset_begin(realtime deadline);
-      core_down          = 1'b1;
-      core_down_deadline = deadline;
+      if (!core_down) begin
+        core_down_deadline = deadline;
+      end
+      core_down = 1'b1;
     endfunction
 
     // A frame cut by the otn reset is discarded; frames after it may skip sequence numbers and slots
@@ -161,9 +184,14 @@ package imp_scoreboard_pkg;
       offering       = 1'b0;
     endfunction
 
+    // Frames lost at an earlier otn reset add up until the flow's next frame shows them
     function void otn_reset_end();
-      walk_search = 1'b1;
+      walk_search    = 1'b1;
+      awaiting_offer = 1'b1;
       for (int flow = 0; flow < FLOWS; flow++) begin
+        if (!jump_allowed[flow]) begin
+          frames_lost[flow] = 0;
+        end
         jump_allowed[flow]      = 1'b1;
         accumulator_loose[flow] = 1'b1;
       end
@@ -202,19 +230,67 @@ package imp_scoreboard_pkg;
 
     // Calendar order of frames, with the bank switch allowed only at slot 0; returns the banks whose
     // calendar gives this flow
-    function bit [1:0] walk(int flow);
+    // After an otn reset every slot passed over lost its frame. With one bank and a known calendar
+    // the search stops where the slots passed over for this flow equal its sequence gap, and the
+    // other flows' gaps are then known exactly.
+    function bit [1:0] walk(int flow, int gap);
       bit [1:0] possible;
 
       if (walk_search) begin
         int skipped;
-        skipped = 0;
-        while (skipped < CALENDAR_SLOTS) begin
-          if ((banks[0] && slot_matches(0, slot, multiframe, flow)) ||
-              (banks[1] && slot_matches(1, slot, multiframe, flow))) begin
-            break;
+        int passed [FLOWS];
+        int bank;
+        bit exact;
+        bit found;
+        int start_slot;
+        int start_multiframe;
+
+        bank  = banks[0] ? 0 : 1;
+        exact = banks != 2'b11 && switch_state == SWITCH_NONE;
+        for (int index = 0; index < CALENDAR_SLOTS; index++) begin
+          if (!calendar_known[bank][index]) begin
+            exact = 1'b0;
           end
-          advance_slot();
-          skipped++;
+        end
+        start_slot       = slot;
+        start_multiframe = multiframe;
+        found            = 1'b0;
+        if (exact) begin
+          foreach (passed[index]) begin
+            passed[index] = 0;
+          end
+          skipped = 0;
+          while (skipped < 2 * CALENDAR_SLOTS) begin
+            if (slot_matches(bank, slot, multiframe, flow) && frames_lost[flow] + passed[flow] == gap) begin
+              found = 1'b1;
+              break;
+            end
+            passed[slot_flow(bank, slot, multiframe)]++;
+            advance_slot();
+            skipped++;
+          end
+          if (found) begin
+            foreach (passed[index]) begin
+              frames_lost[index] += passed[index];
+            end
+          end else begin
+            bench_error($sformatf("lane %0d flow %0d: no calendar position after the otn reset gives a gap of %0d",
+                                  lane, flow, gap));
+            slot       = start_slot;
+            multiframe = start_multiframe;
+          end
+        end
+        lost_known = found;
+        if (!found) begin
+          skipped = 0;
+          while (skipped < CALENDAR_SLOTS) begin
+            if ((banks[0] && slot_matches(0, slot, multiframe, flow)) ||
+                (banks[1] && slot_matches(1, slot, multiframe, flow))) begin
+              break;
+            end
+            advance_slot();
+            skipped++;
+          end
         end
         walk_search = 1'b0;
       end
@@ -368,6 +444,7 @@ package imp_scoreboard_pkg;
       bit [1:0] possible;
       bit [1:0] allowed;
       int       limit;
+      int       gap;
 
       frames++;
       epoch_frames++;
@@ -405,10 +482,24 @@ package imp_scoreboard_pkg;
                  lane, $realtime, slot, multiframe, flow, count, number, model.kept_most[flow] / 4,
                  $sformatf("kept, %0d bits received", stream_bits[flow]));
       end
-      possible = walk(flow);
+      if (log_on) begin
+        frame_record_t record;
+        record.flow   = flow;
+        record.count  = count;
+        record.number = number;
+        record.at     = $realtime;
+        log.push_back(record);
+      end
+      gap      = (number - next_sequence[flow]) & 16'hFFFF;
+      possible = walk(flow, gap);
 
+      // After an otn reset the gap is exactly the flow's frames lost, when the walk knows them
+      if (jump_allowed[flow] && lost_known && gap != frames_lost[flow]) begin
+        bench_error($sformatf("lane %0d flow %0d: sequence %0d skips %0d frames, %0d of its slots lost their frames",
+                              lane, flow, number, gap, frames_lost[flow]));
+      end
       if (number != next_sequence[flow]) begin
-        if (jump_allowed[flow] && ((number - next_sequence[flow]) & 16'hFFFF) < 16'h0100) begin
+        if (jump_allowed[flow] && gap < 16'h0100) begin
           stream[flow].delete();
           stream_bit[flow] = 0;
           searching[flow]  = 1'b1;
@@ -418,6 +509,7 @@ package imp_scoreboard_pkg;
         end
       end
       jump_allowed[flow] = 1'b0;
+      frames_lost[flow]  = 0;
       next_sequence[flow]     = (number + 1) & 16'hFFFF;
 
       // Data count bound of the sigma-delta accumulator, kept exactly for each possible bank
@@ -494,6 +586,10 @@ package imp_scoreboard_pkg;
       if (valid && sof && !in_frame && !offering) begin
         offering   = 1'b1;
         offer_time = now;
+      end
+      if (valid && sof && awaiting_offer) begin
+        awaiting_offer = 1'b0;
+        first_offer    = now;
       end
 
       if (valid && ready) begin

@@ -720,7 +720,8 @@ module imp_tb;
 
   // Bring-up of the interface specification, first part: contexts, rate rows of both banks and the
   // calendar. Engines are started after all their tables are written, which keeps the run short.
-  task automatic provision_tables(int engine);
+  // The calendar survives a core reset, so a bring-up after one may leave it as it is.
+  task automatic provision_tables(int engine, bit with_calendar = 1'b1);
     bit [63:0] named;
 
     boards[engine].restart();
@@ -741,7 +742,7 @@ module imp_tb;
       end
     end
     for (int bank = 0; bank < 2; bank++) begin
-      if (plan_calendar_valid[engine][bank]) begin
+      if (with_calendar && plan_calendar_valid[engine][bank]) begin
         write_calendar(engine, bank);
       end
     end
@@ -1025,6 +1026,115 @@ module imp_tb;
     end
   endtask
 
+  // Shortest reset of the interface specification (32 ns) with a margin
+  localparam real RESET_LOW_NS = 33.0;
+
+  task automatic core_reset_pulse();
+    core_reset_assert();
+    #(RESET_LOW_NS);
+    @(negedge clk_core);
+    #(0.05);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic otn_reset_begin_all();
+    rst_otn_n = 1'b0;
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      boards[lane].otn_reset_begin();
+    end
+  endtask
+
+  task automatic otn_reset_end_all();
+    rst_otn_n = 1'b1;
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      boards[lane].otn_reset_end();
+    end
+  endtask
+
+  // Edges fall a quarter cycle after the monitor's sample, so that it sees them a cycle later
+  task automatic otn_reset_pulse();
+    @(negedge clk_otn);
+    #(otn_period / 4.0);
+    otn_reset_begin_all();
+    #(RESET_LOW_NS);
+    @(negedge clk_otn);
+    #(otn_period / 4.0);
+    otn_reset_end_all();
+  endtask
+
+  // Blocks sent before an otn reset may be lost with the frames dropped there
+  task automatic otn_reset_settle();
+    repeat (16) @(posedge clk_core);
+    for (int lane = 0; lane < ENGINES; lane++) begin
+      models[lane].mark_optional_before(core_cycle + 64);
+    end
+  endtask
+
+  // Wait until the scoreboard's next slot of a lane is `slot`
+  task automatic wait_output_slot(int lane, int slot);
+    int waited;
+    waited = 0;
+    while (boards[lane].slot != slot && waited < 2 * MULTIFRAME) begin
+      @(negedge clk_otn);
+      waited++;
+    end
+    if (boards[lane].slot != slot) begin
+      bench_error($sformatf("lane %0d: slot %0d never reached at the output", lane, slot));
+    end
+  endtask
+
+  // Frames of one flow in a lane's log
+  function automatic void logged_counts(int lane, int flow, output int counts [$]);
+    counts.delete();
+    foreach (boards[lane].log[index]) begin
+      if (boards[lane].log[index].flow == flow) begin
+        counts.push_back(boards[lane].log[index].count);
+      end
+    end
+  endfunction
+
+  task automatic wait_logged(int lane, int flow, int frames);
+    int counts [$];
+    int waited;
+    waited = 0;
+    logged_counts(lane, flow, counts);
+    while (counts.size() < frames && waited < 2 * MULTIFRAME) begin
+      repeat (SLOT_CYCLES) @(posedge clk_core);
+      waited += SLOT_CYCLES;
+      logged_counts(lane, flow, counts);
+    end
+    if (counts.size() < frames) begin
+      bench_error($sformatf("lane %0d flow %0d: %0d frames seen, %0d awaited", lane, flow, counts.size(), frames));
+    end
+  endtask
+
+  // Data counts of a flow's first frames in the log against their expected values
+  task automatic check_logged_counts(int lane, int flow, int expected [$], string what);
+    int counts [$];
+    logged_counts(lane, flow, counts);
+    foreach (expected[index]) begin
+      if (index >= counts.size()) begin
+        bench_error($sformatf("%s: lane %0d flow %0d sent %0d frames, %0d expected", what, lane, flow, counts.size(),
+                              expected.size()));
+        break;
+      end
+      if (counts[index] != expected[index]) begin
+        bench_error($sformatf("%s: lane %0d flow %0d frame %0d has data count %0d, expected %0d", what, lane, flow,
+                              index, counts[index], expected[index]));
+      end
+    end
+  endtask
+
+  task automatic data_blocks(int lane, int flow, int count);
+    for (int index = 0; index < count; index++) begin
+      traffic[lane].add_step(flow, KIND_DATA);
+    end
+    while (!traffic[lane].script_done()) begin
+      @(posedge clk_core);
+    end
+    repeat (16) @(posedge clk_core);
+  endtask
+
   // ==========================================================================
   // Common plans
   // ==========================================================================
@@ -1124,6 +1234,7 @@ module imp_tb;
     end
     plan_enable[1] = 64'h600;
     provision_pair(0, 1);
+    one_unit_and_fill_bypass();
 
     traffic[0].round_robin(5, 1, 100);
     traffic[0].group_masks = 1'b1;
@@ -1135,6 +1246,57 @@ module imp_tb;
     check_counters(0, 0, 4'b0000, 4'b0000, 3);
     check_counters(1, 0, 4'b0000, 4'b0000, 3);
     check_irq_quiet();
+  endtask
+
+  // Flow 9 holds exactly one unit: its frame carries the 32 complete bytes of 257 bits and no
+  // unit error follows. Then one block of flow 9 and eight of flow 10 back to back, so that
+  // flow 10's groups fill through the slot macros' write bypass.
+  task automatic one_unit_and_fill_bypass();
+    int             counts [$];
+    int             data_counts [$];
+    bit [3:0][65:0] groups [2];
+    bit [513:0]     stream;
+    int             waited;
+
+    boards[1].log_on = 1'b1;
+    boards[1].log.delete();
+    data_blocks(1, 9, 4);
+    wait_logged(1, 9, 8);
+    logged_counts(1, 9, counts);
+    foreach (counts[index]) begin
+      if (counts[index] != 0) begin
+        data_counts.push_back(counts[index]);
+      end
+    end
+    if (data_counts.size() != 1 || data_counts[0] != 32) begin
+      bench_error($sformatf("one unit of flow 9 sent in frames with data counts %p, expected one of 32", data_counts));
+    end
+    ahb_check(engine_address(1, REG_EVENT), 32'h0, 32'h2);
+    repeat (10) @(posedge clk_fab);
+    if (ahb_irq !== 1'b0) begin
+      bench_error("ahb_irq high after a one-unit frame");
+    end
+
+    traffic[1].add_step(9, KIND_DATA);
+    data_blocks(1, 10, 8);
+    for (int index = 0; index < 8; index++) begin
+      groups[index / 4][index % 4] = models[1].expected[10][index].block;
+    end
+    stream = {encode_unit(groups[1]), encode_unit(groups[0])};
+    waited = 0;
+    while (boards[1].stream_bits[10] < 512 && waited < 40) begin
+      repeat (SLOT_CYCLES) @(posedge clk_core);
+      waited++;
+    end
+
+    // 64 bytes leave: the first unit is matched block by block, 255 bits of the second wait
+    if (boards[1].stream_bits[10] != 512 || models[1].expected[10].size() != 4 ||
+        boards[1].stream_available(10) != 255 || boards[1].stream_unit(10, 0) != {2'b00, stream[511:257]}) begin
+      bench_error($sformatf("flow 10: %0d bits sent for two units, %0d blocks awaited, tail %h, expected %h",
+                            boards[1].stream_bits[10], models[1].expected[10].size(), boards[1].stream_unit(10, 0),
+                            {2'b00, stream[511:257]}));
+    end
+    boards[1].log_on = 1'b0;
   endtask
 
   // Flow 13 sends an idle in every second cycle at one block per 64 cycles, so that its refill
@@ -1385,6 +1547,7 @@ module imp_tb;
     write_calendar(0, 0);
     bank_switch(0);
     repeat (1500) @(posedge clk_core);
+    switch_held_tick_and_cap();
 
     drain(4'b0011, 3 * MULTIFRAME);
     check_counters(0, 0, 4'b0100, 4'b0100, 3);
@@ -1392,16 +1555,111 @@ module imp_tb;
     check_irq_quiet();
   endtask
 
-  // Two engines under traffic for the reset runs
-  task automatic reset_setup();
+  // Flow 11 holds ten units without a slot, then a switch gives it every slot at 184.0 bytes
+  // while server_ready is low long enough for a tick to be held, so its second frame issues as
+  // the first one is done and must see the first one's units freed. Then flow 12 holds five
+  // units (160 bytes and 5 bits) when a switch gives it every slot: its frame is capped at the
+  // complete bytes held. A last switch serves every flow again for the drain.
+  task automatic switch_held_tick_and_cap();
+    bit [15:0] layout [CALENDAR_SLOTS];
+    int        expected [$];
+    int        standby;
+
+    traffic[0].stop();
+    layout = plan_calendar[0][models[0].active_bank];
+    for (int flow = 11; flow < 13; flow++) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        plan_ingress[0][bank][flow]    = 64;
+        plan_frame_rate[0][bank][flow] = RATE_FULL;
+        write_rate(0, bank, flow);
+      end
+      table_write(0, TABLE_CONTEXT, flow, {22'h0, plan_sequence[0][flow], 17'h0, 9'h0});
+      boards[0].next_sequence[flow] = int'(plan_sequence[0][flow]);
+      plan_enable[0][flow] = 1'b1;
+    end
+    engine_write(0, REG_FLOW_EN_LO, plan_enable[0][31:0]);
+    models[0].flow_enable = plan_enable[0];
+
+    // Held tick at the switch
+    standby = 1 - models[0].active_bank;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      plan_calendar[0][standby][slot] = half_word(11, 11, 0);
+    end
+    write_calendar(0, standby);
+    data_blocks(0, 11, 40);
+    boards[0].log.delete();
+    boards[0].log_on = 1'b1;
+    wait_output_slot(0, 120);
+    fork
+      bank_switch(0);
+      begin
+        wait_output_slot(0, 255);
+        ready_mode[0] = READY_LOW;
+        repeat (40) @(negedge clk_otn);
+        ready_mode[0] = READY_ALWAYS;
+      end
+    join
+    wait_logged(0, 11, 4);
+    expected = '{184, 137, 0, 0};
+    check_logged_counts(0, 11, expected, "held tick at a switch");
+
+    // Full rate again once the slice has caught up, since ticks lost during the hold slow the
+    // flow's service below a full lane
+    repeat (300) @(posedge clk_core);
+    data_blocks(0, 11, 200);
+    repeat (8 * SLOT_CYCLES) @(posedge clk_core);
+
+    // Held-bytes cap after the next switch
+    standby = 1 - models[0].active_bank;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      plan_calendar[0][standby][slot] = half_word(12, 12, 0);
+    end
+    write_calendar(0, standby);
+    data_blocks(0, 12, 20);
+    boards[0].log.delete();
+    bank_switch(0);
+    wait_logged(0, 12, 3);
+    expected = '{160, 0, 0};
+    check_logged_counts(0, 12, expected, "cap after a switch");
+    ahb_check(engine_address(0, REG_EVENT), 32'h0, 32'h2);
+    boards[0].log_on = 1'b0;
+
+    // Every flow served again
+    standby = 1 - models[0].active_bank;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      if (slot % 16 == 1) begin
+        plan_calendar[0][standby][slot] = half_word(11, 11, 0);
+      end else if (slot % 16 == 9) begin
+        plan_calendar[0][standby][slot] = half_word(12, 12, 0);
+      end else begin
+        plan_calendar[0][standby][slot] = layout[slot];
+      end
+    end
+    for (int flow = 0; flow < 13; flow++) begin
+      plan_rate(0, standby, flow, (flow == 0) ? 460 : ((flow == 1) ? 102 : 41));
+      write_rate(0, standby, flow);
+    end
+    write_calendar(0, standby);
+    bank_switch(0);
+  endtask
+
+  // Two engines under traffic for the reset runs; after a core reset the calendar is still written
+  task automatic reset_setup(bit with_calendar = 1'b1);
     plan_round_robin(0);
     plan_sixteen(1);
-    provision_pair(0, 1);
+    provision_tables(0, with_calendar);
+    provision_tables(1, with_calendar);
+    provision_start(0);
+    provision_start(1);
+    reset_traffic();
+  endtask
+
+  function automatic void reset_traffic();
     traffic[0].round_robin(0, FLOWS, 100);
     traffic[0].set_mix(5, 3, 4);
     traffic[1].balanced_runs(0, 16, 16, 4, 100);
     traffic[1].set_mix(5, 3, 4);
-  endtask
+  endfunction
 
   // Core reset alone in mid-traffic, with an engine access waiting when it begins
   task automatic test_reset_core();
@@ -1500,6 +1758,61 @@ module imp_tb;
     check_counters(0, 0, 4'b0000, 4'b0000, 3);
     check_counters(1, 0, 4'b0000, 4'b0000, 3);
     check_irq_quiet();
+    core_reset_twice();
+  endtask
+
+  // Each round stores a whole frame on both slices under a low server_ready, resets the core,
+  // raises server_ready within two otn cycles, and resets the core again while the FIFO is being
+  // released, N core cycles after the first reset ends. The stored frame arrives whole or not at
+  // all, and after the bring-up only whole frames follow.
+  task automatic core_reset_twice();
+    int     gaps [$];
+    longint frames_before [2];
+
+    gaps = '{0, 9, 27, 60};
+    foreach (gaps[round]) begin
+      reset_traffic();
+      repeat (600) @(posedge clk_core);
+      // A slice stops either at beat 0 of a stored frame or inside a started one
+      ready_mode[0] = READY_LOW;
+      ready_mode[1] = READY_LOW;
+      repeat (30) @(negedge clk_otn);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (server_valid[lane] !== 1'b1) begin
+          bench_error($sformatf("lane %0d: no frame offered after 30 otn cycles of low server_ready", lane));
+        end
+        frames_before[lane] = boards[lane].frames;
+      end
+
+      fork
+        core_reset_pulse();
+        begin
+          repeat (round % 3) @(negedge clk_otn);
+          ready_mode[0] = READY_ALWAYS;
+          ready_mode[1] = READY_ALWAYS;
+        end
+      join
+      repeat (gaps[round]) @(posedge clk_core);
+      core_reset_pulse();
+      repeat (40) @(posedge clk_otn);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (boards[lane].frames - frames_before[lane] > 1 || boards[lane].in_frame) begin
+          bench_error($sformatf("lane %0d: %0d frames after the core reset with one stored%s", lane,
+                                boards[lane].frames - frames_before[lane], boards[lane].in_frame ? ", one cut" : ""));
+        end
+      end
+
+      traffic[0].stop();
+      traffic[1].stop();
+      repeat (16) @(posedge clk_fab);
+      reset_setup(1'b0);
+      repeat (1000) @(posedge clk_core);
+    end
+
+    drain(4'b0011, 3 * MULTIFRAME);
+    check_counters(0, 0, 4'b0000, 4'b0000, 3);
+    check_counters(1, 0, 4'b0000, 4'b0000, 3);
+    check_irq_quiet();
   endtask
 
   // Otn reset alone in mid-frame: a long reset falling mid-cycle, then a pulse just over the
@@ -1546,11 +1859,123 @@ module imp_tb;
       end
       repeat (2000) @(posedge clk_core);
     end
+    otn_reset_twice();
+    otn_reset_in_core_reset();
+    otn_reset_across_slots();
 
     drain(4'b0011, 3 * MULTIFRAME);
     check_counters(0, 0, 4'b1000, 4'b1000, 3 + 400);
     check_counters(1, 0, 4'b1000, 4'b1000, 3 + 400);
     check_irq_quiet();
+  endtask
+
+  // Two otn resets, the second M otn cycles after the first ends
+  task automatic otn_reset_twice();
+    int     gaps [$];
+    longint frames_before [2];
+
+    gaps = '{0, 4, 11, 30};
+    foreach (gaps[round]) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        frames_before[lane] = boards[lane].frames;
+      end
+      otn_reset_pulse();
+      repeat (gaps[round]) @(posedge clk_otn);
+      otn_reset_pulse();
+      otn_reset_settle();
+      repeat (700) @(posedge clk_core);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (boards[lane].frames - frames_before[lane] < 20) begin
+          bench_error($sformatf("lane %0d: %0d frames in 700 cycles after two otn resets", lane,
+                                boards[lane].frames - frames_before[lane]));
+        end
+      end
+    end
+  endtask
+
+  // Otn reset while the core is in reset, and just after the core leaves reset while it waits for
+  // the otn side to report the FIFO empty; then the engines are brought up again
+  task automatic otn_reset_in_core_reset();
+    for (int round = 0; round < 2; round++) begin
+      if (round == 0) begin
+        fork
+          core_reset_pulse();
+          begin
+            repeat (3) @(posedge clk_otn);
+            otn_reset_pulse();
+          end
+        join
+      end else begin
+        core_reset_pulse();
+        repeat (2) @(posedge clk_otn);
+        otn_reset_pulse();
+      end
+      otn_reset_settle();
+      traffic[0].stop();
+      traffic[1].stop();
+      repeat (16) @(posedge clk_fab);
+      reset_setup(1'b0);
+      repeat (1500) @(posedge clk_core);
+    end
+  endtask
+
+  // Otn reset of about 200 otn cycles: the engines go on issuing and dropping frames, which raise
+  // EVENT[3], and frames resume within two slots of the core side seeing the end of the reset.
+  // The first frame offered is then built from a tick at most two slots later, and takes 12 core
+  // cycles to write and three otn edges for its pointer to cross.
+  task automatic otn_reset_across_slots();
+    bit [31:0] counts [2];
+    realtime   read_start [2];
+    realtime   read_end [2];
+    realtime   low_start;
+    realtime   release_time;
+    realtime   slot_time;
+    int        least;
+    int        most;
+
+    slot_time = SLOT_CYCLES * core_period;
+    for (int lane = 0; lane < 2; lane++) begin
+      ahb_check(engine_address(lane, REG_EVENT), 32'h0, 32'h8);
+    end
+
+    @(negedge clk_otn);
+    #(otn_period / 4.0);
+    otn_reset_begin_all();
+    low_start = $realtime;
+    repeat (20) @(posedge clk_otn);
+    for (int index = 0; index < 2; index++) begin
+      if (index == 1) begin
+        #(low_start + 175.0 * otn_period - $realtime);
+      end
+      read_start[index] = $realtime;
+      engine_read(0, REG_CNT_FRAMES, counts[index]);
+      read_end[index] = $realtime;
+    end
+    least = int'($floor((read_start[1] - read_end[0]) / slot_time)) - 1;
+    most  = int'($ceil((read_end[1] - read_start[0]) / slot_time)) + 1;
+    if (int'(counts[1] - counts[0]) < least || int'(counts[1] - counts[0]) > most) begin
+      bench_error($sformatf("engine 0: CNT_FRAMES rose by %0d during the otn reset, expected %0d to %0d",
+                            counts[1] - counts[0], least, most));
+    end
+    #(low_start + 200.0 * otn_period - $realtime);
+    @(negedge clk_otn);
+    #(otn_period / 4.0);
+    otn_reset_end_all();
+    release_time = $realtime;
+    otn_reset_settle();
+
+    repeat (6 * SLOT_CYCLES) @(posedge clk_core);
+    for (int lane = 0; lane < 2; lane++) begin
+      realtime limit;
+      limit = release_time + 6.0 * otn_period + 15.0 * core_period + 2.0 * slot_time;
+      if (boards[lane].awaiting_offer || boards[lane].first_offer > limit) begin
+        bench_error($sformatf("lane %0d: first frame %0.3f ns after the otn reset ends, limit %0.3f ns", lane,
+                              boards[lane].awaiting_offer ? -1.0 : boards[lane].first_offer - release_time,
+                              limit - release_time));
+      end
+      ahb_check(engine_address(lane, REG_EVENT), 32'h8, 32'h8);
+    end
+    repeat (2000) @(posedge clk_core);
   endtask
 
   // Fab reset alone, once during an engine write and once during an engine read
