@@ -1,28 +1,35 @@
 # ==============================================================================
 # Makefile
-# Block flow from RTL to the placed layout
+# Block flow from RTL to the routed layout and its final views
 # ==============================================================================
 
 DESIGN         ?= imp_top
 BUILD_DIR      ?= build/$(DESIGN)
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE       ?= constraints/func.sdc
+SDC_FILES      ?= constraints/func.sdc constraints/shift.sdc
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+PYTHON_EXE     ?= python3
 LOG_DIR         = $(BUILD_DIR)/logs
 REPORT_DIR      = $(BUILD_DIR)/reports
 
 include tools/tools.mk
 
-export DESIGN BUILD_DIR PLATFORM_DIR SDC_FILE RTL_FILES
+export DESIGN BUILD_DIR PLATFORM_DIR SDC_FILE SDC_FILES RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture check-floorplan early FORCE
+.SECONDARY:
+.PHONY: synth floorplan place cts route eco final picture check-floorplan check-flow ci-flow early FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(REPORT_DIR)/3_place.summary.txt $(BUILD_DIR)/3_place.png
-picture: $(BUILD_DIR)/3_place.png
+cts: $(REPORT_DIR)/4_cts.summary.txt $(BUILD_DIR)/4_cts.png
+route: $(REPORT_DIR)/5_2_route.summary.txt $(BUILD_DIR)/5_2_route.png
+eco: $(REPORT_DIR)/5_3_eco.summary.txt
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/6_final.png
+picture: $(BUILD_DIR)/6_final.png
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -38,7 +45,7 @@ define content_stamp
 @if cmp -s $@.$$PPID $@; then rm $@.$$PPID; else mv $@.$$PPID $@; fi
 endef
 
-FLOW_COMMON = flow/config.tcl flow/setup.tcl tools/tools.mk $(SDC_FILE)
+FLOW_COMMON = flow/config.tcl flow/setup.tcl tools/tools.mk $(SDC_FILES)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -73,18 +80,70 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 	$(LAYOUT) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1
 
 # ------------------------------------------------------------------------------
-# Reports and picture
+# Clock trees, offsets and repair
 # ------------------------------------------------------------------------------
 
-$(BUILD_DIR)/3_report.stamp: $(BUILD_DIR)/3_place.odb FORCE
-	$(call content_stamp,$(BUILD_DIR)/3_place.def $(FLOW_COMMON) flow/report.tcl,$(TOOL_VERSIONS))
+CLOCK_SCRIPTS = flow/clock.tcl flow/clock_offsets.tcl tools/hooks.tcl
 
-$(REPORT_DIR)/3_place.summary.txt: $(BUILD_DIR)/3_report.stamp
-	STAGE=3_place $(LAYOUT) flow/report.tcl > $(LOG_DIR)/3_report.log 2>&1
+$(BUILD_DIR)/4_cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/3_place.def $(FLOW_COMMON) $(CLOCK_SCRIPTS) flow/cts.tcl,$(TOOL_VERSIONS))
 
-$(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.odb flow/picture.tcl
-	DEF_FILE=$(BUILD_DIR)/3_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/3_picture.log 2>&1
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
+	$(LAYOUT) flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Global and detailed route
+# ------------------------------------------------------------------------------
+
+$(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/4_cts.def $(FLOW_COMMON) $(CLOCK_SCRIPTS) flow/route.tcl,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_route.stamp
+	$(LAYOUT) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1
+
+# ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+
+$(BUILD_DIR)/5_3_eco.stamp: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_2_route.def $(FLOW_COMMON) $(CLOCK_SCRIPTS) flow/eco.tcl,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.stamp
+	$(LAYOUT) flow/eco.tcl > $(LOG_DIR)/5_3_eco.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Filler, final DEF, netlist and GDS
+# ------------------------------------------------------------------------------
+
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_3_eco.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/5_3_eco.def $(FLOW_COMMON) flow/finish.tcl,$(TOOL_VERSIONS))
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
+	$(LAYOUT) flow/finish.tcl > $(LOG_DIR)/6_final.log 2>&1
+
+# The finish stage writes final.def beside its database
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(BUILD_DIR)/final.def $@ $(BUILD_DIR)/final.manifest > $(LOG_DIR)/6_gds.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Reports and pictures
+# ------------------------------------------------------------------------------
+
+# Parasitics that time each stage
+PARASITICS_3_place   = placement
+PARASITICS_4_cts     = placement
+PARASITICS_5_2_route = extraction
+PARASITICS_5_3_eco   = extraction
+
+$(BUILD_DIR)/%.report.stamp: $(BUILD_DIR)/%.odb FORCE
+	$(call content_stamp,$(BUILD_DIR)/$*.def $(FLOW_COMMON) flow/report.tcl flow/clock.tcl,$(TOOL_VERSIONS))
+
+$(REPORT_DIR)/%.summary.txt: $(BUILD_DIR)/%.report.stamp
+	STAGE=$* PARASITICS=$(PARASITICS_$*) $(LAYOUT) flow/report.tcl > $(LOG_DIR)/$*.report.log 2>&1
+
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.tcl
+	DEF_FILE=$(BUILD_DIR)/$*.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/$*.picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -94,6 +153,31 @@ CHECK_DEF ?= $(BUILD_DIR)/3_place.def
 
 check-floorplan: $(if $(filter $(CHECK_DEF),$(BUILD_DIR)/3_place.def),$(BUILD_DIR)/3_place.odb)
 	DEF_FILE=$(CHECK_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Routing, macros, supplies, endpoints and slack of the routed layout; the
+# log of the same session shows any constraint that matches nothing
+check-flow: $(BUILD_DIR)/5_3_eco.odb
+	@echo "Checks of $(BUILD_DIR)/5_3_eco.odb"
+	@STAGE=5_3_eco PENDING_FILE=signoff/pending $(LAYOUT) flow/check.tcl > $(LOG_DIR)/check.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(LOG_DIR)/check.log; \
+	misses=$$(grep -cE '$(SDC_MISS_MESSAGES)' $(LOG_DIR)/check.log); \
+	if [ $$misses -gt 0 ]; then \
+	  echo "FAIL constraints/matching     $$misses constraints match nothing"; \
+	  grep -E '$(SDC_MISS_MESSAGES)' $(LOG_DIR)/check.log | head -n 5; \
+	  status=1; \
+	else \
+	  echo "PASS constraints/matching     every constraint matches objects"; \
+	fi; \
+	grep -E '^[0-9]+ passed, [0-9]+ failed' $(LOG_DIR)/check.log || { echo "FAIL check did not finish"; status=1; }; \
+	exit $$status
+
+# What continuous integration runs: the flow through detailed routing and
+# the ECO, then the floorplan and routed layout checks
+ci-flow:
+	$(MAKE) route eco
+	$(MAKE) check-floorplan
+	$(MAKE) check-flow
 
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def

@@ -31,6 +31,11 @@ foreach vt $vt_flavors {
   lappend slow_libs [file join $lib_dir asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
 
+set fast_libs            {}
+foreach lib $slow_libs {
+  lappend fast_libs [string map {_SS_ _FF_} $lib]
+}
+
 set macro_libs           {}
 set macro_lefs           {}
 foreach master $macro_masters {
@@ -180,14 +185,98 @@ set sync_first_pattern   {\.stage(\\?\[[0-9]+\\?\])?\$}
 # ------------------------------------------------------------------------------
 
 set place_density        0.70
+set port_buffer_cell     BUFx4_ASAP7_75t_R
+
+# Ports that both modes hold constant, whose nets still need repair
+set constant_ports       {scan_en test_mode}
 set place_seed           1
 set repair_setup_margin  0.0
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+set core_clock_port      clk_core
+set other_clock_ports    {clk_otn clk_fab}
+set scan_clock_port      clk_scan
+
+# Trunk from the root mux to the die centre, and one tap for each engine
+set mux_inset            1.0
+set trunk_step           3.0
+set tap_reach            10.0
+set trunk_cell           BUFx24_ASAP7_75t_SL
+set tap_cell             BUFx16f_ASAP7_75t_SL
+set trunk_layers         M6-M7
+
+# Trees below the taps; the estimate of clock wires takes M5, where the
+# platform's figure is near three times its resistance
+set tree_cells           {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set tree_root_cell       BUFx16f_ASAP7_75t_SL
+set tree_wire_layer      M5
+set tree_max_skew        30
+set tree_max_slew        60
+
+# Macro clocks hang on the taps through one buffer an engine and one a macro
+set macro_head_cell      BUFx24_ASAP7_75t_SL
+set macro_leaf_cell      BUFx12f_ASAP7_75t_SL
+set offset_table         [file join [file dirname [info script]] clock_offsets.tcl]
+set offset_step_cells    {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set offset_tolerance     8.0
+set offset_limit         15.0
+
+# Hold repair: delay cells freed, a margin, and the budget's share of area
+set hold_cells           {*/HB*xp67_ASAP7_75t_*}
+set hold_margin          10
+set hold_area_limit      0.07
+set setup_margin         5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Detailed routing starts only from a global route within these misses
+set route_gate_setup     25
+set route_gate_hold      10
+set route_iterations     64
+
+# The ECO brings routed offsets back within this of their plan, and keeps
+# smaller setup and hold margins than the stages before routing
+set eco_offset_tolerance 8.0
+set eco_offset_rounds    6
+
+# Delay steps of the offset tuning on the routed clock, with the delay that
+# each adds ahead of a macro leaf buffer at the slow corner, in ps
+set offset_steps {
+  HB4xp67_ASAP7_75t_L  62
+  HB3xp67_ASAP7_75t_L  47
+  HB2xp67_ASAP7_75t_L  33
+  HB1xp67_ASAP7_75t_L  20
+  BUFx2_ASAP7_75t_L     8
+}
+set eco_setup_margin     10
+set eco_hold_margin      3
+
+# ------------------------------------------------------------------------------
+# Filler and final views
+# ------------------------------------------------------------------------------
+
+# Fillers of every threshold, since each row segment takes its neighbours'
+set filler_cells         {}
+foreach tag {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
+# Cell layouts and the kit's layer map for the GDS; the macros have none
+set cell_gds             {}
+foreach tag {R L SL} {
+  lappend cell_gds [file join $platform_dir gds asap7sc7p5t_28_${tag}_220121a.gds]
+}
+set layer_map_file       [file join $platform_dir KLayout asap7.lyt]
+set empty_cell_pattern   {^fake}
 
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
-set ocv_derate           0.05
-set macro_derate         0.10
 set path_count           40
 set picture_resolution   0.25

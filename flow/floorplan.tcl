@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] scan.tcl]
 
 read_verilog $::env(NETLIST)
 link_design $design
-load_timing $::env(SDC_FILE)
+load_timing
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -121,13 +121,34 @@ proc orientation {pins_east north} {
   return [expr {$north ? "R0" : "MX"}]
 }
 
-# Whole sites across; up, the rows flush with the core's edge and the
-# manufacturing grid, since 84 um is no whole number of rows
-proc place_at {inst x y orient} {
-  global site_width core_x0
+# Whole sites across; up, the rows flush with the core's edge, then moved
+# toward the die's middle by less than one track so that the pins, which
+# lie on the west or east edge, meet the tracks of their layer; the router
+# finds no way into a pin between tracks
+proc place_at {inst x y orient north} {
+  global site_width core_x0 block dbu
   set x [expr {$core_x0 + [snap [expr {$x - $core_x0}] $site_width]}]
   set y [snap $y 0.001]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+
+  set iterm ""
+  foreach candidate [$inst getITerms] {
+    if {[$candidate getSigType] ni {POWER GROUND}} {
+      set iterm $candidate
+      break
+    }
+  }
+  set box   [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry]
+  set layer [[lindex $box 0] getTechLayer]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set pin_y [expr {[lindex [$iterm getAvgXY] 2]}]
+  set offset [expr {($pin_y - $origin) % $step}]
+  if {$offset != 0} {
+    set shift [expr {$north ? -$offset : $step - $offset}]
+    set y [expr {$y + double($shift) / $dbu}]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  }
   $inst setPlacementStatus FIRM
 }
 
@@ -189,7 +210,7 @@ dict for {engine roles} $engine_macros {
       foreach inst $members {
         set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
         set y [expr {$north ? $core_y1 - $level - $height : $core_y0 + $level}]
-        place_at $inst $x $y $orient
+        place_at $inst $x $y $orient $north
         set level [expr {$level + $height + $stack_gap}]
       }
       set level [expr {$level - $stack_gap}]
@@ -247,7 +268,7 @@ dict for {engine roles} $engine_macros {
         break
       }
       set y [expr {$north ? $core_y1 - $row_depth - $band_clearance - $height : $core_y0 + $row_depth + $band_clearance}]
-      place_at $inst [expr {min($cursor, $end)}] $y [orientation $pins_east $north]
+      place_at $inst [expr {min($cursor, $end)}] $y [orientation $pins_east $north] $north
       set cursor [expr {$end + $inward * $column_gap}]
       set queue [lrange $queue 1 end]
     }

@@ -17,11 +17,14 @@ set rule_chain_limit     1000
 
 # Tolerances of this check: utilization after taps and repair, the least
 # channel width ("about 10 um"), the depth of a mouth kept free of macros,
-# and the share of a channel that legalized cells may take
+# the share of a channel that legalized cells may take, and the gap to the
+# core's edge that putting a bank's pins on their tracks may leave (under
+# one M4 track pitch of 0.048 um)
 set rule_utilization_max 0.80
 set rule_bank_channel    9.5
 set rule_mouth_depth     5.0
 set rule_channel_fill    0.10
+set rule_edge_gap        0.05
 set rule_regions {
   4 {0 {west south} 1 {east south} 2 {west north} 3 {east north}}
   2 {0 {both south} 1 {both north}}
@@ -180,7 +183,7 @@ foreach inst $macros {
   if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
     lappend banks [list $inst [expr {$orient in {MY R180}}] $north]
     set edge [expr {$north ? abs($y1 - $core_y1) : abs($y0 - $core_y0)}]
-    if {$edge > 0.01} {
+    if {$edge > $rule_edge_gap} {
       lappend bad_place "$name: [format %.2f $edge] um off the [expr {$north ? "north" : "south"}] edge"
     }
   }
