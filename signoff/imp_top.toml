@@ -3,7 +3,7 @@
 # Sign-off configuration of the imp_top level
 # ==============================================================================
 
-include = "signoff/imp_top.limits.toml"
+include = ["signoff/imp_top.limits.toml", "signoff/imp_top.power.toml"]
 design  = "design.json"
 
 [files]
