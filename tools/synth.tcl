@@ -25,8 +25,8 @@ read_rtl -top $design {*}$::env(RTL_FILES)
 link_design $design
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Build
-synthesize
+# Build, with the inner stages that guide the equivalence check
+synthesize -stages $stem.stages
 write_netlist $netlist
 write_register_record $stem.registers.tsv
 
