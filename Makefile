@@ -15,6 +15,7 @@ LOG_DIR         = $(BUILD_DIR)/logs
 REPORT_DIR      = $(BUILD_DIR)/reports
 
 include tools/tools.mk
+include tools/verify.mk
 
 export DESIGN BUILD_DIR PLATFORM_DIR SDC_FILE SDC_FILES RTL_FILES
 
@@ -183,3 +184,48 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def
 
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Own checks, tests and models
+# ------------------------------------------------------------------------------
+
+include scripts/checks.mk
+include tests/tests.mk
+include model/model.mk
+
+# ------------------------------------------------------------------------------
+# Landing check and full sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: ci signoff doc-picture
+
+# The functional checks with mutants and coverage, the flow through detailed
+# routing and the ECO with its layout checks, the early sign-off on the placed
+# DEF, and the proof of the ECO netlist against the RTL
+ci:
+	$(MAKE) ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early
+	$(MAKE) equiv EQUIV_STAGE=5_3_eco
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
+
+# Every result from a clean checkout: the final views, the sign-off command
+# and the own checks; each step runs and the target fails if any failed
+signoff:
+	$(MAKE) final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-clock CHECK_DEF=$(BUILD_DIR)/final.def || status=1; \
+	$(MAKE) check-cells CHECK_DEF=$(BUILD_DIR)/final.def || status=1; \
+	$(MAKE) scan-sim SCAN_STAGE=6_final || status=1; \
+	$(MAKE) fourstate || status=1; \
+	$(MAKE) equiv EQUIV_STAGE=6_final || status=1; \
+	exit $$status
+
+# The small layout picture of the README, from the final DEF
+doc-picture: $(BUILD_DIR)/final.gds
+	DEF_FILE=$(BUILD_DIR)/final.def PICTURE_FILE=doc/layout.png PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1
