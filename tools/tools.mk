@@ -17,3 +17,6 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null | head -n 1) $(shell layp
 # Messages with which the layout tool tells of a constraint that matches
 # nothing: an object not found, or an exception left with an empty list
 SDC_MISS_MESSAGES = STA-0349|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472|STA-0473
+
+# Commands of this layer that a run needs on the path
+TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
