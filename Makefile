@@ -200,7 +200,11 @@ include model/model.mk
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci signoff doc-picture
+.PHONY: ci signoff doc-picture check-tools
+
+# Every command of the tool layer is on the path
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # The functional checks with mutants and coverage, the flow through detailed
 # routing and the ECO with its layout checks, the early sign-off on the placed
