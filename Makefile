@@ -5,6 +5,7 @@
 
 DESIGN         ?= imp_top
 BUILD_DIR      ?= build/$(DESIGN)
+FLOW_HOME      ?= /opt/orfs/flow
 PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE       ?= constraints/func.sdc
 SDC_FILES      ?= constraints/func.sdc constraints/shift.sdc
@@ -17,7 +18,7 @@ REPORT_DIR      = $(BUILD_DIR)/reports
 include tools/tools.mk
 include tools/verify.mk
 
-export DESIGN BUILD_DIR PLATFORM_DIR SDC_FILE SDC_FILES RTL_FILES
+export DESIGN BUILD_DIR FLOW_HOME PLATFORM_DIR SDC_FILE SDC_FILES RTL_FILES
 
 .DELETE_ON_ERROR:
 .SECONDARY:
