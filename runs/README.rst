@@ -1,0 +1,29 @@
+..
+   ===========================================================================
+   README.rst
+   Table of the block's runs
+   ===========================================================================
+
+====
+Runs
+====
+
+Each row below is one run of the flow or of the sign-off command that
+decided something. Its record, named after the run, gives the paths or
+report lines, the cause, the fix and the figures before and after. Slack is
+the worst slack at the slow corner in ps, hold the worst hold slack in ps,
+overflow the global-route edges over capacity, and area the standard-cell
+area in um2 (macros 22,306 um2 aside).
+
+=====  =========================  ==============  ==========  =======  ======  ========  =====  ========
+Run    What it decided            Stage reached   WNS         TNS      Hold    Overflow  DRC    Area
+=====  =========================  ==============  ==========  =======  ======  ========  =====  ========
+R01    engine count               synthesis       -181 (est)  n/a      n/a     n/a       n/a    23,500
+R02    macro rows, orientation    placement       0 (+20.5)   0        -0.3    0         n/a    17,360
+R03    flow buffer registers      synthesis       +2.4 (est)  n/a      n/a     n/a       n/a    n/a
+R04    clock tree and offsets     routed, ECO     0 (+7.3)    0        +10.2   0         0      18,273
+R05    sign-off of R04            sign-off        see R05     see R05  see R05 n/a       0      18,273
+=====  =========================  ==============  ==========  =======  ======  ========  =====  ========
+
+R01's area is the four-engine synthesis, with estimated slack. R03 gives the
+flow buffer's worst path alone.
