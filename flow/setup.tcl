@@ -1,6 +1,6 @@
 # ==============================================================================
 # setup.tcl
-# Technology, libraries and stage helpers for layout
+# Technology, libraries and stage procedures for layout
 # ==============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
