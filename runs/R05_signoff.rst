@@ -46,10 +46,24 @@ below (excerpt of its console report).
    PASS  corners      11 of 11 items passed
    PASS  coverage     3 of 3 items passed
    PASS  bench        18 of 18 items passed
+   PASS  power        6 of 6 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 14.358 % (at most 3), 101 mV at g_engine[0].u_engine.u_transcoder.g_slot[0].u_slot.u_macro
+           fail drop/VSS: 13.269 % (at most 3), 92.9 mV at g_engine[0].u_engine.u_transcoder.g_slot[0].u_slot.u_macro
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          23 of 23 items passed
+
+The macros, routing, gate simulation, DRC and mutant checks of this run had
+not finished when these lines were taken, so they are not reported here; the
+router's own check of the same layout found no violation (R04), and the
+landing check's mutant run passes the bars.
 
 Static IR drop is the main open item. The worst points are the slot register
 files of the transcoders (0.599 V of 0.700 V), and ordinary cells reach
 0.631 V, so the drop is in the grid as a whole and not only at the macros.
+The voltage figures are from the first run, whose grid is the same.
 Candidate causes, none checked yet: the M6-to-M9 via stacks limited to two
 cut columns, M5 straps that only half cover the slot-2 register file edges
 (36 vias failed there at the floorplan), and bumps modelled as one point each
