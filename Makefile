@@ -201,7 +201,7 @@ include model/model.mk
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci signoff doc-picture check-tools
+.PHONY: ci signoff doc-picture check-tools bump-sources
 
 # Every command of the tool layer is on the path
 check-tools:
@@ -220,6 +220,7 @@ ci:
 # and the own checks; each step runs and the target fails if any failed
 signoff:
 	$(MAKE) final
+	$(MAKE) bump-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
@@ -229,6 +230,10 @@ signoff:
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=6_final || status=1; \
 	exit $$status
+
+# The sign-off power sources at the bump sites, from the final DEF's M9 straps
+bump-sources: $(BUILD_DIR)/final.gds
+	$(PYTHON_EXE) scripts/bump_sources.py $(BUILD_DIR)/final.def signoff/$(DESIGN).power.toml
 
 # The small layout picture of the README, from the final DEF
 doc-picture: $(BUILD_DIR)/final.gds

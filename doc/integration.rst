@@ -87,13 +87,16 @@ so no chip signal may cross the block.
 ========
 
 The block has one supply pair, VDD and VSS. It is fed from the chip's bumps
-straight onto its M9 straps, which run at a 25 um pitch, over M8 straps at
-21.6 um. There is one VDD and one VSS site per 50 um square, which on the
-244.6 um die is 5 x 5 squares of 48.9 um and 25 pairs, each on the strap of
-its net nearest the square's centre. The sign-off power sources hold these
-sites. They are generated from the final layout by the repository's bump
-source script, so the chip's bump map must place its sites on the same
-straps. The block meets a static IR drop of 3% per rail from its M9 straps
+straight onto its M9 straps, a VDD and VSS pair every 5.4 um, over M8 straps
+at 10.8 um. There is one VDD and one VSS site per 50 um square, which on the
+244.6 um die is 5 x 5 squares of 48.9 um and 25 pairs. In each square the
+VDD site is at the centre of the lower left quarter and the VSS site at the
+centre of the upper right quarter. Each site is taken as a pad of 16 um whose
+vias land on every M9 strap of its net under it, so the chip's bump pads must
+be at least that size and connect to those straps only. The sign-off power
+sources hold these sites. They are generated from the final layout by the
+repository's bump source script, so the chip's bump map must place its sites
+at the same points and on the same straps. The block meets a static IR drop of 3% per rail from its M9 straps
 down. The drop of the chip's own grid and bumps adds to it, so the chip budget
 must hold that share separately. For early analysis the macros draw 4 mW for
 each 256x256 bank and 1 mW for each other macro at full load, 42 mW in all,

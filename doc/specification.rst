@@ -685,28 +685,46 @@ Signals use M2 to M7, and macros block M1 to M4. Over the banks, M6 is the only
 horizontal signal layer. M8 and M9 carry power only, and M7 carries signals
 only. The grid is listed below.
 
-=========  ===========  ========  ===================================================
-Layer      Width (um)   Pitch     Role
-=========  ===========  ========  ===================================================
-M1, M2     0.018        rows      Rails along the cell rows
-M5         0.12         5.4 um    Local straps, down to the rails and onto the macros' M4 supply pins
-M6         0.288        10.8 um   Local straps
-M8         1.6          21.6 um   Main straps, between the M6 pairs
-M9         1.6          25 um     Main straps, fed from the bumps
-=========  ===========  ========  ===================================================
+=========  ===========  =========  ===================================================
+Layer      Width (um)   Pitch      Role
+=========  ===========  =========  ===================================================
+M1, M2     0.018        rows       Rails along the cell rows
+M5         0.12         5.4 um     Local straps, down to the rails and onto the banks' M4 supply pins
+M5         0.216        1.08 um    Straps over the small macros, onto every M4 supply pin
+M6         0.544        10.8 um    Local straps
+M8         2.0          10.8 um    Main straps, in the gap between two M6 pairs
+M9         1.6          5.4 um     Main straps, fed from the bumps
+=========  ===========  =========  ===================================================
 
-M6 reaches M9 by stacked vias of two cut columns, which keeps their M7
-landing narrow and the M7 tracks under an M9 strap free. The block is fed from
-the chip's bumps on the M9 straps, one VDD and one VSS site per 50 um square.
-At 244.6 um that is 5 x 5 squares of 48.9 um and 25 pairs, each on the strap
-of its net nearest the square's centre. The sign-off power sources
-(``signoff/imp_top.power.toml``) are generated from the final DEF by
-``scripts/bump_sources.py``, which finds the M9 straps by query.
+The small macros (register files, rate table, calendar and side memories)
+take their current through M4 supply pins a few microns long. Their dense M5
+straps land on every such pin about 1 um apart and meet the core's M6 above,
+so the drop across a register file stays under a millivolt. M6 is of the
+widest width in its table, so each M5 crossing and each stack to M9 holds
+more cuts. M6 reaches M9 by stacked vias of three cut columns, which keeps
+their M7 landing under 1 um wide. M9 carries a VDD and VSS pair every 5.4 um,
+so every M6 strap meets an M9 strap of its net at each crossing of half the
+M6 pitch, and no current runs far along the thin local layers.
+
+The block is fed from the chip's bumps on the M9 straps, one VDD and one VSS
+site per 50 um square. At 244.6 um that is 5 x 5 squares of 48.9 um and 25
+pairs. The VDD site stands at the centre of each square's lower left quarter
+and the VSS site at that of its upper right quarter, so the sites of the two
+nets are staggered. Each site is a 16 um pad whose vias land on every M9
+strap of its net under it, three straps of each net. The sign-off power
+sources (``signoff/imp_top.power.toml``) are generated from the final DEF by
+``scripts/bump_sources.py`` (``make bump-sources``), which finds the M9
+straps by query and feeds each one under a pad at points one strap width
+apart.
 
 Static IR drop must stay within 3% per rail at the power of the workload run.
 The macros are taken at 4 mW for each 256x256 bank and 1 mW for each other
 macro at full load, 21 mW per engine and 42 mW for the two engines. These are
-estimates. The logic power comes from the activity of the workload run.
+estimates. The logic power comes from the activity of the workload run. Note
+that the sign-off command adds these figures to the power that the macros'
+Liberty views give (about 4.3 mW a clock pin at 640 ps), so its IR analysis
+takes the macros at about 180 mW in all, four times the estimate above. The
+grid is sized to meet 3% at that load.
 
 7.5 Clock tree
 --------------

@@ -130,19 +130,26 @@ set m5_width             0.12
 set m5_spacing           0.072
 set m5_pitch             5.4
 set m5_offset            0.3
-set m6_width             0.288
+set m6_width             0.544
 set m6_spacing           0.096
 set m6_pitch             10.8
 set m6_offset            0.513
-set main_width           1.6
-set main_spacing         1.6
-set m8_pitch             21.6
+set m8_width             2.0
+set m8_spacing           1.2
+set m8_pitch             10.8
 set m8_offset            3.5
-set m9_pitch             25.0
-set m9_offset            4.0
+set m9_width             1.6
+set m9_spacing           1.1
+set m9_pitch             5.4
+set m9_offset            1.0
 set m6_m9_cut_pitch      {0.34 0.08}
-set m6_m9_columns        2
+set m6_m9_columns        3
 set m8_m9_cut_pitch      0.114
+set dense_macro_cells    {fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32 fakeram7_256x34}
+set macro_m5_width       0.216
+set macro_m5_spacing     0.324
+set macro_m5_pitch       1.08
+set macro_m5_offset      0.2
 set m8_resistance        8.4e-3
 set m9_resistance        8.9e-3
 
