@@ -23,6 +23,7 @@ R02    macro rows, orientation    placement       0 (+20.5)   0        -0.3    0
 R03    flow buffer registers      synthesis       +2.4 (est)  n/a      n/a     n/a       n/a    n/a
 R04    clock tree and offsets     routed, ECO     0 (+7.3)    0        +10.2   0         0      18,273
 R05    sign-off of R04            sign-off        met         0        met     n/a       0      18,273
+R06    power grid for IR drop     routed, IR      +7.7        0        +8.0    1 (adj.)  0      17,370
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R01's area is the four-engine synthesis, with estimated slack. R03 gives the
