@@ -291,7 +291,11 @@ model. The table below gives what each run must show beyond that.
        one bank, on both lanes. Every block carried in the measured window,
        no unit dropped.
    * - overflow
-     - Flows holding eleven units take two units that leave the write queue
-       back to back, while bank reads back the queue up. Exactly one unit
-       dropped for each such flow, counted and raising EVENT[0], and both
-       units written for the other flows.
+     - Flows holding eleven units (1, 7, 46 and 53 of each engine) take two
+       units that leave the write queue back to back, so that the second
+       reaches the bank write register in the cycle that writes the first.
+       The other flows' tails are aligned so that every unit of a round falls
+       in one bank, and bank reads keep at least three units queued ahead of
+       each pair. Exactly one unit dropped for each such flow, counted in
+       CNT_DROPS and raising EVENT[0], with the dropped blocks never seen at
+       the slice, and both units written for the other flows.

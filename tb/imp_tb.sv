@@ -2475,10 +2475,15 @@ module imp_tb;
   // a round and its second one four cycles later: the first is written, the second dropped. In
   // each group before the targets' own, another flow sends two units the same way, and both
   // must be written.
+  // The second unit is loaded as the first is written only while the first still waits in the
+  // queue when the second arrives, four cycles after it. So the other flows' tails are aligned
+  // first, which puts every unit of a round in bank 0, where each read of bank 0 holds a write
+  // back, and the targets' empty cycles lead each round, before the queue fills.
   task automatic test_overflow();
     int targets [$];
     int pairs [$];
     int drops;
+    int prelude [FLOWS];
 
     targets = '{1, 53, 7, 46};
     for (int flow = FLOWS - 1; flow >= 0; flow--) begin
@@ -2497,6 +2502,27 @@ module imp_tb;
     end
     provision_pair(0, 1);
 
+    // Units before the groups: (units + f) mod 3 = 0 for every other flow once the pairs have
+    // sent their extra unit, so each flow's unit of a round goes to bank (entry + f) mod 3 = 0
+    foreach (prelude[flow]) begin
+      prelude[flow] = (3 - flow % 3) % 3;
+    end
+    for (int group = 0; group < 12; group++) begin
+      prelude[pairs[group]] = (prelude[pairs[group]] + 2) % 3;
+    end
+    foreach (targets[index]) begin
+      prelude[targets[index]] = 0;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int count = 0; count < 8; count++) begin
+        for (int flow = 0; flow < FLOWS; flow++) begin
+          if (count < 4 * prelude[flow]) begin
+            traffic[lane].add_step(flow, KIND_DATA);
+          end
+        end
+      end
+    end
+
     for (int lane = 0; lane < 2; lane++) begin
       for (int group = 0; group < 12 + targets.size(); group++) begin
         int pair;
@@ -2504,6 +2530,13 @@ module imp_tb;
         for (int round = 0; round < 4; round++) begin
           int last;
           last = -1;
+          if (group >= 11) begin
+            foreach (targets[index]) begin
+              if (group != 12 + index) begin
+                traffic[lane].add_empty(targets[index]);
+              end
+            end
+          end
           for (int flow = 0; flow < FLOWS; flow++) begin
             int target;
             target = -1;
@@ -2519,8 +2552,6 @@ module imp_tb;
               traffic[lane].add_step(flow, KIND_DATA);
             end else if (group == 12 + target) begin
               last = flow;
-            end else begin
-              traffic[lane].add_empty(flow);
             end
           end
           if (round == 3 && pair >= 0) begin
