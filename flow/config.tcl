@@ -142,7 +142,7 @@ set m9_width             1.6
 set m9_spacing           1.1
 set m9_pitch             5.4
 set m9_offset            1.0
-set m6_m9_cut_pitch      {0.34 0.08}
+set m6_m9_cut_pitch      {0.29 0.08}
 set m6_m9_columns        3
 set m8_m9_cut_pitch      0.114
 set dense_macro_cells    {fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32 fakeram7_256x34}

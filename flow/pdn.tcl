@@ -29,9 +29,11 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
-# Connections. M7 carries signals only, so M6 reaches M9 by stacked vias;
-# three columns of cuts a stack keep their M7 landing under 1 um wide. The
-# cut pitches keep the stacked and the M8 to M9 arrays at legal spacing.
+# Connections. M7 carries signals only, so M6 reaches M9 by stacked vias of
+# three columns of cuts. The deck allows an M7 shape at most 640 nm wide
+# across the strap (M7.W.2): at a column pitch of 0.29 um the landing is
+# 0.612 um wide (0.712 at 0.34 broke the rule). The cut pitches keep the
+# stacked and the M8 to M9 arrays at legal spacing.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
