@@ -701,8 +701,9 @@ take their current through M4 supply pins a few microns long. Their dense M5
 straps land on every such pin about 1 um apart and meet the core's M6 above,
 so the drop across a register file stays under a millivolt. M6 is of the
 widest width in its table, so each M5 crossing and each stack to M9 holds
-more cuts. M6 reaches M9 by stacked vias of three cut columns, which keeps
-their M7 landing under 1 um wide. M9 carries a VDD and VSS pair every 5.4 um,
+more cuts. M6 reaches M9 by stacked vias of three cut columns at a pitch of
+0.29 um, which keeps their M7 landing 0.612 um wide, under the 640 nm that
+the rules allow an M7 shape across its strap. M9 carries a VDD and VSS pair every 5.4 um,
 so every M6 strap meets an M9 strap of its net at each crossing of half the
 M6 pitch, and no current runs far along the thin local layers.
 

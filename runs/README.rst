@@ -24,7 +24,15 @@ R03    flow buffer registers      synthesis       +2.4 (est)  n/a      n/a     n
 R04    clock tree and offsets     routed, ECO     0 (+7.3)    0        +10.2   0         0      18,273
 R05    sign-off of R04            sign-off        met         0        met     n/a       0      18,273
 R06    power grid for IR drop     routed, IR      +7.7        0        +8.0    1 (adj.)  0      17,370
+R07    sign-off on the new grid   sign-off        +14.6       0        +13.9   1 (adj.)  0      18,123
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R01's area is the four-engine synthesis, with estimated slack. R03 gives the
 flow buffer's worst path alone.
+
+R07's slack and hold are the sign-off command's worst figures over both modes
+and the three corners, and its area is the command's routed cell area.
+
+``signoff.csv`` is generated: the sign-off command writes it with
+``signoff run signoff/imp_top.toml --record`` (R07, second run), and its later
+runs compare their main figures with it. It is not edited by hand.
