@@ -48,7 +48,7 @@ Second run: layout of commit ``0815190``
 ========================================
 
 Every check passed but the goals and record items (excerpt of the console
-report; the slack lines are the worst of each mode and corner pair named):
+report; long lines are cut, and only some slack lines are shown):
 
 .. code-block:: text
 
@@ -83,7 +83,7 @@ report; the slack lines are the worst of each mode and corner pair named):
    PASS  clocks       16 of 16 items passed, 4628 s
    PASS  exceptions   3 of 3 items passed, 4628 s
    PASS  sdc          23 of 23 items passed, 4629 s
-   PASS  routing      6 of 6 items passed
+   PASS  routing      6 of 6 items passed, 4958 s
    PASS  gatesim      24 of 24 items passed, 5235 s
    PASS  drc          3 of 3 items passed, 6189 s
            note: the deck ran on 125 of the die's 625 windows; --seed draws others
@@ -119,9 +119,13 @@ CHECK_DEF=build/imp_top/final.def``, ``make scan-sim SCAN_STAGE=6_final``,
    PASS routing/violations       0 router violations
    PASS slack/setup/slow_func    7.8 ps
    PASS slack/hold/fast_func     14.1 ps
-   scan: 25699 scan flops in 40 chains, every chain 0 errors
+   scan: 25699 scan flops in 40 chains
    fourstate: 6 reads, 0 errors
-   equiv: Verdict: EQUIVALENT (6_final netlist against the RTL, 24 macros as boxes)
+
+The scan shift simulation moved a walking one through each of the 40 chains
+with 0 errors. ``make equiv EQUIV_STAGE=6_final`` passed: the final netlist was proved equal
+to the RTL with ``scan_en`` and ``test_mode`` held at 0 and the 24 macros
+compared at their pins.
 
 =============================  ============  ============  ============
 Figure                         R06           R07, run 1    R07, run 2
