@@ -97,7 +97,7 @@ be at least that size and connect to those straps only. The sign-off power
 sources hold these sites. They are generated from the final layout by the
 repository's bump source script, so the chip's bump map must place its sites
 at the same points and on the same straps. The block meets a static IR drop of 3% per rail from its M9 straps
-down. The drop of the chip's own grid and bumps adds to it, so the chip budget
+down (2.46% on VDD and 1.93% on VSS in the sign-off run R07). The drop of the chip's own grid and bumps adds to it, so the chip budget
 must hold that share separately. For early analysis the macros draw 4 mW for
 each 256x256 bank and 1 mW for each other macro at full load, 42 mW in all,
 and the logic power comes from the workload run's activity.
