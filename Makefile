@@ -207,10 +207,12 @@ SIGNOFF_JOBS ?= 4
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# The functional checks with mutants and coverage, the flow through detailed
-# routing and the ECO with its layout checks, the early sign-off on the placed
-# DEF, and the proof of the ECO netlist against the RTL
+# The functional checks with mutants and coverage, the proof of the surviving
+# mutant, the flow through detailed routing and the ECO with its layout
+# checks, the early sign-off on the placed DEF, and the proof of the ECO
+# netlist against the RTL
 ci:
+	$(MAKE) mutant-proof
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early
 	$(MAKE) equiv EQUIV_STAGE=5_3_eco
@@ -229,6 +231,7 @@ signoff:
 	$(MAKE) scan-sim SCAN_STAGE=6_final || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=6_final || status=1; \
+	$(MAKE) mutant-proof || status=1; \
 	exit $$status
 
 # The sign-off power sources at the bump sites, from the final DEF's M9 straps

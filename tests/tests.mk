@@ -1,6 +1,6 @@
 # ==============================================================================
 # tests.mk
-# Scan shift, four-state and equivalence checks
+# Scan shift, four-state, equivalence and mutant proofs
 # ==============================================================================
 
 ifeq ($(and $(LAYOUT),$(FOURSTATE_SIM),$(EQUIVALENCE)),)
@@ -10,7 +10,7 @@ endif
 TEST_DIR    ?= $(BUILD_DIR)/tests
 NETLIST_DIR  = $(TEST_DIR)/netlists
 
-.PHONY: scan-sim fourstate equiv
+.PHONY: scan-sim fourstate equiv mutant-proof
 
 # ------------------------------------------------------------------------------
 # Netlists of layout stages
@@ -68,3 +68,24 @@ EQUIV_NETLIST = $(if $(filter synth,$(EQUIV_STAGE)),$(BUILD_DIR)/synth.v,$(NETLI
 
 equiv: $(EQUIV_NETLIST)
 	$(EQUIVALENCE) $< $(EQUIV_STAGES) $(TEST_DIR)/equiv/$(EQUIV_STAGE)
+
+# ------------------------------------------------------------------------------
+# Surviving mutant of the context read enable
+# ------------------------------------------------------------------------------
+
+# Sign-off's mutant 99 holds the scheduler's table read enable of the
+# context macro at 1, outside the table read state. The proof shows that no
+# port or register changes. The same proof with the enable stuck at 0 must
+# end in a counterexample, so that a broken proof cannot pass.
+MUTANT_DIR    = $(TEST_DIR)/mutant
+MUTANT_PROOF  = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.sv --line 503 \
+                --old '(table_state == TABLE_READ)'
+
+mutant-proof:
+	$(MUTANT_PROOF) --new "1'b1" --work $(MUTANT_DIR)/stuck_at_1
+	@status=0; $(MUTANT_PROOF) --new "1'b0" --work $(MUTANT_DIR)/stuck_at_0 || status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "FAIL mutant/control: the enable stuck at 0 ended with exit $$status, not a counterexample"; \
+	    exit 1; \
+	  fi
+	@echo "PASS mutant/control: the enable stuck at 0 ends in a counterexample"

@@ -1,0 +1,66 @@
+// ============================================================================
+// abstract_macros.v
+// Macro models for the mutant equivalence proof
+// ============================================================================
+
+// The proof compares two copies of the scheduler. Memory contents are left
+// out: stored_word is the word at the address read, which the proof gives
+// both copies alike, since their write pins are proven equal. unknown_word
+// stands for the simulation models' x on a cycle without a read.
+
+module fakeram7_256x32 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [31:0] wd_in,
+  output reg  [31:0] rd_out
+);
+
+  wire [31:0] stored_word;
+  wire [31:0] unknown_word;
+
+  always @(posedge clk) begin
+    rd_out <= ce_in ? stored_word : unknown_word;
+  end
+
+endmodule
+
+module fakeram7_128x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [6:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  wire [63:0] stored_word;
+  wire [63:0] unknown_word;
+
+  always @(posedge clk) begin
+    rd_out <= ce_in ? stored_word : unknown_word;
+  end
+
+endmodule
+
+module fakeregfile_64x64 (
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  output reg  [63:0] rdata_out
+);
+
+  wire [63:0] stored_word;
+  wire [63:0] unknown_word;
+
+  always @(posedge rclk) begin
+    rdata_out <= ren_in ? stored_word : unknown_word;
+  end
+
+endmodule
