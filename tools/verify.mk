@@ -11,5 +11,9 @@ FOURSTATE_SIM     = poppy sim --seed 1 --timescale 1ns/1ps --top $(FOURSTATE_TOP
 # so the check fails on this text in the log
 FOURSTATE_WARNING = warning: violation
 
+# Gate-level scan shift: builds a two-state binary from the netlist with
+# Verilator's options
+SCAN_BUILD        = poppy verilate
+
 # Equivalence of a netlist with the RTL, guided by the stages of synthesis
 EQUIVALENCE       = tclsh tools/equiv.tcl
