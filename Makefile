@@ -232,6 +232,7 @@ signoff:
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=6_final || status=1; \
 	$(MAKE) mutant-proof || status=1; \
+	$(MAKE) check-selftest || status=1; \
 	exit $$status
 
 # The sign-off power sources at the bump sites, from the final DEF's M9 straps

@@ -46,6 +46,22 @@ expect_failure() {
   fi
 }
 
+# Run a check on bad input whose verdict is one line; it must exit non-zero
+# and print that line
+expect_verdict() {
+  local name=$1 verdict=$2
+  shift 2
+  "$@" > "$scratch/$name.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -q "$verdict" "$scratch/$name.log"; then
+    echo "PASS selftest/$name: exit $status, $verdict"
+  else
+    echo "FAIL selftest/$name: exit $status, expected '$verdict'"
+    tail -n 5 "$scratch/$name.log"
+    misses=$((misses + 1))
+  fi
+}
+
 clock_targets="clock/insertion_delay clock/unscheduled_skew clock/offset_size clock/offset_tracking"
 cell_targets="cells/hold_buffer_area cells/slvt_share"
 
@@ -170,6 +186,80 @@ if ! DEF_FILE=$placed_def BAD_DEF=$scratch/bad_cells.def $openroad_run "$scratch
 else
   DEF_FILE=$scratch/bad_cells.def expect_failure cells_doctored "$cell_targets" "limit" \
     $openroad_run scripts/check_cells.tcl
+fi
+
+# ------------------------------------------------------------------------------
+# Floorplan check on a die twice as wide
+# ------------------------------------------------------------------------------
+
+# A copy of every row beside the old ones halves the utilization
+cat > "$scratch/wide_die.tcl" <<'EOF'
+source flow/config.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [expr {[$die xMax] - [$die xMin]}]
+$block setDieArea [odb::Rect x [$die xMin] [$die yMin] [expr {[$die xMax] + $width}] [$die yMax]]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  odb::dbRow_create $block [$row getName]_wide [$row getSite] [expr {$x + $width}] $y \
+    [$row getOrient] [$row getDirection] [$row getSiteCount] [$row getSpacing]
+}
+write_def $::env(BAD_DEF)
+EOF
+
+if ! DEF_FILE=$placed_def BAD_DEF=$scratch/wide_die.def $openroad_run "$scratch/wide_die.tcl" > "$scratch/wide_die.log" 2>&1; then
+  echo "FAIL selftest/floorplan_wide: doctoring $placed_def failed"
+  misses=$((misses + 1))
+else
+  DEF_FILE=$scratch/wide_die.def expect_failure floorplan_wide "outline/aspect outline/utilization" "um" \
+    $openroad_run scripts/check_floorplan.tcl
+fi
+
+# ------------------------------------------------------------------------------
+# Scan shift through a broken chain
+# ------------------------------------------------------------------------------
+
+# The first scan input of the netlist is tied low, so one chain loses its
+# head. The netlist of the last stage with chains is doctored.
+scan_stage=6_final
+[ -f "$BUILD_DIR/tests/netlists/$scan_stage.v" ] || scan_stage=3_place
+if ! make -s "$BUILD_DIR/tests/netlists/$scan_stage.v" > "$scratch/netlist.log" 2>&1; then
+  echo "FAIL selftest/scan_broken: no netlist of $scan_stage"
+  misses=$((misses + 1))
+else
+  mkdir -p "$scratch/netlists"
+  awk '/\.SI\(/ && !done { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); done = 1 } { print }' \
+    "$BUILD_DIR/tests/netlists/$scan_stage.v" > "$scratch/netlists/$scan_stage.v"
+  if cmp -s "$BUILD_DIR/tests/netlists/$scan_stage.v" "$scratch/netlists/$scan_stage.v"; then
+    echo "FAIL selftest/scan_broken: no scan input found in the $scan_stage netlist"
+    misses=$((misses + 1))
+  else
+    expect_verdict scan_broken "^scan: FAIL" \
+      make -s scan-sim SCAN_STAGE=$scan_stage NETLIST_DIR="$scratch/netlists" TEST_DIR="$scratch/tests"
+  fi
+fi
+
+# ------------------------------------------------------------------------------
+# Four-state reset with a lost reset
+# ------------------------------------------------------------------------------
+
+# The bus slave's state register loses its reset, so the first reads after
+# reset see an unknown state
+awk '/^      state +<= SLAVE_READY;$/ && !done { done = 1; next } { print }' \
+  rtl/imp_ahb_slave.sv > "$scratch/imp_ahb_slave.sv"
+if cmp -s rtl/imp_ahb_slave.sv "$scratch/imp_ahb_slave.sv"; then
+  echo "FAIL selftest/fourstate_lost_reset: the reset of the bus slave's state was not found"
+  misses=$((misses + 1))
+else
+  fourstate_rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+    | sed "s#rtl/imp_ahb_slave.sv#$scratch/imp_ahb_slave.sv#")
+  expect_verdict fourstate_lost_reset "^fourstate: FAIL" \
+    make -s fourstate FOURSTATE_RTL="$fourstate_rtl" FOURSTATE_DIR="$scratch/fourstate"
 fi
 
 # ------------------------------------------------------------------------------

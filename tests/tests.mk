@@ -3,7 +3,7 @@
 # Scan shift, four-state, equivalence and mutant proofs
 # ==============================================================================
 
-ifeq ($(and $(LAYOUT),$(FOURSTATE_SIM),$(EQUIVALENCE)),)
+ifeq ($(and $(LAYOUT),$(FOURSTATE_SIM),$(SCAN_BUILD),$(EQUIVALENCE)),)
 $(error tests/tests.mk needs tools/tools.mk and tools/verify.mk included first)
 endif
 
@@ -27,7 +27,7 @@ $(NETLIST_DIR)/%.v: $(BUILD_DIR)/%.odb tests/scan/write_netlist.tcl
 SCAN_STAGE  ?= 3_place
 
 scan-sim: $(NETLIST_DIR)/$(SCAN_STAGE).v
-	tclsh tests/scan/scan_sim.tcl $< $(REPORT_DIR)/scan_chains.txt $(TEST_DIR)/scan
+	SCAN_BUILD="$(SCAN_BUILD)" tclsh tests/scan/scan_sim.tcl $< $(REPORT_DIR)/scan_chains.txt $(TEST_DIR)/scan
 
 # ------------------------------------------------------------------------------
 # Four-state reset of the RTL

@@ -154,7 +154,11 @@ foreach master $macro_masters {
 # ------------------------------------------------------------------------------
 
 set object_dir [file join $work_dir obj]
-set build_command [list verilator --binary --timing \
+if {![info exists ::env(SCAN_BUILD)] || [string trim $::env(SCAN_BUILD)] eq ""} {
+  puts stderr "scan: SCAN_BUILD names no simulator build command"
+  exit 1
+}
+set build_command [list {*}$::env(SCAN_BUILD) --binary --timing \
   --top-module scan_tb -GENGINES=$engines -GCHAINS=$scan_chain_count \
   --x-assign unique --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MULTIDRIVEN \
