@@ -553,6 +553,11 @@ flows with three entries each and a write queue of two, in two parts that
 meet at the write queue. The message model leaves out idle deletion, grouping,
 the write queue and port timing, and the pipeline model leaves out the rate
 copies, the bank switch, laps and parity, and the extra lane stage. The
+message model takes a core reset as longer than any crossing, which the
+32 ns minimum of the interface specification (section 11.1) ensures. With a
+shorter reset it finds a fault: the core side, still seeing the drained
+report of a release cut by the reset, releases again while the otn side
+flushes for the reset's hold. The
 decisions that they fixed are listed below with what the RTL does.
 
 ==  ====================================================================  ========================================================================
@@ -567,7 +572,7 @@ No  Decision                                                              RTL
 7   Software rewrites every context after a core reset                    As modelled (interface specification, section 11.2)
 8   The otn side finishes a started frame through a core reset            As modelled
 9   Core side writes only while the otn side does not flush               As modelled, writes only in run (Section 5.4)
-10  A core reset during a release lets the release finish first           The hold rises at once. The report stays true, since no word is written outside run and the write pointer survives
+10  A core reset during a release raises the hold at once                 As modelled. The model ends a core reset only after each side has seen the other's levels
 11  After its reset the otn side waits for the core side to see its hold  Drain waits seven cycles and for the core hold (Section 5.4)
 12  Each context loop merges the previous cycle's writes to that table    Tokens take both the block and the refill write. Fill counts need none. The tail chains from the bank write register
 13  A read wins its bank, and a full write queue refuses the read         The read is refused one cycle earlier, at 12 entries or 11 with a read just accepted (Section 3.4)

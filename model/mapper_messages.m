@@ -24,6 +24,10 @@
 --     either domain, so their power-up value is left to the reset simulation.
 --   * A FIFO deeper than one frame, and more than two resets in one run.
 --     Progress is checked once no reset is left.
+--   * A core reset shorter than a crossing. The interface holds a reset
+--     input low for at least 32 ns (section 11.1), several times the delay
+--     of any synchronizer, so a core reset ends only once each side has seen
+--     the other's levels.
 
 const
   FLOW_COUNT      : 2;
@@ -96,7 +100,7 @@ var
 
   writer            : writer_state_t;
   core_hold         : boolean;
-  hold_again        : boolean;
+  reset_in_release  : boolean;
   seen_otn_hold     : boolean;
   seen_flush_report : boolean;
   reads_unseen      : word_count_t;
@@ -312,16 +316,10 @@ begin
     endif;
   case WRITER_RELEASE:
     if seen_otn_hold then
-      hold_again := true;
-    endif;
-    if !seen_flush_report then
-      if hold_again then
-        writer := WRITER_HOLD;
-        core_hold := true;
-        hold_again := false;
-      elsif !core_in_reset then
-        writer := WRITER_RUN;
-      endif;
+      writer := WRITER_HOLD;
+      core_hold := true;
+    elsif !seen_flush_report then
+      writer := WRITER_RUN;
     endif;
   endswitch;
 end;
@@ -366,15 +364,10 @@ begin
   builder := BUILDER_IDLE;
   undefine frame;
 
-  -- The handshake is kept steady through the reset. A release in progress
-  -- completes first, because the otn side may still be flushing for it, and
-  -- the hold is raised again after it.
-  if writer = WRITER_RELEASE then
-    hold_again := true;
-  else
-    writer := WRITER_HOLD;
-    core_hold := true;
-  endif;
+  -- The hold rises at once, also in the middle of a release
+  reset_in_release := (writer = WRITER_RELEASE);
+  writer := WRITER_HOLD;
+  core_hold := true;
 end;
 
 -- =============================================================================
@@ -388,7 +381,7 @@ begin
   core_in_reset := false;
   writer := WRITER_RUN;
   core_hold := false;
-  hold_again := false;
+  reset_in_release := false;
   seen_otn_hold := false;
   seen_flush_report := false;
   reads_unseen := 0;
@@ -518,9 +511,14 @@ end;
 
 rule "core reset ends"
   core_in_reset
+  & seen_core_hold = core_hold
+  & seen_otn_hold = (reader = READER_RESET | reader = READER_WAIT)
+  & seen_flush_report = flush_report
+  & reads_unseen = 0
 ==>
 begin
   core_in_reset := false;
+  reset_in_release := false;
   CoreReacts();
 end;
 
@@ -727,7 +725,7 @@ cover "otn side finishing a frame during a core reset"
   core_in_reset & reader = READER_SEND & send_beat = FRAME_BEATS - 1;
 
 cover "core reset during a release"
-  core_in_reset & writer = WRITER_RELEASE;
+  core_in_reset & reset_in_release;
 
 cover "both domains in reset"
   core_in_reset & reader = READER_RESET;
