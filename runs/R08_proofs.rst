@@ -69,6 +69,30 @@ RTL's behaviour no longer has; the new one marks a reset that began in a
 release. The pipeline model was rerun unchanged and passed (2,765,062
 states).
 
+Overflow run
+============
+
+A probe in a copy of the flow buffer printed, for each dropped unit,
+whether the eleven-unit check (the second unit loaded while the first is
+being written) or the full check dropped it. The overflow run drops all
+eight units through the eleven-unit check. With more target flows in the
+same run, fewer flows are active and the write queue no longer backs up:
+
+=================================  ==========  ============  ==========
+Targets of each engine             Bench       Eleven-unit   Full
+=================================  ==========  ============  ==========
+4 (the run as committed)           pass        8             0
+8                                  pass        15            1
+16                                 pass        20            12
+52                                 pass        0             104
+=================================  ==========  ============  ==========
+
+The bench passes in every case, since both checks drop the same unit. With
+the eleven-unit check of flow 4 held at 0 in a copy of the RTL, the
+committed overflow run passes and a run with the sixteen flows of number 0
+modulo 4 as targets fails. Such runs would take the bench to 16, over the
+sign-off command's 12, so none was added and the bench is unchanged.
+
 Checks and scan shift
 =====================
 
