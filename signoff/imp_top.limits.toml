@@ -2,6 +2,9 @@
 
 kind = "block"
 kit  = "asap7"
+
+# Ceiling, twice the estimate of about 85,000 cells: synthesis settings
+# alone move the count by half
 cells = 170000
 
 [limits]
@@ -80,7 +83,12 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
-# Throughput of the workload run
+# Throughput of the workload run: two engines at 100 Gb/s each
 [[goal]]
 figure = "bench_client_gbps"
-min    = 400
+min    = 200
+
+# Outline at the 66% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max    = 60000
