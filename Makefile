@@ -239,7 +239,6 @@ signoff:
 bump-sources: $(BUILD_DIR)/final.gds
 	$(PYTHON_EXE) scripts/bump_sources.py $(BUILD_DIR)/final.def signoff/$(DESIGN).power.toml
 
-# The small layout picture of the README, from the final DEF
+# The small layout picture of the README by engine and unit, from the final DEF
 doc-picture: $(BUILD_DIR)/final.gds
-	DEF_FILE=$(BUILD_DIR)/final.def PICTURE_FILE=doc/layout.png PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/doc_picture.log 2>&1
+	$(PYTHON_EXE) flow/doc_picture.py $(BUILD_DIR)/final.def $(BUILD_DIR)/final.manifest doc/layout.png > $(LOG_DIR)/doc_picture.log 2>&1

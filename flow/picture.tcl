@@ -11,11 +11,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF_FILE)
 
-# A coarser picture for the documents
-if {[info exists ::env(PICTURE_RESOLUTION)]} {
-  set picture_resolution $::env(PICTURE_RESOLUTION)
-}
-
 # Cells, macros, pins and blockages; supply wires would hide them
 save_image -resolution $picture_resolution \
   -display_option {Nets/Power false} \
