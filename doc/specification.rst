@@ -21,8 +21,9 @@ the registers and the table writes of every engine.
 The block is built with ``NUM_ENGINES`` = 2. The rule is the engine count
 whose first synthesis comes nearest to 85,000 cells, and run R01 gave 166,392
 cells at four engines and 85,566 at two. The two engines carry 200 Gb/s on
-lanes 0 and 1. The RTL, the constraints and the flow keep the full range of the
-parameter, and the four-engine figures are given below where they differ.
+lanes 0 and 1. The RTL and the constraints keep the full range of the
+parameter, and the four-engine figures are given below where they differ. The
+floorplan has a plan for two engines only (section 7.2).
 
 An engine deletes idle blocks that exceed each flow's provisioned rate,
 transcodes each flow's blocks four at a time into 257-bit units, queues up to
@@ -610,8 +611,7 @@ The floorplan script takes the outline from the synthesized netlist, so the
 figure follows the measured cell area. At two engines the core is square, and
 run R02 gave a die of 244.6 x 244.6 um at 0.660 starting utilization. The
 plan's 214 um square rested on a cell estimate that the first synthesis
-exceeded (run R01). At four engines the core aspect is 1.36, about 350 x
-258 um.
+exceeded (run R01).
 
 7.2 Macro rows
 --------------
@@ -648,10 +648,9 @@ of it and the clock trunk. The lane of engine 1 crosses engine 0's area
 through one register stage. The AHB slave and the config bridge sit in the
 17 um gap at the middle of the south edge.
 
-At four engines each engine owns one quadrant (0 south-west, 1 south-east,
-2 north-west, 3 north-east), with one row running outward from the gap on its
-side: the calendar column, the side column, then three banks with their pins
-away from the gap.
+The floorplan script holds this plan for two engines only. At any other
+engine count, which it takes from the ``client_valid`` ports of the netlist,
+it stops with an error that names the count.
 
 7.3 Pins
 --------

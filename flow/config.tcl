@@ -69,30 +69,23 @@ set dont_use_cells       {
 # ------------------------------------------------------------------------------
 
 set start_utilization    0.66
-set core_aspects         {4 1.36 2 1.0}
+set core_aspect          1.0
 set max_aspect           1.4
 set core_margin          1.08
 set site_name            asap7sc7p5t
 set site_width           0.054
 set row_height           0.270
 
-# Macro row of each engine by engine count: its edge, then for each side of
-# the AHB gap its columns from the gap outward, with pins out (the default)
-# or in toward the gap. Four engines take a quadrant each. Two take the south
-# and north halves, and their banks, split over both sides of the gap, face
-# the gap, so that the channels of the two inner banks meet there and no
-# write or read bus has to cross a bank between them.
-set row_plans            {
-  4 {
-    0 {south {west {calendar_column side_column bank bank bank}}}
-    1 {south {east {calendar_column side_column bank bank bank}}}
-    2 {north {west {calendar_column side_column bank bank bank}}}
-    3 {north {east {calendar_column side_column bank bank bank}}}
-  }
-  2 {
-    0 {south {west {bank/in bank/in} east {bank/in calendar_column side_column}}}
-    1 {north {west {bank/in bank/in} east {bank/in calendar_column side_column}}}
-  }
+# Macro row of each engine: its edge, then for each side of the AHB gap its
+# columns from the gap outward, with pins out (the default) or in toward the
+# gap. The plan holds two engines, and the floorplan stops at any other
+# engine count. Engine 0 takes the south half and engine 1 the north half.
+# Their banks, split over both sides of the gap, face the gap, so that the
+# channels of the two inner banks meet there and no write or read bus has to
+# cross a bank between them.
+set row_plan             {
+  0 {south {west {bank/in bank/in} east {bank/in calendar_column side_column}}}
+  1 {north {west {bank/in bank/in} east {bank/in calendar_column side_column}}}
 }
 
 # Macro instances are found by master and by the engine index in their name

@@ -48,10 +48,9 @@ foreach bterm [$block getBTerms] {
     incr engine_count
   }
 }
-if {![dict exists $row_plans $engine_count]} {
-  error "No floorplan for $engine_count engines"
+if {$engine_count != [dict size $row_plan]} {
+  error "No floorplan for $engine_count engines, only for [dict size $row_plan]"
 }
-set core_aspect [dict get $core_aspects $engine_count]
 
 set core_area   [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_width  [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
@@ -156,16 +155,16 @@ proc place_at {inst x y orient north} {
 # Macro rows
 # ------------------------------------------------------------------------------
 
-# Each engine's row lies on its edge and runs outward from the AHB gap, on one
-# side of it or on both, as the row plan of the engine count says. A column
-# has its pins on the edge toward the gap (in) or away from it (out, the
-# default), and its channel lies on that edge.
+# Each engine's row lies on its edge and runs outward from the AHB gap on
+# both sides of it, as the row plan says. A column has its pins on the edge
+# toward the gap (in) or away from it (out, the default), and its channel
+# lies on that edge.
 set channels    {}
 set bank_bodies [dict create]
 set row_depth   0.0
 
 dict for {engine roles} $engine_macros {
-  lassign [dict get $row_plans $engine_count $engine] south_north segments
+  lassign [dict get $row_plan $engine] south_north segments
   set north [expr {$south_north eq "north"}]
   set sides [dict get $roles side]
   set banks [dict get $roles bank]
@@ -241,7 +240,7 @@ dict for {engine roles} $engine_macros {
 # with its pins toward it, and the second back to back with it, pins away,
 # so that no pins face another macro and no pocket of rows is shut in.
 dict for {engine roles} $engine_macros {
-  lassign [dict get $row_plans $engine_count $engine] south_north
+  lassign [dict get $row_plan $engine] south_north
   set north [expr {$south_north eq "north"}]
 
   set queue {}

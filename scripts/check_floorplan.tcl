@@ -25,10 +25,7 @@ set rule_bank_channel    9.5
 set rule_mouth_depth     5.0
 set rule_channel_fill    0.10
 set rule_edge_gap        0.05
-set rule_regions {
-  4 {0 {west south} 1 {east south} 2 {west north} 3 {east north}}
-  2 {0 {both south} 1 {both north}}
-}
+set rule_halves          {0 south 1 north}
 set rule_domains         {core clk_core otn clk_otn fab clk_fab}
 set rule_sync_first      {\.stage(\\?\[[0-9]+\\?\])?\$}
 
@@ -105,11 +102,7 @@ foreach layer [concat $side_pin_layer $south_pin_layers] {
 }
 verdict settings/pin_layers [expr {[tcl::mathfunc::max {*}$pin_levels] <= [layer_level $rule_top_signal]}] "$side_pin_layer $south_pin_layers"
 verdict settings/utilization [expr {abs($start_utilization - $rule_utilization) < 1e-6}] $start_utilization
-set aspects_fine [expr {$max_aspect <= $rule_aspect}]
-foreach {count aspect} $core_aspects {
-  set aspects_fine [expr {$aspects_fine && $aspect <= $rule_aspect}]
-}
-verdict settings/aspect $aspects_fine "$core_aspects, at most $max_aspect"
+verdict settings/aspect [expr {$core_aspect <= $rule_aspect && $max_aspect <= $rule_aspect}] "$core_aspect, at most $max_aspect"
 verdict settings/scan [expr {$scan_chain_limit <= $rule_chain_limit && $scan_chain_count <= $rule_chain_count}] "$scan_chain_count chains of at most $scan_chain_limit"
 verdict settings/bank_channel [expr {$bank_channel >= $rule_bank_channel}] "$bank_channel um"
 
@@ -141,7 +134,7 @@ verdict outline/utilization [expr {$utilization >= $rule_utilization - 0.005 && 
   [format "%.3f (cells %.0f, macros %.0f, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 
 # ------------------------------------------------------------------------------
-# Macros: quadrant, orientation, rows and channels
+# Macros: half, orientation, rows and channels
 # ------------------------------------------------------------------------------
 
 set engines 0
@@ -150,10 +143,9 @@ foreach bterm [$block getBTerms] {
     incr engines
   }
 }
-if {![dict exists $rule_regions $engines]} {
-  error "No floorplan rule for $engines engines"
+if {$engines != [dict size $rule_halves]} {
+  error "No floorplan rule for $engines engines, only for [dict size $rule_halves]"
 }
-set regions [dict get $rule_regions $engines]
 
 set banks {}
 set bad_place {}
@@ -161,15 +153,14 @@ set bad_orient {}
 foreach inst $macros {
   set name [$inst getName]
   lassign [inst_box $inst] x0 y0 x1 y1
-  if {![regexp {engine[^0-9]*([0-9]+)} $name -> engine] || ![dict exists $regions $engine]} {
+  if {![regexp {engine[^0-9]*([0-9]+)} $name -> engine] || ![dict exists $rule_halves $engine]} {
     lappend bad_place "$name: no engine"
     continue
   }
-  lassign [dict get $regions $engine] east_west south_north
-  set north [expr {$south_north eq "north"}]
-  set east  [expr {$x0 + $x1 > 2 * $middle}]
-  if {($east_west eq "east" && !$east) || ($east_west eq "west" && $east) || ($north && $y0 < $center) || (!$north && $y1 > $center)} {
-    lappend bad_place "$name: outside its region $east_west $south_north"
+  set half  [dict get $rule_halves $engine]
+  set north [expr {$half eq "north"}]
+  if {($north && $y0 < $center) || (!$north && $y1 > $center)} {
+    lappend bad_place "$name: outside the $half half"
   }
   if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
     lappend bad_place "$name: outside the core"
@@ -188,7 +179,7 @@ foreach inst $macros {
     }
   }
 }
-verdict macros/placement [expr {[llength $bad_place] == 0}] [expr {[llength $bad_place] ? [lrange $bad_place 0 3] : "[llength $macros] macros in their engines' regions"}]
+verdict macros/placement [expr {[llength $bad_place] == 0}] [expr {[llength $bad_place] ? [lrange $bad_place 0 3] : "[llength $macros] macros in their engines' halves"}]
 verdict macros/orientation [expr {[llength $bad_orient] == 0}] [expr {[llength $bad_orient] ? [lrange $bad_orient 0 3] : "none turned"}]
 verdict macros/count [expr {[llength $banks] == 3 * $engines && [llength $macros] == 12 * $engines}] "[llength $banks] banks, [llength $macros] macros for $engines engines"
 
