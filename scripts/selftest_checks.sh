@@ -141,6 +141,30 @@ else
 fi
 
 # ------------------------------------------------------------------------------
+# Committed offset table one value off the final layout
+# ------------------------------------------------------------------------------
+
+# The measured offset of the table's first pin moves by 1 ps. The clock
+# check's own extraction of the final layout serves when it is there.
+committed=doc/clock_offsets.csv
+awk -F, -v OFS=, '!done && $1 !~ /^#/ && $4 ~ /^-?[0-9.]+$/ { $4 = sprintf("%.1f", $4 + 1.0); done = 1 } { print }' \
+  "$committed" > "$scratch/clock_offsets.csv"
+final_spef=$BUILD_DIR/checks/final.spef
+if [ "$tree_def" != "$BUILD_DIR/final.def" ]; then
+  echo "FAIL selftest/offset_table_doctored: not run, no final layout in $BUILD_DIR"
+  misses=$((misses + 1))
+elif cmp -s "$committed" "$scratch/clock_offsets.csv"; then
+  echo "FAIL selftest/offset_table_doctored: not run, $committed has no measured offset to change"
+  misses=$((misses + 1))
+elif [ -f "$final_spef" ]; then
+  DEF_FILE=$tree_def OFFSET_TABLE=$table OFFSET_COMMITTED=$scratch/clock_offsets.csv SPEF_FILE=$final_spef \
+    expect_failure offset_table_doctored "clock/offset_table" "differs" $openroad_run scripts/check_clock.tcl
+else
+  DEF_FILE=$tree_def OFFSET_TABLE=$table OFFSET_COMMITTED=$scratch/clock_offsets.csv CHECK_DIR=$scratch \
+    expect_failure offset_table_doctored "clock/offset_table" "differs" $openroad_run scripts/check_clock.tcl
+fi
+
+# ------------------------------------------------------------------------------
 # Cell check on cells renamed as hold buffers and swapped to SLVT
 # ------------------------------------------------------------------------------
 
@@ -260,6 +284,84 @@ else
     | sed "s#rtl/imp_ahb_slave.sv#$scratch/imp_ahb_slave.sv#")
   expect_verdict fourstate_lost_reset "^fourstate: FAIL" \
     make -s fourstate FOURSTATE_RTL="$fourstate_rtl" FOURSTATE_DIR="$scratch/fourstate"
+fi
+
+# ------------------------------------------------------------------------------
+# Abstract check on a Liberty with one arc moved and one arc lost
+# ------------------------------------------------------------------------------
+
+# The slow corner's abstract of the views is doctored twice: the setup arc
+# of client_valid[0] moves by 25 ps, as a driving cell counted into it would
+# move it, and the hold arc of server_ready[1] goes. Both run against the
+# flat arcs that the views build left.
+cat > "$scratch/bad_abstract.tcl" <<'EOF'
+set channel [open [lindex $argv 0]]
+set lines [split [read $channel] \n]
+close $channel
+set shifted {}
+set state 0
+foreach line $lines {
+  switch $state {
+    0 { if {[string match {*pin("client_valid\[0\]")*} $line]} { set state 1 } }
+    1 { if {[string match {*timing_type : setup_rising*} $line]} { set state 2 } }
+    2 { if {[string match {*values(*} $line]} { set state 3 } }
+  }
+  if {$state == 3} {
+    set line [subst -nobackslashes -novariables [regsub -all -- {-?[0-9]+(\.[0-9]+)?} $line {[format %.2f [expr {&+25}]]}]]
+    if {[string match {*);*} $line]} { set state 4 }
+  }
+  lappend shifted $line
+}
+set lost {}
+set held {}
+set depth 0
+set in_pin 0
+set dropped 0
+foreach line $lines {
+  if {[string match {*pin("server_ready\[1\]")*} $line]} { set in_pin 1 }
+  if {$in_pin && !$dropped && $depth == 0 && [regexp {^\s*timing\(\)\s*\{} $line]} {
+    set depth 1
+    set held [list $line]
+    continue
+  }
+  if {$depth > 0} {
+    lappend held $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      if {[string match {*hold_rising*} [join $held]]} {
+        set dropped 1
+      } else {
+        lappend lost {*}$held
+      }
+    }
+    continue
+  }
+  lappend lost $line
+}
+foreach {name text} [list [lindex $argv 1] $shifted [lindex $argv 2] $lost] {
+  set channel [open $name w]
+  puts -nonewline $channel [join $text \n]
+  close $channel
+}
+EOF
+
+good_abstract=$BUILD_DIR/views/${DESIGN}_SS.lib
+abstract_reference=$BUILD_DIR/abstract/SS.reference.tsv
+abstract_sdc=$BUILD_DIR/abstract/func.sdc
+if [ ! -f "$good_abstract" ] || [ ! -f "$abstract_reference" ] || [ ! -f "$abstract_sdc" ]; then
+  echo "FAIL selftest/abstract_shifted: not run, no views and flat arcs of SS in $BUILD_DIR (make check-abstract)"
+  echo "FAIL selftest/abstract_lost: not run, no views and flat arcs of SS in $BUILD_DIR (make check-abstract)"
+  misses=$((misses + 2))
+elif ! tclsh "$scratch/bad_abstract.tcl" "$good_abstract" "$scratch/shifted.lib" "$scratch/lost.lib" > "$scratch/bad_abstract.log" 2>&1 \
+    || cmp -s "$good_abstract" "$scratch/shifted.lib" || cmp -s "$good_abstract" "$scratch/lost.lib"; then
+  echo "FAIL selftest/abstract_shifted: doctoring $good_abstract failed"
+  echo "FAIL selftest/abstract_lost: doctoring $good_abstract failed"
+  misses=$((misses + 2))
+else
+  expect_failure abstract_shifted "abstract/SS/client" "ps off" \
+    tclsh scripts/check_abstract.tcl "$abstract_sdc" SS "$scratch/shifted.lib" "$abstract_reference"
+  expect_failure abstract_lost "abstract/SS/server" "missing" \
+    tclsh scripts/check_abstract.tcl "$abstract_sdc" SS "$scratch/lost.lib" "$abstract_reference"
 fi
 
 # ------------------------------------------------------------------------------
