@@ -735,12 +735,13 @@ grid is sized to meet 3% at that load.
 --------------
 
 ``clk_core`` enters at the middle of the west edge. Its test mux stands at the
-pin, one buffer there drives an M6/M7 trunk along the west-east centre line,
-and the trunk ends in one tap per engine, each placed up to 10 um from the die
-centre toward its engine's sinks. Shared logic hangs on the nearest tap. The
-tree of each engine is built below its tap. Insertion delay is at most 380 ps
-and unscheduled skew at most 60 ps at the slow corner. The insertion budget is
-set by segment, as follows.
+pin, in the SLVT flavor, and one buffer there drives an M6/M7 trunk along the
+west-east centre line. The trunk ends in one tap per engine, each placed at the
+centroid of its engine's clock sinks, at most 60 um from the die centre. Shared
+logic hangs on the nearest tap. The tree of each engine is built below its tap,
+so that the tree builder needs no root buffer of its own. Insertion delay is at
+most 380 ps and unscheduled skew at most 60 ps at the slow corner. The
+insertion budget is set by segment, as follows.
 
 ===========================================  ======
 Segment                                      Budget

@@ -203,7 +203,8 @@ set scan_clock_port      clk_scan
 # Trunk from the root mux to the die centre, and one tap for each engine
 set mux_inset            1.0
 set trunk_step           3.0
-set tap_reach            10.0
+set tap_reach            60.0
+set tree_vt              SL
 set trunk_cell           BUFx24_ASAP7_75t_SL
 set tap_cell             BUFx16f_ASAP7_75t_SL
 set trunk_layers         M6-M7
@@ -254,7 +255,10 @@ set offset_steps {
   BUFx2_ASAP7_75t_L     8
 }
 set eco_setup_margin     10
-set eco_hold_margin      3
+
+# Flat timing at the top reads hold inside a block a few ps worse than the
+# block alone, so the routed block keeps 8 ps
+set eco_hold_margin      8
 
 # ------------------------------------------------------------------------------
 # Filler and final views

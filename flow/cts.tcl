@@ -30,6 +30,12 @@ unset_dont_use [get_lib_cells $hold_cells]
 
 lassign [clock_root $core_clock_port] core_mux core_root
 
+# Synthesis maps the test clock mux at RVT, and the tree keeps its cell
+# once placed. The SLVT flavor of the same cell has the same footprint and
+# takes 24 ps off every core clock arrival at the slow corner.
+set mux_master [[$core_mux getMaster] getName]
+$core_mux swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $mux_master _$tree_vt]]
+
 # The test clock mux is the root, at the clock pin on the west edge, behind
 # a buffer at the pin as every input has
 set port_y [port_location $core_clock_port y]
@@ -68,7 +74,10 @@ foreach iterm $loose {
   dict lappend sinks $nearest $iterm
 }
 
-# The taps stand at the die centre, each a step toward its engine's sinks
+# Each tap stands at its engine's sink centroid, up to a reach from the die
+# centre. A tap 10 um from the centre left the tree builder to put its own
+# root buffer at the centroid, one level and a long wire more, in one engine
+# or the other as placement varied.
 set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
 set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
 set taps [dict create]
