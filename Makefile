@@ -193,6 +193,7 @@ FORCE:
 include scripts/checks.mk
 include tests/tests.mk
 include model/model.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Landing check and full sign-off
@@ -200,6 +201,7 @@ include model/model.mk
 
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci signoff doc-picture check-tools bump-sources
 
@@ -224,10 +226,12 @@ signoff:
 	$(MAKE) final
 	$(MAKE) bump-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-clock CHECK_DEF=$(BUILD_DIR)/final.def || status=1; \
 	$(MAKE) check-cells CHECK_DEF=$(BUILD_DIR)/final.def || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) check-abstract || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=6_final || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=6_final || status=1; \

@@ -13,112 +13,547 @@ Huningue-IMP integration notes
 
 Huningue-IMP is one hard block, ``imp_top``, with no hierarchy of its own
 below the chip. It is built with ``NUM_ENGINES`` = 2 and carries 200 Gb/s on
-client lanes 0 and 1 and server slices 0 and 1. At two engines it is a square
-of 244.6 um (run R02) with 24 SRAM macros and 595 pins. At four engines it
-would be a rectangle of about 350 x 258 um with 48 macros. The exact outline
-comes from the synthesized cell area and is given by the LEF of the hand-off.
-The ports and their behaviour are in the interface specification.
+client lanes 0 and 1 and server slices 0 and 1. The die is 244.566 x
+244.620 um with 24 SRAM macros, 595 signal pins and one supply pair (run
+R07). The ports and their behaviour are specified in the Huningue-IMP
+interface specification. The block is not signed off on one item, which the
+README states with the state of every sign-off check.
 
-2. Clocks
-=========
+Figures below name the run that made them. Figures that the hand-off views
+give, such as arc values and run times, come from the views built from the
+R07 layout. Section 9 lists the figures that are estimates.
 
-The block has four clock inputs, listed below. The three functional clocks are
-asynchronous to each other, and every crossing between them is inside the
-block.
-
-=============  ==========  ==================================================
-Clock          Frequency   Source and relation
-=============  ==========  ==================================================
-``clk_core``   1562.5 MHz  Client-side PLL at the 100GBASE-R block rate, launching the client lanes
-``clk_otn``    875 MHz     Line-side PLL, asynchronous, timing the server slices
-``clk_fab``    500 MHz     Chip fabric clock, asynchronous, timing AHB-Lite
-``clk_scan``   200 MHz     Scan shift only
-=============  ==========  ==================================================
-
-No clock is divided or generated inside the block. Each port is timed to the
-clock named in the interface specification, and the chip must launch or
-capture it on that clock. ``clk_core`` reaches its sinks with at most 380 ps of
-insertion delay at the slow corner, and the chip clock tree balances to the
-block's pin. The macro clock pins carry scheduled early offsets of 30 to 50 ps
-against the mean register arrival, listed with their reasons in the
-Huningue-IMP specification, section 7.5. No register carries a late offset.
-
-The hand-off table of every scheduled offset, planned against routed, is
-written by ``make check-clock`` with ``CHECK_DEF`` set to the routed DEF. It
-lands in ``build/imp_top/reports/`` as ``<stage>.clock_offsets.csv``, named
-after the DEF's stage, with one line per macro clock pin: group, pin, planned
-and measured offset, their difference and the reason. The same run checks the
-insertion delay, the unscheduled skew and each offset against the
-specification's limits, and fails when it cannot judge them.
-
-3. Resets and test
-==================
-
-The three resets ``rst_core_n``, ``rst_otn_n`` and ``rst_fab_n`` are
-asynchronous and active low, and each has its own synchronizer inside. They
-may be asserted and released in any order, and each may be asserted alone at
-any time. Each must stay low for at least 32 ns with all three functional
-clocks running, because the logic takes the reset synchronously. At power-up
-the chip holds all three low until the clocks are stable. After a core reset
-the first engine register access that is sure to succeed has its address
-phase on the third ``clk_fab`` edge after the core leaves reset, and software
-must provision the engines again before it enables them.
-
-``test_mode`` is static. It is 0 in functional mode, and 1 in scan shift,
-where every domain runs on ``clk_scan`` and the resets are held inactive.
-``scan_en`` drives the scan enable and the clock-gate test enables. The 40
-scan chains each stay within one clock domain and hold at most 1,000 flops.
-
-4. Pins and layers
-==================
-
-Each interface has its own edge. The client lanes, ``clk_core`` and
-``rst_core_n`` are on the west edge (148 pins), the server slices, ``clk_otn``
-and ``rst_otn_n`` on the east edge (264 pins), both on M4 in the band between
-the macro rows, lane 0 southmost with the clock and reset between lanes 0 and
-1. AHB-Lite, ``clk_fab``, ``rst_fab_n`` and the test ports are on the south
-edge on M5 and M7, in the 17 um gap at the middle (183 pins). The order within
-each edge is given in the Huningue-IMP specification, section 7.3.
-
-Signals inside the block use M2 to M7. M8 and M9 carry the block's power grid,
-so no chip signal may cross the block.
-
-5. Power
+2. Views
 ========
 
-The block has one supply pair, VDD and VSS. It is fed from the chip's bumps
-straight onto its M9 straps, a VDD and VSS pair every 5.4 um, over M8 straps
-at 10.8 um. There is one VDD and one VSS site per 50 um square, which on the
-244.6 um die is 5 x 5 squares of 48.9 um and 25 pairs. In each square the
-VDD site is at the centre of the lower left quarter and the VSS site at the
-centre of the upper right quarter. Each site is taken as a pad of 16 um whose
-vias land on every M9 strap of its net under it, so the chip's bump pads must
-be at least that size and connect to those straps only. The sign-off power
-sources hold these sites. They are generated from the final layout by the
-repository's bump source script, so the chip's bump map must place its sites
-at the same points and on the same straps. The block meets a static IR drop of 3% per rail from its M9 straps
-down (2.46% on VDD and 1.93% on VSS in the sign-off run R07). The drop of the chip's own grid and bumps adds to it, so the chip budget
-must hold that share separately. For early analysis the macros draw 4 mW for
-each 256x256 bank and 1 mW for each other macro at full load, 42 mW in all,
-and the logic power comes from the workload run's activity.
+2.1 Files
+---------
 
-6. Hand-off
-===========
+``make views`` builds the hand-off views from the final database into
+``build/imp_top/views``, as listed below. No view is committed. The table of
+scheduled clock offsets, planned against routed, is the committed
+``doc/clock_offsets.csv`` (section 4.3).
 
-The Makefile builds the hand-off views from a clean checkout, as listed below.
+=========  ===============================  ==============================================================
+View       File                             Content
+=========  ===============================  ==============================================================
+GDS        ``imp_top.gds``                  Routed block merged with the cell layouts, a copy of the final GDS
+LEF        ``imp_top.lef``                  Outline, signal pins on M4, M5 and M7, VDD and VSS on M9, obstructions
+Liberty    ``imp_top_SS.lib``               Timing abstract, functional mode, 0.63 V, 100 C
+Liberty    ``imp_top_TT.lib``               Timing abstract, functional mode, 0.70 V, 25 C
+Liberty    ``imp_top_FF.lib``               Timing abstract, functional mode, 0.77 V, 0 C
+Netlist    ``imp_top.v``                    Final Verilog netlist, fill and tap cells included
+SPEF       ``imp_top_SS.spef``, ``_TT``,    Parasitics of the routed block, one file for each corner
+           ``_FF``
+SDC        ``imp_top.func.sdc``             Functional mode constraints, written out for the routed block
+SDC        ``imp_top.shift.sdc``            Scan shift constraints, written out for the routed block
+=========  ===============================  ==============================================================
 
-===========  =============================================================
-View         Content
-===========  =============================================================
-GDS          Routed block, merged with the cell and macro layouts
-LEF          Abstract with the outline, pins and routing blockages
-Liberty      Timing abstract of the ports at the slow and fast corners
-Netlist      Verilog of the routed block
-SPEF         Parasitics of the routed block
-SDC          Constraints for the ``func`` and ``shift`` modes
-Offsets      Table of scheduled clock offsets, planned against routed, from ``make check-clock``
-===========  =============================================================
+The LEF blocks M1 to M9 and the threshold implant layers over the whole die,
+because the block uses every track of M2 to M7 and carries its grid on M8
+and M9. No chip wire may cross the block. The kit has one set of extraction
+rules, so one extraction of the final database serves all three corners, and
+the three SPEF files are links to the same file. The flow times every corner
+with one extraction too, and the sign-off run's three extractions are alike.
 
-Figures that rest on the SRAM models are estimates, because those models are
-typical only. The sign-off state of each view is recorded with the runs of
-the repository.
+The SDC views are the committed constraints as the routed block reads them.
+The committed files compute each port delay's reference register from the
+built clock tree and use the sign-off command's helper for it, so the views
+write them out with every reference resolved to a register clock pin and
+with no script left. Each reference is the register nearest the mean clock
+arrival at all three corners. The sign-off run picks the nearest register at
+each corner alone, so a port's slack under the SDC view can differ from the
+sign-off run's by a few picoseconds at one corner. Of the ports compared, the
+largest difference was 3.2 ps, on ``ahb_hrdata[3]`` at FF (views built from
+the R07 layout). Each driving cell names its cell without a library, so
+that the file serves the libraries of every corner.
+
+2.2 Building the views
+----------------------
+
+The views and their check are built by the commands below, and ``make
+signoff`` runs both. Each Liberty view is written in a session with only its
+own corner's libraries loaded, from the functional constraints with the
+``set_driving_cell`` line taken out.
+
+.. code-block:: sh
+
+   make views
+   make check-abstract
+   make views VIEW_THREADS=4
+
+``VIEW_THREADS`` caps each session's threads where sessions run side by
+side, and left empty takes the flow's count. The build times of the views
+built from the R07 layout, with 4 threads a session, are listed below.
+
+=========================  =======  ====================================
+Session                    Time     Output
+=========================  =======  ====================================
+Extraction                 11.4 s   SPEF of all three corners
+Abstract LEF               1.5 s    LEF
+Liberty SS                 32.9 s   ``imp_top_SS.lib``
+Liberty TT                 28.7 s   ``imp_top_TT.lib``
+Liberty FF                 31.5 s   ``imp_top_FF.lib``
+SDC func                   26.9 s   ``imp_top.func.sdc``
+SDC shift                  19.2 s   ``imp_top.shift.sdc``
+Flat port arcs SS          14.7 s   Reference of the abstract check
+Flat port arcs TT          14.9 s   Reference of the abstract check
+Flat port arcs FF          16.7 s   Reference of the abstract check
+All, one after the other   3.4 min  ``make views check-abstract``
+=========================  =======  ====================================
+
+The views depend on the content of the final DEF, netlist and GDS, of the
+views scripts and of the constraints, so they are rebuilt only when one of
+these changes. Two builds from the R07 layout gave identical Liberty and SDC
+files.
+
+2.3 Reading the abstract
+------------------------
+
+The abstract holds, for every input, a setup and a hold arc to its clock
+pin, and for every output an early and a late clock-to-output arc. Arcs
+count from the clock at the block's pin and include the block's own clock
+insertion. The check arcs hold the block's 5% derate already. The delay arcs
+carry no derate, since the chip's derate applies to them, and a chip timer
+with the same 5% reproduces the block's own arrivals. The early
+clock-to-output tables are the groups with an ``sdf_cond``. Output tables
+are indexed by the total capacitance on the pin, whose first point is the
+pin's own capacitance, and a chip timer adds the pin capacitance to its load
+as the table expects.
+
+The abstract must be timed with propagated clocks. With an ideal clock a
+timer takes the block's insertion (the clock pins' clock tree path arcs)
+out of the clock-to-output arcs, so that the outputs look about 165 ps
+early on ``clk_fab`` at SS.
+
+The abstract leaves out exceptions that name a ``-to`` or ``-through``
+point. In functional mode that is the bound and hold exemption of the scan
+outputs, so a chip timer times ``scan_out`` as ordinary outputs of their
+chains' clocks, which is pessimistic only.
+
+2.4 Abstract check
+------------------
+
+``make check-abstract`` holds each Liberty abstract to the routed block. For
+each corner it times the final netlist with its SPEF and the same
+constraints as the abstract, and takes for every port the setup and hold
+arcs of the inputs (data delay from the pin less the capture clock's
+latency, plus the check's margin) and the early and late clock-to-output of
+the outputs, at zero transition on the pins and the constraints' 5 fF load.
+It then reads every such arc from the Liberty file, at zero transition and at
+the pin capacitance plus 5 fF, and compares them. A port group fails on an
+arc that one side has and the other lacks, on an arc beyond the tolerance,
+and on any line or arc type that it cannot read. The library must also carry
+its corner's operating point. The groups are the client lanes (west), the
+server slices (east), AHB-Lite (south), the resets and scan, by port prefix.
+The clock pins' own arcs (pulse width, period and clock tree path) are
+counted but not compared.
+
+The tolerance is 2 ps. The abstract differs from the flat timing only where
+it lumps what the flat timing spreads along a wire. An output table gives the
+driver's delay at a lumped load, while the flat timing puts the 5 fF at the
+far end of the port wire, whose resistance reaches about 4.3 kohm on the
+longest scan output (``scan_out[30]``) and 2.2 kohm on ``ahb_hrdata[20]``.
+An input table is characterized at zero transition on the pin, while the flat timing
+carries that transition along the wire to the first cell. The largest
+differences seen were 0.95 ps at SS and TT and 0.61 ps at FF (views built
+from the R07 layout), and the Liberty prints 0.01 ps. The tolerance is
+about twice the largest difference, so that a rerouted port wire does not
+fail the check on its own, and a quarter of the 8 ps hold uncertainty that
+every clock keeps, so that an abstract error within it takes at most a
+quarter of the chip's hold margin at a port. A driving cell counted into the
+arcs (about 25 ps) or a view written with another corner's delays lies far
+beyond it.
+
+The check's lines on the views built from the R07 layout are listed below
+for the slow corner, and the other corners read alike.
+
+.. code-block:: text
+
+   PASS abstract/SS/corner     library at 0.63 V, 100.0 C, cell libraries of the corner at 0.630 V, 100.0 C
+   PASS abstract/SS/client     584 arcs within 2.00 ps, worst 0.03 ps (client_block[50] hold rise clk_core)
+   PASS abstract/SS/server     1048 arcs within 2.00 ps, worst 0.29 ps (server_data[39] early rise clk_otn)
+   PASS abstract/SS/ahb        360 arcs within 2.00 ps, worst 0.95 ps (ahb_hrdata[24] late fall clk_fab), 8 ports without arcs in either
+   PASS abstract/SS/reset      3 arcs within 2.00 ps, worst 0.00 ps (rst_otn_n setup rise clk_otn)
+   PASS abstract/SS/scan       160 arcs within 2.00 ps, worst 0.86 ps (scan_out[23] late fall clk_core), 42 ports without arcs in either
+   note abstract/SS/clock: 12 arcs of the clock pins not compared (pulse width, period, tree insertion)
+   abstract: 18 passed, 0 failed; 6465 arcs compared, worst 0.95 ps, tolerance 2.00 ps
+
+The ports without arcs are those that no path leaves in functional mode
+(``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``, which the slave does
+not read, and ``scan_in``, ``scan_en`` and ``test_mode``, which the mode
+holds constant). ``make check-selftest`` moves the setup arc of
+``client_valid[0]`` in a copy of the SS abstract by 25 ps and removes the
+hold arc of ``server_ready[1]`` in another, and the check fails on each. An
+FF abstract written with the SS and FF libraries both loaded fails on its
+operating point (0.70 V, 25 C), although its port arcs equal the correct
+view's. Its ``clk_core`` minimum period (619 ps, the SS value, against
+379 ps) is among the arcs that the check does not compare.
+
+3. Pins
+=======
+
+3.1 Edges
+---------
+
+Each interface has its own edge, as listed below. The west and east pins lie
+in the central band between the two macro rows, and the south pins in the
+17 um gap between the southern macro rows.
+
+=======  ===================  =======  ======  =====================================================
+Edge     Span (um)            Layers   Pins    Content
+=======  ===================  =======  ======  =====================================================
+West     86.652 to 157.932    M4       148     Client lanes, ``clk_core``, ``rst_core_n``
+East     86.556 to 158.028    M4       264     Server slices, ``clk_otn``, ``rst_otn_n``
+South    113.820 to 130.716   M5, M7   183     ``clk_fab``, ``rst_fab_n``, AHB-Lite, test and scan
+North    none                          0
+=======  ===================  =======  ======  =====================================================
+
+The pins of an edge are spread evenly over its span, each on a track of its
+layer and at least two tracks from the previous pin on that layer. West pins
+stand 0.48 um apart and east pins 0.27 to 0.29 um apart. South pins take M5
+and M7 in turn, starting with M5 at ``clk_fab``, 0.09 um apart on average.
+
+3.2 Order
+---------
+
+The tables below give the pin order of each edge in the final DEF of run
+R07. West and east run south to north, and south runs west to east. They are
+generated by ``scripts/pin_table.py`` from the final DEF (``python3
+scripts/pin_table.py build/imp_top/final.def``), which must be run again
+after any change of the pins.
+
+West edge, 148 pins:
+
+=====  =================================  ===  ======  =========  =======  =====
+Order  Pins                               Dir  Layers  From (um)  To (um)  Count
+=====  =================================  ===  ======  =========  =======  =====
+1      ``client_valid[0]``                in   M4      86.652     86.652   1
+2      ``client_flow[0]`` to ``[5]``      in   M4      87.132     89.580   6
+3      ``client_block[0]`` to ``[65]``    in   M4      90.060     121.548  66
+4      ``clk_core``                       in   M4      122.028    122.028  1
+5      ``rst_core_n``                     in   M4      122.508    122.508  1
+6      ``client_valid[1]``                in   M4      123.036    123.036  1
+7      ``client_flow[6]`` to ``[11]``     in   M4      123.516    125.916  6
+8      ``client_block[66]`` to ``[131]``  in   M4      126.396    157.932  66
+=====  =================================  ===  ======  =========  =======  =====
+
+East edge, 264 pins:
+
+=====  =================================  ===  ======  =========  =======  =====
+Order  Pins                               Dir  Layers  From (um)  To (um)  Count
+=====  =================================  ===  ======  =========  =======  =====
+1      ``server_valid[0]``                out  M4      86.556     86.556   1
+2      ``server_sof[0]``                  out  M4      86.796     86.796   1
+3      ``server_ready[0]``                in   M4      87.084     87.084   1
+4      ``server_data[0]`` to ``[127]``    out  M4      87.372     121.884  128
+5      ``clk_otn``                        in   M4      122.172    122.172  1
+6      ``rst_otn_n``                      in   M4      122.412    122.412  1
+7      ``server_valid[1]``                out  M4      122.700    122.700  1
+8      ``server_sof[1]``                  out  M4      122.988    122.988  1
+9      ``server_ready[1]``                in   M4      123.228    123.228  1
+10     ``server_data[128]`` to ``[255]``  out  M4      123.516    158.028  128
+=====  =================================  ===  ======  =========  =======  =====
+
+South edge, 183 pins:
+
+=====  =============================  ===  ======  =========  =======  =====
+Order  Pins                           Dir  Layers  From (um)  To (um)  Count
+=====  =============================  ===  ======  =========  =======  =====
+1      ``clk_fab``                    in   M5      113.820    113.820  1
+2      ``rst_fab_n``                  in   M7      113.872    113.872  1
+3      ``ahb_hsel``                   in   M5      114.012    114.012  1
+4      ``ahb_haddr[0]`` to ``[15]``   in   M5, M7  114.064    115.500  16
+5      ``ahb_htrans[0]`` to ``[1]``   in   M5, M7  115.536    115.644  2
+6      ``ahb_hwrite``                 in   M7      115.728    115.728  1
+7      ``ahb_hsize[0]`` to ``[2]``    in   M5, M7  115.836    116.028  3
+8      ``ahb_hburst[0]`` to ``[2]``   in   M5, M7  116.112    116.304  3
+9      ``ahb_hprot[0]`` to ``[3]``    in   M5, M7  116.412    116.688  4
+10     ``ahb_hwdata[0]`` to ``[31]``  in   M5, M7  116.796    119.632  32
+11     ``ahb_hready``                 in   M5      119.772    119.772  1
+12     ``ahb_hrdata[0]`` to ``[31]``  out  M5, M7  119.824    122.700  32
+13     ``ahb_hreadyout``              out  M7      122.832    122.832  1
+14     ``ahb_hresp``                  out  M5      122.892    122.892  1
+15     ``ahb_irq``                    out  M7      123.024    123.024  1
+16     ``test_mode``                  in   M5      123.084    123.084  1
+17     ``scan_en``                    in   M7      123.152    123.152  1
+18     ``clk_scan``                   in   M5      123.276    123.276  1
+19     ``scan_in[0]`` to ``[39]``     in   M5, M7  123.344    127.020  40
+20     ``scan_out[0]`` to ``[39]``    out  M5, M7  127.056    130.716  40
+=====  =============================  ===  ======  =========  =======  =====
+
+Signals inside the block use M2 to M7. M8 and M9 carry the block's power
+grid.
+
+4. Clocks
+=========
+
+4.1 Clocks and their paths into the block
+-----------------------------------------
+
+The block has four clock inputs, listed below. The three functional clocks
+are asynchronous to each other, and every crossing between them is inside
+the block. No clock is divided or generated inside the block.
+
+=============  ==========  =======================================  ======  ===============================================
+Clock          Frequency   Source                                   Pin     Path into the block
+=============  ==========  =======================================  ======  ===============================================
+``clk_core``   1562.5 MHz  Client-side PLL at the 100GBASE-R rate   West    Port buffer, test clock mux, trunk, engine taps
+``clk_otn``    875 MHz     Line-side PLL, asynchronous              East    Root buffer, test clock mux, spine
+``clk_fab``    500 MHz     Chip fabric clock, asynchronous          South   Root buffer, test clock mux, small tree
+``clk_scan``   200 MHz     Tester, scan shift only                  South   Tree to the test clock mux of every domain
+=============  ==========  =======================================  ======  ===============================================
+
+``clk_core`` enters on M4 at the middle of the west edge (y = 122.028 um).
+A BUFx24 port buffer stands 1.2 um inside the pin and drives the domain's
+test clock mux 2.2 um inside, an AND-OR cell (OA222x2) that passes
+``clk_core`` in functional mode and ``clk_scan`` in shift. The mux drives one
+trunk buffer, whose M6 and M7 trunk runs along the west-east centre line to
+one tap for each engine near the die centre. At SS the port buffer takes 18 ps and
+the mux 64 ps, and the registers are reached after about 365 ps (views built
+from the R07 layout). ``clk_otn`` and ``clk_fab`` have no separate port buffer.
+The root buffer of each one's small tree, 19 um inside the east pin and 9 um
+inside the south pin, feeds its test clock mux.
+
+Each clock pin takes a load of 2.4 fF (``clk_core``), 4.9 fF (``clk_otn``),
+3.9 fF (``clk_fab``) and 13.1 fF (``clk_scan``), as the Liberty view gives.
+
+4.2 Insertion and the chip's tree
+---------------------------------
+
+The port budgets of section 7 count from the mean clock arrival at the
+block's registers, not from its pins. The chip's tree must therefore deliver
+each clock to the block's pin early by the block's insertion, so that the
+chip's registers on a port path are clocked with the block's registers. The
+abstract gives that insertion as the clock pins' clock tree path arcs, listed
+below for a rising edge at zero transition and without derate (views built
+from the R07 layout).
+
+=============  ==============  ==============  ==============
+Clock          SS min / max    TT min / max    FF min / max
+=============  ==============  ==============  ==============
+``clk_core``   275.7 / 359.9   216.8 / 277.6   182.2 / 235.3
+``clk_otn``    126.3 / 146.9   97.4 / 113.4    82.0 / 95.6
+``clk_fab``    139.4 / 160.6   105.7 / 122.4   87.4 / 102.3
+=============  ==============  ==============  ==============
+
+The project's clock check measures the largest ``clk_core`` insertion of
+the routed layout at 368.8 ps against the specification's limit of 380 ps,
+and the unscheduled skew at 16.6 ps against 60 ps (run R07).
+
+4.3 Scheduled offsets
+---------------------
+
+The macro clock pins of ``clk_core`` are clocked early on purpose: the unit
+banks, side words, calendars, rate tables and egress contexts by 30 ps and
+the slot files by 50 ps, against the mean register arrival. The reasons are
+given in the Huningue-IMP specification, section 7.5. No register carries a
+late offset. ``doc/clock_offsets.csv`` lists every offset pin with its planned
+and routed offset and its reason, and ``make check-clock`` writes the same
+table from the final layout and compares it with the committed one. The
+largest offset is 55.0 ps and the largest distance from its plan 8.4 ps
+(run R07). The committed table was written from the routed block of run R05,
+and ``make offset-table`` replaces it with the final layout's table after the
+signing-off run.
+
+The offsets change no port arc of the abstract, because no port path starts
+or ends at a macro (the abstract check finds no arc on an SRAM pin), and
+because the port budgets count from the registers alone. They show only in
+the clock pin arcs of ``clk_core``. Its ``min_clock_tree_path`` is the
+arrival at the slot files (275.7 ps at SS), 45 ps before the earliest
+register, and its ``minimum_period`` includes the macro paths that the
+offsets serve.
+
+5. Resets
+=========
+
+The block has three resets, one for each domain, as listed below. Each is
+asynchronous and active low and has its own two-flop synchronizer, which
+asserts the domain's reset at once and releases it on the second rising edge
+of the domain's clock after the input rises.
+
+===============  ======  ===============  ===================================  =============
+Reset            Pin     Domain clock     Release                              Least low
+===============  ======  ===============  ===================================  =============
+``rst_core_n``   West    ``clk_core``     Second ``clk_core`` edge after rise  32 ns
+``rst_otn_n``    East    ``clk_otn``      Second ``clk_otn`` edge after rise   32 ns
+``rst_fab_n``    South   ``clk_fab``      Second ``clk_fab`` edge after rise   32 ns
+===============  ======  ===============  ===================================  =============
+
+The resets may be asserted and released in any order, and each may be
+asserted alone at any time. At power-up the chip holds all three low until
+the clocks are stable. Each must stay low for at least 32 ns with all three
+functional clocks running, for two reasons. The logic takes the synchronized
+reset as a synchronous reset, so it needs its clock. A domain's reset must
+also last until every domain that depends on it has seen it through a
+synchronizer, the slowest of which takes three ``clk_fab`` edges (6 ns),
+and has answered. A core reset shorter than that crossing lets the server
+FIFO's core side write while the otn side flushes (run R08), and 32 ns is
+about four times the longest round trip (three ``clk_fab`` and three
+``clk_core`` edges, 7.9 ns). The outcome of a shorter pulse, the first access
+after each reset and the resumption of traffic are specified in the
+Huningue-IMP interface specification, section 11.
+
+The constraints bound each reset input from its pin to its synchronizer by
+one period of the domain's clock, without clock latency, and check no hold.
+The abstract shows the release as a setup arc of the rising input to the
+domain's clock pin (48.8 ps for ``rst_core_n`` at SS, views built from the
+R07 layout), and has no hold arc for a reset.
+
+6. Test and scan
+================
+
+``test_mode`` is static. It is 0 in functional mode, and 1 in scan shift,
+where every domain runs on ``clk_scan`` through its test clock mux and the
+reset synchronizer outputs are held inactive. ``scan_en`` drives the scan
+enable of every flop and the test enable of every clock gate. In functional
+mode both are held at 0, and ``clk_scan`` and ``scan_in`` are held constant.
+
+The 40 scan chains each stay within one clock domain, none ends on the first
+flop of a synchronizer, and none holds more than 1,000 flops, as listed below
+(run R07). A scan shift simulation moved a walking one through every chain of
+the final netlist with no error (runs R07 and R08).
+
+========  ======  ==============  ===========
+Domain    Chains  Flops a chain   Flops
+========  ======  ==============  ===========
+core      18      665             11,970
+core      20      664             13,280
+otn       1       342             342
+fab       1       107             107
+All       40                      25,699
+========  ======  ==============  ===========
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 37 in the
+core domain, chain 38 in the otn domain and chain 39 in the fab domain. The
+chains invert, since the ASAP7 scan flop has only an inverting output. At
+200 MHz the longest chain loads in 3.3 us.
+
+7. Port budgets
+===============
+
+The constraints, and the abstract built from them, assume the budgets below
+at every port. Delays count from the mean clock arrival at the block's
+registers of the port's clock. Every input is driven by BUFx4_ASAP7_75t_L and
+every output is loaded with 5 fF.
+
+=========================================  =====  ========  ===============  ===============  =================
+Ports                                      Mode   Clock     Input delay      Output delay     Block's share
+=========================================  =====  ========  ===============  ===============  =================
+``client_*``                               func   clk_core  0 to 290 ps                       330 of 640 ps
+``server_ready``                           func   clk_otn   0 to 520 ps                       588 of 1,143 ps
+``server_valid``, ``_sof``, ``_data``      func   clk_otn                    0 to 570 ps      538 of 1,143 ps
+``ahb_*`` inputs                           func   clk_fab   0 to 1,000 ps                     940 of 2,000 ps
+``ahb_*`` outputs                          func   clk_fab                    0 to 1,100 ps    840 of 2,000 ps
+Every data port                            shift  clk_scan  0 to 1,000 ps    0 to 1,000 ps    3,900 of 5,000 ps
+=========================================  =====  ========  ===============  ===============  =================
+
+Two kinds of port are bounded rather than budgeted. Each reset input is
+bounded by one period of its domain's clock from the pin to its synchronizer,
+without clock latency and with no hold check (section 5), and in functional
+mode each scan output by 2,000 ps from its last flop, also with no hold check.
+
+The block's share is the period less the setup uncertainty (20 ps on
+``clk_core``, 35 ps on ``clk_otn``, 60 ps on ``clk_fab``, 100 ps on
+``clk_scan``) and the port's budget. Hold uncertainty is 8 ps on every clock.
+The minimum delays of 0 ps mean that the chip's data may change at the mean
+register clock edge, and the block keeps its hold there.
+
+The worst arcs of each group are listed below, counted from the clock at the
+block's pin, with the block's insertion inside them (views built from the
+R07 layout). A negative setup arc means that data may arrive after the edge
+at the pin.
+
+===================  =============================  ========  ========  ========
+Group                Arc (worst)                    SS (ps)   TT (ps)   FF (ps)
+===================  =============================  ========  ========  ========
+Client lanes         Setup, largest                 -68.9     -87.1     -94.0
+Client lanes         Hold, largest                  230.2     189.9     171.7
+Server ready         Setup, largest                 384.4     251.2     181.0
+Server ready         Hold, largest                  -6.9      7.4       15.6
+Server outputs       Clock to output, latest        392.7     271.2     204.8
+Server outputs       Clock to output, earliest      250.7     181.4     142.7
+AHB-Lite inputs      Setup, largest                 466.3     302.8     213.7
+AHB-Lite inputs      Hold, largest                  3.2       15.8      25.6
+AHB-Lite outputs     Clock to output, latest        463.0     316.7     239.2
+AHB-Lite outputs     Clock to output, earliest      277.3     197.1     151.8
+Resets               Setup, largest                 48.8      0.2       -28.7
+Scan outputs         Clock to output, latest        871.8     611.6     468.5
+Scan outputs         Clock to output, earliest      333.4     238.6     183.4
+===================  =============================  ========  ========  ========
+
+8. Power
+========
+
+8.1 Supply pins and bump sites
+------------------------------
+
+The block has one supply pair, VDD and VSS, whose pins are its M9 straps. Each
+net has 46 straps of 1.6 um, 5.4 um apart and the whole height of the die
+(1.071 to 243.549 um), with the VSS straps between the VDD straps. M8 straps
+of 2.0 um at 10.8 um lie under them, in the other direction.
+
+The block is fed from the chip's bumps straight onto these straps, one VDD and
+one VSS site in each of 5 x 5 squares of 48.913 x 48.924 um, 25 pairs in
+all. Each site is a pad of 16 um whose vias land on every M9 strap of its net
+under it, three straps of each net, so the chip's bump pads must be at least
+that size and connect to those straps only. The site centres are listed below.
+
+====  =================================  =================================
+Net   Centre x (um), i = 0 to 4          Centre y (um), j = 0 to 4
+====  =================================  =================================
+VDD   12.228 + 48.913 i                  12.231 + 48.924 j
+VSS   36.685 + 48.913 i                  36.693 + 48.924 j
+====  =================================  =================================
+
+The sign-off power sources in ``signoff/imp_top.power.toml`` hold these sites,
+11 feed points on each strap under a pad. They are generated from the final
+DEF by ``scripts/bump_sources.py`` (``make bump-sources``), so the chip's bump
+map must place its sites at the same points.
+
+8.2 IR drop
+-----------
+
+The specification allows a static IR drop of 3% per rail, which the block
+and the chip share, since their drops add. The block's own drop, from the
+bump pads down to its cells, is listed below with what it leaves the chip
+from its supply to the bump pads, at the workload's power (205.3 mW at TT,
+run R07).
+
+=====  ===============  ================  =========================
+Rail   Block (run R07)  Left to the chip  Worst point in the block
+=====  ===============  ================  =========================
+VDD    2.46% (17.3 mV)  0.54% (3.8 mV)    Context macro of engine 1
+VSS    1.93% (13.5 mV)  1.07% (7.5 mV)    Slot file 0 of engine 0
+=====  ===============  ================  =========================
+
+The chip's grid, bumps and package must therefore stay within 3.8 mV on VDD
+and 7.5 mV on VSS at 0.7 V. The block's figures take the macros at their
+Liberty power plus the specification's estimate of 4 mW for each 256x256
+bank and 1 mW for each other macro, about 180 mW in all, and so rest on
+estimates (section 9).
+
+9. Estimates and what was not run
+=================================
+
+The SRAM macros have one typical Liberty view, which the flow and the
+views take at SS, TT and FF alike with a 10% derate. Every figure that rests
+on that view is an estimate, as listed below.
+
+===================================================  ==================================================
+Figure                                               Why it is an estimate
+===================================================  ==================================================
+Minimum period of every clock pin in the abstract    Includes the paths into and out of the macros
+``clk_core`` min clock tree path                     Arrival at the slot file clock pins, loaded by the typical view
+IR drop of both rails                                Macro power from the typical view and the specification's estimate
+Setup and hold margins of the sign-off run (R07)     Include the macro paths
+===================================================  ==================================================
+
+The setup, hold and clock-to-output arcs of the ports rest on no macro
+view, since no port path reaches a macro. The abstract check compares the
+port arcs and the operating point of each corner, and not the clock pins'
+pulse width, period and insertion arcs. The LEF and the SDC views are not
+held to the layout by a check of their own, though the SDC views read back
+with the routed block gave the same internal timing as the committed
+constraints (views built from the R07 layout). The GDS view is the final GDS
+that the sign-off run checked (run R07).
