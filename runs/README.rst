@@ -26,10 +26,14 @@ R05    sign-off of R04            sign-off        met         0        met     n
 R06    power grid for IR drop     routed, IR      +7.7        0        +8.0    1 (adj.)  0      17,370
 R07    sign-off on the new grid   sign-off        +14.6       0        +13.9   1 (adj.)  0      18,123
 R08    mutant 99, FIFO reset      proofs          n/a         n/a      n/a     n/a       n/a    n/a
+R09    clock mux and taps         routed, ECO     +12.2       0        +14.1   1 (adj.)  0      n/a
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
 new layout.
+
+R09's slack and hold are the flow's own figures on its extraction; the
+sign-off figures of that layout stand in its record.
 
 R01's area is the four-engine synthesis, with estimated slack. R03 gives the
 flow buffer's worst path alone.
