@@ -480,6 +480,20 @@ least 100 ps before an edge makes that edge the first. The resets may be
 applied and released in any order, and each may be applied alone in mid
 traffic. All registers return to the values in Section 8. Tables are not reset.
 
+The minimum is several times the slowest crossing of a reset level between
+two domains, three ``clk_fab`` edges (6 ns), so that each side of every
+crossing sees the other's reset before it ends (run R08). A shorter pulse is
+outside this specification, and the block then guarantees only the domain's
+own reset. The domain enters reset at once and stays in reset until the
+second edge after the input rises, so its registers take the values in
+Section 8, and after an otn pulse ``server_valid`` and ``server_sof`` are low
+from the first ``clk_otn`` edge as for a full reset. The other domains can
+miss a short pulse, so the exchanges between domains are not guaranteed. A
+short core reset during the server FIFO's release can let the core side write
+while the otn side flushes, and an engine access in flight may be carried out
+again. Frames, engine accesses, events and counters are undefined from such a
+pulse until each domain has been reset for at least 32 ns.
+
 11.2 Core domain alone
 ----------------------
 
@@ -490,6 +504,15 @@ fall. The otn side completes the frame it has started, even under a low
 ``server_ready``, and then steps past every word it has not sent, so no
 partial, stale or repeated frame is sent. The core side writes no new frame
 until the otn side has reported this flush done.
+
+A frame has started once the slice presents its beat 0, with ``server_valid``
+and ``server_sof`` high, whether or not ``server_ready`` has taken it. Beat 0
+then holds until it is taken (Section 5.1), and the other 11 beats follow. The
+core side's hold reaches the otn side through two synchronizer flops, so a
+frame can still start up to the third ``clk_otn`` edge after the first
+``clk_core`` edge that follows the fall of ``rst_core_n``. That is at most one
+``clk_core`` and three ``clk_otn`` cycles, 4.07 ns at the nominal frequencies.
+No frame starts after that.
 After the reset, an engine sends no frame until software has enabled it
 again. Flow pointers and tokens are reset, so software rewrites each served
 flow's context (offset 0) and its rate rows in both banks before enabling the
@@ -509,6 +532,30 @@ frame has consumed its sequence number and its data bytes, so the receiver
 sees a gap in both, and the next frame of the flow continues the stream after
 the lost bytes. Everything else in the engines runs on.
 
+With its engine enabled and the core domain out of reset, a slice presents
+beat 0 of a new frame within 24 ``clk_otn`` cycles and 48 ``clk_core`` cycles
+after ``rst_otn_n`` rises, 58.2 ns at the nominal frequencies. The bound adds
+the steps below, each at its longest, with one edge missed at each
+synchronizer.
+
+===============================================================  =========  ==========
+Step                                                             clk_otn    clk_core
+===============================================================  =========  ==========
+Release of the otn reset (Section 11.1)                          2
+FIFO drain, up to 16 stored words skipped one a cycle            17
+Otn hold falls                                                   1
+Hold seen low by the core side, which stops dropping frames                 4
+Next frame issued, then written to the FIFO in 12 beats                     44
+Write pointer seen by the otn side, and frame start              4
+Total                                                            24         48
+===============================================================  =========  ==========
+
+The first frame sent is the first one built after the core side stops
+dropping. It is issued within one slot and written within the next, while
+the rest of the FIFO's handshake completes. The bound assumes that none of
+its bank reads is refused, which happens only at the end of the longest
+same-bank burst (Section 12).
+
 11.4 Fab domain alone
 ---------------------
 
@@ -527,7 +574,7 @@ Reset              First access
 =================  ======================================================================================
 ``rst_fab_n``      An address phase on the third ``clk_fab`` edge is answered normally
 ``rst_core_n``     An engine access with its address phase on or after the third ``clk_fab`` edge after the core leaves reset completes OKAY, and an earlier one ends with ERROR or OKAY. Client blocks are taken once CTRL and FLOW_EN are set again
-``rst_otn_n``      ``server_ready`` may be high from the first edge, and ``server_valid`` rises only with beat 0 of a whole new frame
+``rst_otn_n``      ``server_ready`` may be high from the first edge, and ``server_valid`` rises only with beat 0 of a whole new frame, within the bound of Section 11.3
 =================  ======================================================================================
 
 12. Concurrent requests

@@ -77,6 +77,7 @@ package imp_ref_model_pkg;
     longint    skipped_blocks;
     longint    lost_blocks;
     longint    lost_seen;
+    int        lost_flow_blocks [FLOWS];
 
     function new(int lane_index);
       lane = lane_index;
@@ -90,6 +91,9 @@ package imp_ref_model_pkg;
       skipped_blocks = 0;
       lost_blocks    = 0;
       lost_seen      = 0;
+      foreach (lost_flow_blocks[flow]) begin
+        lost_flow_blocks[flow] = 0;
+      end
       window_open    = 1'b0;
       restart();
     endfunction
@@ -444,6 +448,7 @@ package imp_ref_model_pkg;
           skipped_blocks++;
           if (entry.lost) begin
             lost_blocks++;
+            lost_flow_blocks[flow]++;
           end
         end
         if (index == found && entry.lost) begin

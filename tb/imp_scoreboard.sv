@@ -74,6 +74,7 @@ package imp_scoreboard_pkg;
     frame_record_t  log [$];
     bit             awaiting_offer;
     realtime        first_offer;
+    realtime        release_time;
 
     // Statistics
     longint         frames;
@@ -101,6 +102,7 @@ package imp_scoreboard_pkg;
       log_on             = 1'b0;
       awaiting_offer     = 1'b0;
       first_offer        = 0.0;
+      release_time       = 0.0;
       frames             = 0;
       data_frames        = 0;
       data_bytes         = 0;
@@ -188,6 +190,7 @@ package imp_scoreboard_pkg;
     function void otn_reset_end();
       walk_search    = 1'b1;
       awaiting_offer = 1'b1;
+      release_time   = $realtime;
       for (int flow = 0; flow < FLOWS; flow++) begin
         if (!jump_allowed[flow]) begin
           frames_lost[flow] = 0;

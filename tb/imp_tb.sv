@@ -1012,13 +1012,15 @@ module imp_tb;
     end
   endtask
 
-  // Core reset alone: the model forgets the engine's contents, frames may finish but not start
+  // Core reset alone: the model forgets the engine's contents, frames may finish but not start.
+  // A frame may still start one core and three otn cycles after the fall, and the monitor sees
+  // its beat 0 half an otn cycle after that.
   task automatic core_reset_assert();
     rst_core_n = 1'b0;
     for (int lane = 0; lane < ENGINES; lane++) begin
       models[lane].accepting = 1'b0;
       models[lane].mark_all_optional();
-      boards[lane].core_reset_begin($realtime + 4.0 * otn_period);
+      boards[lane].core_reset_begin($realtime + core_period + 3.5 * otn_period);
       table_low_known[lane]  = 1'b1;
       table_high_known[lane] = 1'b1;
       table_data_low[lane]   = 32'h0;
@@ -1026,8 +1028,26 @@ module imp_tb;
     end
   endtask
 
-  // Shortest reset of the interface specification (32 ns) with a margin
+  // Shortest reset of the interface specification, and the bench's own with a margin
+  localparam real RESET_MIN_NS = 32.0;
   localparam real RESET_LOW_NS = 33.0;
+
+  // A shorter pulse is outside the interface specification, so the bench never applies one
+  realtime reset_fall_time [3] = '{0.0, 0.0, 0.0};
+
+  function automatic void check_reset_pulse(string name, realtime fall_time);
+    if ($realtime - fall_time < RESET_MIN_NS) begin
+      bench_error($sformatf("%s low for %0.3f ns, under the %0.1f ns minimum", name, $realtime - fall_time,
+                            RESET_MIN_NS));
+    end
+  endfunction
+
+  always @(negedge rst_core_n) reset_fall_time[0] = $realtime;
+  always @(negedge rst_otn_n)  reset_fall_time[1] = $realtime;
+  always @(negedge rst_fab_n)  reset_fall_time[2] = $realtime;
+  always @(posedge rst_core_n) check_reset_pulse("rst_core_n", reset_fall_time[0]);
+  always @(posedge rst_otn_n)  check_reset_pulse("rst_otn_n", reset_fall_time[1]);
+  always @(posedge rst_fab_n)  check_reset_pulse("rst_fab_n", reset_fall_time[2]);
 
   task automatic core_reset_pulse();
     core_reset_assert();
@@ -1815,6 +1835,26 @@ module imp_tb;
     check_irq_quiet();
   endtask
 
+  // Resume bound of the interface specification after an otn reset, for an engine that runs
+  localparam int RESUME_OTN_CYCLES  = 24;
+  localparam int RESUME_CORE_CYCLES = 48;
+
+  realtime resume_most = 0.0;
+
+  // The monitor samples at the falling edge, half a cycle after beat 0 appears
+  task automatic check_resume(int lane, string what);
+    realtime limit;
+    realtime delay;
+    limit = RESUME_OTN_CYCLES * otn_period + RESUME_CORE_CYCLES * core_period;
+    delay = boards[lane].first_offer - otn_period / 2.0 - boards[lane].release_time;
+    if (boards[lane].awaiting_offer || delay > limit) begin
+      bench_error($sformatf("lane %0d, %s: first frame %0.3f ns after the otn reset ends, limit %0.3f ns", lane, what,
+                            boards[lane].awaiting_offer ? -1.0 : delay, limit));
+    end else if (delay > resume_most) begin
+      resume_most = delay;
+    end
+  endtask
+
   // Otn reset alone in mid-frame: a long reset falling mid-cycle, then a pulse just over the
   // shortest length falling 100 ps ahead of an edge. Slices stop at the first clk_otn edge of it.
   task automatic test_reset_otn();
@@ -1858,6 +1898,9 @@ module imp_tb;
         models[lane].mark_optional_before(core_cycle + 64);
       end
       repeat (2000) @(posedge clk_core);
+      for (int lane = 0; lane < 2; lane++) begin
+        check_resume(lane, $sformatf("reset %0d in mid-frame", round));
+      end
     end
     otn_reset_twice();
     otn_reset_in_core_reset();
@@ -1867,6 +1910,8 @@ module imp_tb;
     check_counters(0, 0, 4'b1000, 4'b1000, 3 + 400);
     check_counters(1, 0, 4'b1000, 4'b1000, 3 + 400);
     check_irq_quiet();
+    $display("reset_otn: first frame at most %0.3f ns after an otn reset ends, bound %0.3f ns", resume_most,
+             RESUME_OTN_CYCLES * otn_period + RESUME_CORE_CYCLES * core_period);
   endtask
 
   // Two otn resets, the second M otn cycles after the first ends
@@ -1885,6 +1930,7 @@ module imp_tb;
       otn_reset_settle();
       repeat (700) @(posedge clk_core);
       for (int lane = 0; lane < 2; lane++) begin
+        check_resume(lane, $sformatf("second of two resets %0d otn cycles apart", gaps[round]));
         if (boards[lane].frames - frames_before[lane] < 20) begin
           bench_error($sformatf("lane %0d: %0d frames in 700 cycles after two otn resets", lane,
                                 boards[lane].frames - frames_before[lane]));
@@ -1920,15 +1966,12 @@ module imp_tb;
   endtask
 
   // Otn reset of about 200 otn cycles: the engines go on issuing and dropping frames, which raise
-  // EVENT[3], and frames resume within two slots of the core side seeing the end of the reset.
-  // The first frame offered is then built from a tick at most two slots later, and takes 12 core
-  // cycles to write and three otn edges for its pointer to cross.
+  // EVENT[3], and frames resume within the interface's bound after the reset ends.
   task automatic otn_reset_across_slots();
     bit [31:0] counts [2];
     realtime   read_start [2];
     realtime   read_end [2];
     realtime   low_start;
-    realtime   release_time;
     realtime   slot_time;
     int        least;
     int        most;
@@ -1961,18 +2004,11 @@ module imp_tb;
     @(negedge clk_otn);
     #(otn_period / 4.0);
     otn_reset_end_all();
-    release_time = $realtime;
     otn_reset_settle();
 
     repeat (6 * SLOT_CYCLES) @(posedge clk_core);
     for (int lane = 0; lane < 2; lane++) begin
-      realtime limit;
-      limit = release_time + 6.0 * otn_period + 15.0 * core_period + 2.0 * slot_time;
-      if (boards[lane].awaiting_offer || boards[lane].first_offer > limit) begin
-        bench_error($sformatf("lane %0d: first frame %0.3f ns after the otn reset ends, limit %0.3f ns", lane,
-                              boards[lane].awaiting_offer ? -1.0 : boards[lane].first_offer - release_time,
-                              limit - release_time));
-      end
+      check_resume(lane, "reset across slots");
       ahb_check(engine_address(lane, REG_EVENT), 32'h8, 32'h8);
     end
     repeat (2000) @(posedge clk_core);
@@ -2469,132 +2505,309 @@ module imp_tb;
     check_irq_quiet();
   endtask
 
-  // Flows holding eleven units each take two units that leave the write queue back to back. The
-  // lane runs all 64 flows in phase, so that units complete in every cycle of each fourth round
-  // and bank reads back the queue up behind them. A target's first unit completes last in such
-  // a round and its second one four cycles later: the first is written, the second dropped. In
-  // each group before the targets' own, another flow sends two units the same way, and both
-  // must be written.
-  // The second unit is loaded as the first is written only while the first still waits in the
-  // queue when the second arrives, four cycles after it. So the other flows' tails are aligned
-  // first, which puts every unit of a round in bank 0, where each read of bank 0 holds a write
-  // back, and the targets' empty cycles lead each round, before the queue fills.
-  task automatic test_overflow();
-    int targets [$];
-    int pairs [$];
-    int drops;
-    int prelude [FLOWS];
+  // Every flow of both engines drops one unit through each of the flow buffer's two checks. A
+  // group gives each flow with room one unit, one block in each of four rounds, so the last round
+  // completes a unit in every cycle and the frames' bank reads back the write queue up. A target
+  // flow that holds eleven units ends that round with its twelfth unit and then sends its
+  // thirteenth and fourteenth at once. The twelfth still waits in the queue when the thirteenth
+  // arrives, so the thirteenth is loaded as the twelfth is written and the eleven-unit check
+  // drops it. The fourteenth then meets the full check. Target groups alternate with pair
+  // groups, in which a flow with room ends the round with two units the same way, and both must
+  // be written. Note that the ports show which unit is dropped but not which check dropped it.
+  // The drops are the same by design, so the run depends on the backed-up queue for the path.
+  //
+  // The eleven-unit check compares the head pointer with the tail pointer, lap bit included, so
+  // every flow is a target twice, once with its head pointer in each lap. The head pointer is the
+  // count of units freed modulo 24, which the frames seen so far give.
+  //
+  // A target's held count is exact only between two of its frames. It is chosen after one of its
+  // frames has come out, with its next slot due after the group, and the run checks at the end
+  // that this next frame came out well after the drops.
+  localparam int OVERFLOW_GROUPS       = 288;
+  localparam int OVERFLOW_WARMUP       = 6;
+  localparam int OVERFLOW_LAG_SLOTS    = 6;
+  localparam int OVERFLOW_CHECK_CYCLES = 5 * SLOT_CYCLES;
 
-    targets = '{1, 53, 7, 46};
-    for (int flow = FLOWS - 1; flow >= 0; flow--) begin
-      if (!(flow inside {targets})) begin
-        pairs.push_back(flow);
+  // Longest target group: four rounds, units to bring flows into step, the fill and three units
+  localparam int OVERFLOW_GROUP_CYCLES = 5 * FLOWS + 4 * 11 + 9;
+
+  int      overflow_units [ENGINES][FLOWS];
+  int      overflow_drops [ENGINES][FLOWS];
+  bit      overflow_target [ENGINES][FLOWS][2];
+  bit      overflow_pair [ENGINES][FLOWS];
+  int      overflow_sequence [ENGINES][FLOWS][2];
+  realtime overflow_drop_time [ENGINES][FLOWS][2];
+
+  // Most units a flow can hold: units the script completes, less those dropped and those freed
+  function automatic int overflow_held(int lane, int flow);
+    return overflow_units[lane][flow] - overflow_drops[lane][flow] - models[lane].freed_units[flow];
+  endfunction
+
+  // Slots from the next slot at the output to the flow's own, which are those of its number mod 64
+  function automatic int overflow_slots_ahead(int lane, int flow);
+    return (flow - boards[lane].slot) & (FLOWS - 1);
+  endfunction
+
+  // Lap bit of the head pointer
+  function automatic int overflow_head_lap(int lane, int flow);
+    return (models[lane].freed_units[flow] % 24) / 12;
+  endfunction
+
+  // One group of four rounds; the event flow, if any, ends the last round with two or three units.
+  // Each other flow's unit of the last round goes to bank (units written + flow) mod 3, so flows
+  // out of step first send one or two whole units, which puts the whole burst in one bank. Every
+  // read of that bank then holds a write back.
+  function automatic void overflow_group(int lane, int event_flow, bit target, int fill);
+    int active [$];
+    int extra [FLOWS];
+    int votes [3];
+    int bank;
+
+    votes = '{0, 0, 0};
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (flow != event_flow && overflow_held(lane, flow) < 11) begin
+        votes[(overflow_units[lane][flow] - overflow_drops[lane][flow] + flow) % 3]++;
+      end
+    end
+    bank = 0;
+    for (int index = 1; index < 3; index++) begin
+      if (votes[index] > votes[bank]) begin
+        bank = index;
       end
     end
 
-    // Targets keep their units while their frame rate is 0, which also keeps their accumulators at 0
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      int held;
+      held        = overflow_held(lane, flow);
+      extra[flow] = (flow == event_flow) ? fill :
+                    (bank + 3 - (overflow_units[lane][flow] - overflow_drops[lane][flow] + flow) % 3) % 3;
+      if (flow == event_flow || held + extra[flow] < 11) begin
+        active.push_back(flow);
+        overflow_units[lane][flow] += 1 + extra[flow];
+        for (int count = 0; count < 4 * extra[flow]; count++) begin
+          traffic[lane].add_step(flow, KIND_DATA);
+        end
+      end
+    end
+    for (int round = 0; round < 4; round++) begin
+      foreach (active[index]) begin
+        if (round < 3 || active[index] != event_flow) begin
+          traffic[lane].add_step(active[index], KIND_DATA);
+        end
+      end
+    end
+    if (event_flow < 0) begin
+      return;
+    end
+
+    traffic[lane].add_step(event_flow, KIND_DATA);
+    for (int count = 0; count < 4; count++) begin
+      if (target) begin
+        traffic[lane].add_lost(event_flow, KIND_DATA);
+      end else begin
+        traffic[lane].add_step(event_flow, KIND_DATA);
+      end
+    end
+    if (target) begin
+      int lap;
+      lap = overflow_head_lap(lane, event_flow);
+      for (int count = 0; count < 4; count++) begin
+        traffic[lane].add_lost(event_flow, KIND_DATA);
+      end
+      overflow_units[lane][event_flow] += 2;
+      overflow_drops[lane][event_flow] += 2;
+      overflow_sequence[lane][event_flow][lap]  = boards[lane].next_sequence[event_flow];
+      overflow_drop_time[lane][event_flow][lap] = $realtime + real'(traffic[lane].script.size()) * core_period;
+      overflow_target[lane][event_flow][lap]    = 1'b1;
+    end else begin
+      overflow_units[lane][event_flow]++;
+      overflow_pair[lane][event_flow] = 1'b1;
+    end
+  endfunction
+
+  // Target: the flow with the latest slot at the output whose next slot falls after its drops, and
+  // whose head pointer is in a lap it has not been a target in
+  function automatic int overflow_choose_target(int lane, int group_cycles);
+    int chosen;
+    int best;
+    int needed;
+    chosen = -1;
+    best   = -1;
+    needed = (traffic[lane].script.size() + group_cycles) / SLOT_CYCLES + OVERFLOW_LAG_SLOTS;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      int ahead;
+      int held;
+      ahead = overflow_slots_ahead(lane, flow);
+      held  = overflow_held(lane, flow);
+      if (!overflow_target[lane][flow][overflow_head_lap(lane, flow)] && held >= 0 && held < 11 && ahead >= needed &&
+          ahead > best) begin
+        chosen = flow;
+        best   = ahead;
+      end
+    end
+    return chosen;
+  endfunction
+
+  function automatic int overflow_choose_pair(int lane);
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (!overflow_pair[lane][flow] && overflow_held(lane, flow) <= 8) begin
+        return flow;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit overflow_finished(int lane);
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (!overflow_target[lane][flow][0] || !overflow_target[lane][flow][1] || !overflow_pair[lane][flow]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Next group of one lane, planned while the last round of the one before is sent
+  function automatic void overflow_plan(int lane, int group);
+    int event_flow;
+    bit target;
+    int fill;
+
+    event_flow = -1;
+    target     = 1'b0;
+    fill       = 0;
+    if (group >= OVERFLOW_WARMUP) begin
+      if (group % 3 != 0) begin
+        event_flow = overflow_choose_target(lane, OVERFLOW_GROUP_CYCLES);
+        target     = event_flow >= 0;
+      end
+      if (event_flow < 0) begin
+        event_flow = overflow_choose_pair(lane);
+      end
+      if (event_flow < 0 && group % 3 == 0) begin
+        event_flow = overflow_choose_target(lane, OVERFLOW_GROUP_CYCLES);
+        target     = event_flow >= 0;
+      end
+      if (target) begin
+        fill = 11 - overflow_held(lane, event_flow);
+      end
+    end
+    overflow_group(lane, event_flow, target, fill);
+  endfunction
+
+  task automatic test_overflow();
+    int  groups [2];
+    int  waited;
+    bit  settled;
+    int  eleven [2];
+    int  laps [2];
+    int  full [2];
+    int  pairs [2];
+
     plan_round_robin(0);
     plan_round_robin(1);
-    for (int lane = 0; lane < 2; lane++) begin
-      foreach (targets[index]) begin
-        plan_frame_rate[lane][0][targets[index]] = 0;
-      end
-    end
     provision_pair(0, 1);
+    for (int lane = 0; lane < 2; lane++) begin
+      boards[lane].log_on = 1'b1;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        overflow_units[lane][flow]  = 0;
+        overflow_drops[lane][flow]  = 0;
+        overflow_target[lane][flow] = '{1'b0, 1'b0};
+        overflow_pair[lane][flow]   = 1'b0;
+      end
+    end
 
-    // Units before the groups: (units + f) mod 3 = 0 for every other flow once the pairs have
-    // sent their extra unit, so each flow's unit of a round goes to bank (entry + f) mod 3 = 0
-    foreach (prelude[flow]) begin
-      prelude[flow] = (3 - flow % 3) % 3;
-    end
-    for (int group = 0; group < 12; group++) begin
-      prelude[pairs[group]] = (prelude[pairs[group]] + 2) % 3;
-    end
-    foreach (targets[index]) begin
-      prelude[targets[index]] = 0;
+    groups = '{0, 0};
+    while (!traffic[0].script_done() || !traffic[1].script_done() ||
+           (!overflow_finished(0) && groups[0] < OVERFLOW_GROUPS) ||
+           (!overflow_finished(1) && groups[1] < OVERFLOW_GROUPS)) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (!overflow_finished(lane) && groups[lane] < OVERFLOW_GROUPS && traffic[lane].script.size() <= FLOWS) begin
+          overflow_plan(lane, groups[lane]);
+          groups[lane]++;
+        end
+      end
+      repeat (16) @(posedge clk_core);
     end
     for (int lane = 0; lane < 2; lane++) begin
-      for (int count = 0; count < 8; count++) begin
+      if (!overflow_finished(lane)) begin
+        bench_error($sformatf("lane %0d: overflow groups ended before every flow was a target in both laps and a pair",
+                              lane));
+      end
+    end
+
+    // Every target drains below ten units before the flush, which adds two units to each flow
+    waited  = 0;
+    settled = 1'b0;
+    while (!settled && waited < 2 * MULTIFRAME) begin
+      repeat (SLOT_CYCLES) @(posedge clk_core);
+      waited += SLOT_CYCLES;
+      settled = 1'b1;
+      for (int lane = 0; lane < 2; lane++) begin
         for (int flow = 0; flow < FLOWS; flow++) begin
-          if (count < 4 * prelude[flow]) begin
-            traffic[lane].add_step(flow, KIND_DATA);
+          if (overflow_held(lane, flow) > 9) begin
+            settled = 1'b0;
           end
         end
       end
     end
-
     for (int lane = 0; lane < 2; lane++) begin
-      for (int group = 0; group < 12 + targets.size(); group++) begin
-        int pair;
-        pair = (group < 12) ? pairs[group] : -1;
-        for (int round = 0; round < 4; round++) begin
-          int last;
-          last = -1;
-          if (group >= 11) begin
-            foreach (targets[index]) begin
-              if (group != 12 + index) begin
-                traffic[lane].add_empty(targets[index]);
-              end
-            end
-          end
-          for (int flow = 0; flow < FLOWS; flow++) begin
-            int target;
-            target = -1;
-            foreach (targets[index]) begin
-              if (targets[index] == flow) begin
-                target = index;
-              end
-            end
-            if (round == 3 && flow == pair) begin
-              continue;
-            end
-            if (target < 0 || group < 11 || (group == 12 + target && round < 3)) begin
-              traffic[lane].add_step(flow, KIND_DATA);
-            end else if (group == 12 + target) begin
-              last = flow;
-            end
-          end
-          if (round == 3 && pair >= 0) begin
-            for (int count = 0; count < 5; count++) begin
-              traffic[lane].add_step(pair, KIND_DATA);
-            end
-          end
-          if (last >= 0) begin
-            traffic[lane].add_step(last, KIND_DATA);
-            for (int count = 0; count < 4; count++) begin
-              traffic[lane].add_lost(last, KIND_DATA);
-            end
-          end
-        end
-      end
-    end
-    while (!traffic[0].script_done() || !traffic[1].script_done()) begin
-      @(posedge clk_core);
-    end
-    repeat (64) @(posedge clk_core);
-
-    // Both drops are counted and raise EVENT[0] before the targets drain
-    for (int lane = 0; lane < 2; lane++) begin
-      engine_check(lane, REG_CNT_DROPS, 32'(targets.size()));
+      engine_check(lane, REG_CNT_DROPS, 32'(4 * FLOWS));
       ahb_check(engine_address(lane, REG_EVENT), 32'h1, 32'h1);
-      foreach (targets[index]) begin
-        plan_rate(lane, 0, targets[index], 16);
-        write_rate(lane, 0, targets[index]);
-      end
     end
-    repeat (MULTIFRAME + 8 * SLOT_CYCLES) @(posedge clk_core);
 
     drain(4'b0011, 3 * MULTIFRAME);
     for (int lane = 0; lane < 2; lane++) begin
-      drops = targets.size();
-      check_counters(lane, drops, 4'b0001, 4'b0001, 3);
-      if (models[lane].lost_blocks != 4 * drops || models[lane].lost_seen != 0 ||
-          models[lane].skipped_blocks != 4 * drops) begin
+      check_counters(lane, 4 * FLOWS, 4'b0001, 4'b0001, 3);
+      if (models[lane].lost_blocks != 16 * FLOWS || models[lane].lost_seen != 0 ||
+          models[lane].skipped_blocks != 16 * FLOWS) begin
         bench_error($sformatf("lane %0d: %0d of %0d dropped blocks missing, %0d came out, %0d blocks missing in all",
-                              lane, models[lane].lost_blocks, 4 * drops, models[lane].lost_seen,
+                              lane, models[lane].lost_blocks, 16 * FLOWS, models[lane].lost_seen,
                               models[lane].skipped_blocks));
       end
+
+      // Per flow: every dropped unit missing, and each target's next frame issued after its drops
+      eleven[lane] = 0;
+      laps[lane]   = 0;
+      full[lane]   = 0;
+      pairs[lane]  = 0;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        int reached;
+        reached = 0;
+        for (int lap = 0; lap < 2; lap++) begin
+          bit later;
+          later = 1'b0;
+          foreach (boards[lane].log[index]) begin
+            frame_record_t record;
+            record = boards[lane].log[index];
+            if (record.flow == flow && record.number == overflow_sequence[lane][flow][lap]) begin
+              later = record.at > overflow_drop_time[lane][flow][lap] + OVERFLOW_CHECK_CYCLES * core_period;
+              break;
+            end
+          end
+          if (!later) begin
+            bench_error($sformatf("lane %0d flow %0d: frame %0d came out too soon after the drops", lane, flow,
+                                  overflow_sequence[lane][flow][lap]));
+          end
+          if (overflow_target[lane][flow][lap] && later) begin
+            reached++;
+          end
+        end
+        if (models[lane].lost_flow_blocks[flow] != 16) begin
+          bench_error($sformatf("lane %0d flow %0d: %0d dropped blocks missing, 16 expected", lane, flow,
+                                models[lane].lost_flow_blocks[flow]));
+        end else begin
+          eleven[lane] += (reached > 0);
+          laps[lane]   += (reached == 2);
+          full[lane]   += 1;
+        end
+        pairs[lane] += overflow_pair[lane][flow];
+      end
     end
+    $display("overflow: eleven-unit drops on %0d/%0d flows of engine 0 and %0d/%0d of engine 1", eleven[0], FLOWS,
+             eleven[1], FLOWS);
+    $display("overflow: head pointer in both laps on %0d/%0d and %0d/%0d, full-check drops on %0d/%0d and %0d/%0d",
+             laps[0], FLOWS, laps[1], FLOWS, full[0], FLOWS, full[1], FLOWS);
+    $display("overflow: chained pairs written on %0d/%0d and %0d/%0d", pairs[0], FLOWS, pairs[1], FLOWS);
     check_irq_quiet();
   endtask
 
