@@ -17,7 +17,9 @@ case below was worked through the plan step by step, and the plan now carries
 its fix. Cases AR-1 to AR-11 come from the Architecture review, and cases
 R2-1 to R2-5 from the review of the later changes. Cases R2-6 to R2-11 were
 found later, one by the bench and five by the protocol and pipeline models
-(specification, section 5.7), and changed the design in the same way. The
+(specification, section 5.7), and changed the design in the same way. Cases
+R3-1 to R3-5 come from a review of the routed block and its checks, and
+changed the bench, the checks and the flow, not the RTL. The
 table lists each failing case, its severity, the fix and the run or model
 that covers it.
 
@@ -218,6 +220,55 @@ that covers it.
        and bypassed, the block's first, and a refill in the block's own cycle
        is added after the cost.
      - The pipeline model, idles (exact idle count over refill edges)
+   * - R3-1
+     - The overflow run reached the flow buffer's eleven-unit check only on
+       flows 1, 7, 46 and 53 of each engine, and a mutant of flow 4's check
+       passed the whole bench.
+     - Moderate
+     - The overflow run fills each flow in turn to exactly eleven units
+       behind a backed-up write queue and sends three units back to back,
+       so that every flow of both engines takes the eleven-unit drop with
+       its head pointer in each lap, then the full-check drop.
+     - overflow (64 of 64 flows per engine on each path); mutants of flow 4's
+       and flow 50's check fail it (R10)
+   * - R3-2
+     - The committed offset table was written from R05's layout, and the
+       signed-off layout is later, so integration would read offsets that
+       no longer hold.
+     - Moderate
+     - The clock check writes the table from the final DEF and fails when
+       the committed table differs from it in any line; ``make
+       offset-table`` commits the table of the signing-off run.
+     - Own check ``clock/offset_table`` in ``make signoff``, and its
+       self-test on a table with one offset moved by 1 ps (R09)
+   * - R3-3
+     - Clock insertion of 368.8 ps against 380 ps rose by 19.7 ps between
+       two layouts that differ only in the via stacks' column pitch. The
+       tree builder added a root level 46 um from one engine's tap and
+       balanced the other engine to it, and the RVT clock mux took 55 ps
+       against its 40 ps segment.
+     - Moderate
+     - The mux takes the SLVT flavor of its cell, and each tap stands at its
+       engine's sink centroid, so the tree builder adds no root level.
+       Insertion 342.8 ps, every segment within its budget, skew and
+       offsets within their limits.
+     - R09 (segments of four layouts), own check ``clock/insertion_delay``
+   * - R3-4
+     - The four-engine row plan had not been placed since the two-engine
+       changes, an untested path in the floorplan.
+     - Minor
+     - The plan is dropped. The floorplan and its check stop with an error
+       that names the engine count at any count but two.
+     - The floorplan run on a netlist with four ``client_valid`` ports
+       (error), and the two-engine floorplan DEF byte-identical to R07's
+   * - R3-5
+     - The README picture was a routing view in which macros and units
+       could not be told apart.
+     - Minor
+     - The picture is drawn from the final DEF with the macros outlined and
+       labelled and the cells coloured by engine and unit, signal routing
+       off.
+     - ``make doc-picture``
 
 2. Bench runs
 =============
@@ -291,11 +342,12 @@ model. The table below gives what each run must show beyond that.
        one bank, on both lanes. Every block carried in the measured window,
        no unit dropped.
    * - overflow
-     - Flows holding eleven units (1, 7, 46 and 53 of each engine) take two
-       units that leave the write queue back to back, so that the second
-       reaches the bank write register in the cycle that writes the first.
-       The other flows' tails are aligned so that every unit of a round falls
-       in one bank, and bank reads keep at least three units queued ahead of
-       each pair. Exactly one unit dropped for each such flow, counted in
-       CNT_DROPS and raising EVENT[0], with the dropped blocks never seen at
-       the slice, and both units written for the other flows.
+     - Groups of four rounds whose last round backs the write queue up. Each
+       flow of both engines in turn is filled to exactly eleven units and
+       sends units 12, 13 and 14 back to back, so that 13 is loaded while 12
+       is written (the eleven-unit check) and 14 meets the full check, once
+       with its head pointer in each lap. Every flow also sends a chained
+       pair while it has room. Exactly the dropped units counted in
+       CNT_DROPS and raising EVENT[0], the dropped blocks never seen at the
+       slice, both units of each pair written, and 64 of 64 flows of each
+       engine on each path.
