@@ -27,6 +27,7 @@ R06    power grid for IR drop     routed, IR      +7.7        0        +8.0    1
 R07    sign-off on the new grid   sign-off        +14.6       0        +13.9   1 (adj.)  0      18,123
 R08    mutant 99, FIFO reset      proofs          n/a         n/a      n/a     n/a       n/a    n/a
 R09    clock mux and taps         routed, ECO     +12.2       0        +14.1   1 (adj.)  0      n/a
+R10    overflow run, resets       bench           n/a         n/a      n/a     n/a       n/a    n/a
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
