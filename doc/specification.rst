@@ -641,10 +641,13 @@ The three slot files, the egress context file and the rate table stand in the
 band, on the band side of the bank bodies, west to east in data-flow order,
 at most two to a bank. The first stands at the end of its bank beside that
 bank's channel mouth, with its pins toward it, and the second back to back
-with it, so no macro blocks a channel mouth or faces another's pins. Inside an
-engine's half the logic runs west to east as ingress and transcoder, buffer
-channels, scheduler, frame builder and FIFO, and the central band holds most
-of it and the clock trunk. The lane of engine 1 crosses engine 0's area
+with it, so no macro blocks a channel mouth or faces another's pins. The
+logic is placed freely inside its engine's half. In the routed layout the
+transcoder stands at the west end of the band, the flow buffer's registers
+along the bank channels, the scheduler and the frame builder in the middle,
+and the server FIFO and most of the ingress registers at the east end, near
+the slice pins. The central band holds most of the logic and the clock
+trunk. The lane of engine 1 crosses engine 0's area
 through one register stage. The AHB slave and the config bridge sit in the
 17 um gap at the middle of the south edge.
 
