@@ -15,13 +15,14 @@ Huningue-IMP is one hard block, ``imp_top``, with no hierarchy of its own
 below the chip. It is built with ``NUM_ENGINES`` = 2 and carries 200 Gb/s on
 client lanes 0 and 1 and server slices 0 and 1. The die is 244.566 x
 244.620 um with 24 SRAM macros, 595 signal pins and one supply pair (run
-R07). The ports and their behaviour are specified in the Huningue-IMP
-interface specification. The block is not signed off on one item, which the
-README states with the state of every sign-off check.
+R09). The ports and their behaviour are specified in the Huningue-IMP
+interface specification. The README states the block's sign-off status and
+the run that gave it.
 
 Figures below name the run that made them. Figures that the hand-off views
-give, such as arc values and run times, come from the views built from the
-R07 layout. Section 9 lists the figures that are estimates.
+give, such as arc values, come from the views built from the R09 layout,
+and the build times of section 2.2 from those built from the R07 layout.
+Section 9 lists the figures that are estimates.
 
 2. Views
 ========
@@ -63,10 +64,14 @@ write them out with every reference resolved to a register clock pin and
 with no script left. Each reference is the register nearest the mean clock
 arrival at all three corners. The sign-off run picks the nearest register at
 each corner alone, so a port's slack under the SDC view can differ from the
-sign-off run's by a few picoseconds at one corner. Of the ports compared, the
-largest difference was 3.2 ps, on ``ahb_hrdata[3]`` at FF (views built from
-the R07 layout). Each driving cell names its cell without a library, so
-that the file serves the libraries of every corner.
+one under the committed constraints at a corner. Over every port, resolved
+at each corner against the view, the largest difference was 7.8 ps, on the
+hold of ``server_data[22]`` at SS (views built from the R09 layout; 7.6 ps
+on the R07 layout). An earlier comparison of fewer ports had found 3.2 ps.
+Integration should therefore take the SDC views' port slacks as within
+about 8 ps of the block's own, and the Liberty abstract, which the abstract
+check holds within 2 ps, as the reference. Each driving cell names its cell
+without a library, so that the file serves the libraries of every corner.
 
 2.2 Building the views
 ----------------------
@@ -152,32 +157,33 @@ counted but not compared.
 The tolerance is 2 ps. The abstract differs from the flat timing only where
 it lumps what the flat timing spreads along a wire. An output table gives the
 driver's delay at a lumped load, while the flat timing puts the 5 fF at the
-far end of the port wire, whose resistance reaches about 4.3 kohm on the
-longest scan output (``scan_out[30]``) and 2.2 kohm on ``ahb_hrdata[20]``.
-An input table is characterized at zero transition on the pin, while the flat timing
-carries that transition along the wire to the first cell. The largest
-differences seen were 0.95 ps at SS and TT and 0.61 ps at FF (views built
-from the R07 layout), and the Liberty prints 0.01 ps. The tolerance is
-about twice the largest difference, so that a rerouted port wire does not
-fail the check on its own, and a quarter of the 8 ps hold uncertainty that
-every clock keeps, so that an abstract error within it takes at most a
-quarter of the chip's hold margin at a port. A driving cell counted into the
-arcs (about 25 ps) or a view written with another corner's delays lies far
-beyond it.
+far end of the port wire, whose resistance reaches about 3.8 kohm on the
+longest scan output (``scan_out[30]``) and 2.1 kohm on the longest AHB-Lite
+output (``ahb_hrdata[30]``). An input table is characterized at zero
+transition on the pin, while the flat timing carries that transition along
+the wire to the first cell. The largest differences seen were 0.82 ps at SS,
+0.84 ps at TT and 0.70 ps at FF (views built from the R09 layout), and the
+Liberty prints 0.01 ps. The tolerance is about twice the largest difference
+seen on either layout (0.95 ps on the views built from the R07 layout), so
+that a rerouted port wire does not fail the check on its own, and a quarter
+of the 8 ps hold uncertainty that every clock keeps, so that an abstract
+error within it takes at most a quarter of the chip's hold margin at a port.
+A driving cell counted into the arcs (about 25 ps) or a view written with
+another corner's delays lies far beyond it.
 
-The check's lines on the views built from the R07 layout are listed below
+The check's lines on the views built from the R09 layout are listed below
 for the slow corner, and the other corners read alike.
 
 .. code-block:: text
 
    PASS abstract/SS/corner     library at 0.63 V, 100.0 C, cell libraries of the corner at 0.630 V, 100.0 C
-   PASS abstract/SS/client     584 arcs within 2.00 ps, worst 0.03 ps (client_block[50] hold rise clk_core)
-   PASS abstract/SS/server     1048 arcs within 2.00 ps, worst 0.29 ps (server_data[39] early rise clk_otn)
-   PASS abstract/SS/ahb        360 arcs within 2.00 ps, worst 0.95 ps (ahb_hrdata[24] late fall clk_fab), 8 ports without arcs in either
-   PASS abstract/SS/reset      3 arcs within 2.00 ps, worst 0.00 ps (rst_otn_n setup rise clk_otn)
-   PASS abstract/SS/scan       160 arcs within 2.00 ps, worst 0.86 ps (scan_out[23] late fall clk_core), 42 ports without arcs in either
+   PASS abstract/SS/client     584 arcs within 2.00 ps, worst 0.13 ps (client_block[6] hold fall clk_core)
+   PASS abstract/SS/server     1048 arcs within 2.00 ps, worst 0.22 ps (server_valid[0] late fall clk_otn)
+   PASS abstract/SS/ahb        360 arcs within 2.00 ps, worst 0.82 ps (ahb_hrdata[19] late fall clk_fab), 8 ports without arcs in either
+   PASS abstract/SS/reset      3 arcs within 2.00 ps, worst 0.00 ps (rst_fab_n setup rise clk_fab)
+   PASS abstract/SS/scan       160 arcs within 2.00 ps, worst 0.77 ps (scan_out[24] early rise clk_core), 42 ports without arcs in either
    note abstract/SS/clock: 12 arcs of the clock pins not compared (pulse width, period, tree insertion)
-   abstract: 18 passed, 0 failed; 6465 arcs compared, worst 0.95 ps, tolerance 2.00 ps
+   abstract: 18 passed, 0 failed; 6465 arcs compared, worst 0.84 ps, tolerance 2.00 ps
 
 The ports without arcs are those that no path leaves in functional mode
 (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``, which the slave does
@@ -187,8 +193,9 @@ holds constant). ``make check-selftest`` moves the setup arc of
 hold arc of ``server_ready[1]`` in another, and the check fails on each. An
 FF abstract written with the SS and FF libraries both loaded fails on its
 operating point (0.70 V, 25 C), although its port arcs equal the correct
-view's. Its ``clk_core`` minimum period (619 ps, the SS value, against
-379 ps) is among the arcs that the check does not compare.
+view's. Its ``clk_core`` minimum period (617 ps, the SS value, against
+383 ps, views built from the R09 layout) is among the arcs that the check
+does not compare.
 
 3. Pins
 =======
@@ -218,8 +225,9 @@ and M7 in turn, starting with M5 at ``clk_fab``, 0.09 um apart on average.
 ---------
 
 The tables below give the pin order of each edge in the final DEF of run
-R07. West and east run south to north, and south runs west to east. They are
-generated by ``scripts/pin_table.py`` from the final DEF (``python3
+R09, where every pin stands as in run R07. West and east run south to
+north, and south runs west to east. They are generated by
+``scripts/pin_table.py`` from the final DEF (``python3
 scripts/pin_table.py build/imp_top/final.def``), which must be run again
 after any change of the pins.
 
@@ -306,17 +314,21 @@ Clock          Frequency   Source                                   Pin     Path
 
 ``clk_core`` enters on M4 at the middle of the west edge (y = 122.028 um).
 A BUFx24 port buffer stands 1.2 um inside the pin and drives the domain's
-test clock mux 2.2 um inside, an AND-OR cell (OA222x2) that passes
-``clk_core`` in functional mode and ``clk_scan`` in shift. The mux drives one
-trunk buffer, whose M6 and M7 trunk runs along the west-east centre line to
-one tap for each engine near the die centre. At SS the port buffer takes 18 ps and
-the mux 64 ps, and the registers are reached after about 365 ps (views built
-from the R07 layout). ``clk_otn`` and ``clk_fab`` have no separate port buffer.
-The root buffer of each one's small tree, 19 um inside the east pin and 9 um
-inside the south pin, feeds its test clock mux.
+test clock mux 2.2 um inside, the SLVT flavor of an AND-OR cell (OA222x2)
+that passes ``clk_core`` in functional mode and ``clk_scan`` in shift. The
+mux drives one trunk buffer, whose M6 and M7 trunk runs along the west-east
+centre line to one tap for each engine. Each tap stands at the centroid of
+its engine's clock sinks, 34 um (engine 0) and 27 um (engine 1) from the die
+centre. At SS the port buffer takes 18 ps and the mux 40 ps, and the
+registers are reached after 327 to 348 ps, 337 ps on average (late arrivals
+with the 5% derate, views built from the R09 layout). ``clk_otn`` and
+``clk_fab`` have no separate port buffer. The root buffer of each one's
+small tree, 19 um inside the east pin and 9 um inside the south pin, feeds
+its test clock mux.
 
 Each clock pin takes a load of 2.4 fF (``clk_core``), 4.9 fF (``clk_otn``),
-3.9 fF (``clk_fab``) and 13.1 fF (``clk_scan``), as the Liberty view gives.
+4.0 fF (``clk_fab``) and 15.0 fF (``clk_scan``), as the Liberty view of the
+slow corner gives.
 
 4.2 Insertion and the chip's tree
 ---------------------------------
@@ -327,19 +339,19 @@ each clock to the block's pin early by the block's insertion, so that the
 chip's registers on a port path are clocked with the block's registers. The
 abstract gives that insertion as the clock pins' clock tree path arcs, listed
 below for a rising edge at zero transition and without derate (views built
-from the R07 layout).
+from the R09 layout).
 
 =============  ==============  ==============  ==============
 Clock          SS min / max    TT min / max    FF min / max
 =============  ==============  ==============  ==============
-``clk_core``   275.7 / 359.9   216.8 / 277.6   182.2 / 235.3
-``clk_otn``    126.3 / 146.9   97.4 / 113.4    82.0 / 95.6
-``clk_fab``    139.4 / 160.6   105.7 / 122.4   87.4 / 102.3
+``clk_core``   243.6 / 331.5   204.3 / 262.6   181.7 / 229.2
+``clk_otn``    126.8 / 146.7   97.8 / 113.2    82.3 / 95.4
+``clk_fab``    139.4 / 160.5   105.7 / 122.4   87.3 / 102.4
 =============  ==============  ==============  ==============
 
 The project's clock check measures the largest ``clk_core`` insertion of
-the routed layout at 368.8 ps against the specification's limit of 380 ps,
-and the unscheduled skew at 16.6 ps against 60 ps (run R07).
+the routed layout at 342.8 ps against the specification's limit of 380 ps,
+and the unscheduled skew at 18.3 ps against 60 ps (run R09).
 
 4.3 Scheduled offsets
 ---------------------
@@ -350,17 +362,15 @@ the slot files by 50 ps, against the mean register arrival. The reasons are
 given in the Huningue-IMP specification, section 7.5. No register carries a
 late offset. ``doc/clock_offsets.csv`` lists every offset pin with its planned
 and routed offset and its reason, and ``make check-clock`` writes the same
-table from the final layout and compares it with the committed one. The
-largest offset is 55.0 ps and the largest distance from its plan 8.4 ps
-(run R07). The committed table was written from the routed block of run R05,
-and ``make offset-table`` replaces it with the final layout's table after the
-signing-off run.
+table from the final layout and compares it with the committed one, which
+is the table of run R09. The largest offset is 58.9 ps and the largest
+distance from its plan 12.2 ps (run R09).
 
 The offsets change no port arc of the abstract, because no port path starts
 or ends at a macro (the abstract check finds no arc on an SRAM pin), and
 because the port budgets count from the registers alone. They show only in
 the clock pin arcs of ``clk_core``. Its ``min_clock_tree_path`` is the
-arrival at the slot files (275.7 ps at SS), 45 ps before the earliest
+arrival at the slot files (243.6 ps at SS), 50 ps before the earliest
 register, and its ``minimum_period`` includes the macro paths that the
 offsets serve.
 
@@ -397,8 +407,8 @@ Huningue-IMP interface specification, section 11.
 The constraints bound each reset input from its pin to its synchronizer by
 one period of the domain's clock, without clock latency, and check no hold.
 The abstract shows the release as a setup arc of the rising input to the
-domain's clock pin (48.8 ps for ``rst_core_n`` at SS, views built from the
-R07 layout), and has no hold arc for a reset.
+domain's clock pin (-136.3 ps for ``rst_core_n`` at SS, views built from the
+R09 layout), and has no hold arc for a reset.
 
 6. Test and scan
 ================
@@ -411,8 +421,9 @@ mode both are held at 0, and ``clk_scan`` and ``scan_in`` are held constant.
 
 The 40 scan chains each stay within one clock domain, none ends on the first
 flop of a synchronizer, and none holds more than 1,000 flops, as listed below
-(run R07). A scan shift simulation moved a walking one through every chain of
-the final netlist with no error (runs R07 and R08).
+(run R09, whose chains have the lengths of run R07). A scan shift simulation
+moved a walking one through every chain of the final netlist of run R07 with
+no error (runs R07 and R08).
 
 ========  ======  ==============  ===========
 Domain    Chains  Flops a chain   Flops
@@ -461,25 +472,25 @@ register clock edge, and the block keeps its hold there.
 
 The worst arcs of each group are listed below, counted from the clock at the
 block's pin, with the block's insertion inside them (views built from the
-R07 layout). A negative setup arc means that data may arrive after the edge
+R09 layout). A negative setup arc means that data may arrive after the edge
 at the pin.
 
 ===================  =============================  ========  ========  ========
 Group                Arc (worst)                    SS (ps)   TT (ps)   FF (ps)
 ===================  =============================  ========  ========  ========
-Client lanes         Setup, largest                 -68.9     -87.1     -94.0
-Client lanes         Hold, largest                  230.2     189.9     171.7
-Server ready         Setup, largest                 384.4     251.2     181.0
-Server ready         Hold, largest                  -6.9      7.4       15.6
-Server outputs       Clock to output, latest        392.7     271.2     204.8
-Server outputs       Clock to output, earliest      250.7     181.4     142.7
-AHB-Lite inputs      Setup, largest                 466.3     302.8     213.7
-AHB-Lite inputs      Hold, largest                  3.2       15.8      25.6
-AHB-Lite outputs     Clock to output, latest        463.0     316.7     239.2
-AHB-Lite outputs     Clock to output, earliest      277.3     197.1     151.8
-Resets               Setup, largest                 48.8      0.2       -28.7
-Scan outputs         Clock to output, latest        871.8     611.6     468.5
-Scan outputs         Clock to output, earliest      333.4     238.6     183.4
+Client lanes         Setup, largest                 -42.4     -73.9     -87.9
+Client lanes         Hold, largest                  236.8     195.5     176.5
+Server ready         Setup, largest                 288.7     189.2     135.9
+Server ready         Hold, largest                  17.6      29.1      36.2
+Server outputs       Clock to output, latest        422.8     290.7     219.1
+Server outputs       Clock to output, earliest      295.3     210.1     161.6
+AHB-Lite inputs      Setup, largest                 460.8     295.3     205.1
+AHB-Lite inputs      Hold, largest                  25.3      28.2      36.8
+AHB-Lite outputs     Clock to output, latest        471.8     323.5     245.0
+AHB-Lite outputs     Clock to output, earliest      316.3     224.4     170.6
+Resets               Setup, largest                 79.2      42.4      18.8
+Scan outputs         Clock to output, latest        961.6     669.8     509.1
+Scan outputs         Clock to output, earliest      335.5     241.7     186.1
 ===================  =============================  ========  ========  ========
 
 8. Power
@@ -555,5 +566,5 @@ port arcs and the operating point of each corner, and not the clock pins'
 pulse width, period and insertion arcs. The LEF and the SDC views are not
 held to the layout by a check of their own, though the SDC views read back
 with the routed block gave the same internal timing as the committed
-constraints (views built from the R07 layout). The GDS view is the final GDS
-that the sign-off run checked (run R07).
+constraints at SS and FF in both modes (views built from the R09 layout).
+The GDS view is a copy of the final GDS of run R09.
