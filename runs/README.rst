@@ -28,6 +28,8 @@ R07    sign-off on the new grid   sign-off        +14.6       0        +13.9   1
 R08    mutant 99, FIFO reset      proofs          n/a         n/a      n/a     n/a       n/a    n/a
 R09    clock mux and taps         routed, ECO     +12.2       0        +14.1   1 (adj.)  0      n/a
 R10    overflow run, resets       bench           n/a         n/a      n/a     n/a       n/a    n/a
+R11    release sign-off           sign-off        +20.8       0        +14.1   1 (adj.)  0      18,099
+R12    record, sampled checks     sign-off parts  n/a         n/a      n/a     n/a       0      n/a
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
@@ -43,5 +45,6 @@ R07's slack and hold are the sign-off command's worst figures over both modes
 and the three corners, and its area is the command's routed cell area.
 
 ``signoff.csv`` is generated: the sign-off command writes it with
-``signoff run signoff/imp_top.toml --record`` (R07, second run), and its later
+``signoff run signoff/imp_top.toml --record`` (R07, second run; the routed
+wire length renewed with ``--only routing --record`` in R12), and its later
 runs compare their main figures with it. It is not edited by hand.

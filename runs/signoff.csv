@@ -13,4 +13,4 @@ imp_top,power_mw,205.344
 imp_top,setup_slack_ns,0.014636
 imp_top,synth_cells,93781
 imp_top,timed_endpoints,108966
-imp_top,wire_length_um,923305
+imp_top,wire_length_um,946122
