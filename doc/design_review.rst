@@ -18,7 +18,7 @@ its fix. Cases AR-1 to AR-11 come from the Architecture review, and cases
 R2-1 to R2-5 from the review of the later changes. Cases R2-6 to R2-11 were
 found later, one by the bench and five by the protocol and pipeline models
 (specification, section 5.7), and changed the design in the same way. Cases
-R3-1 to R3-5 come from a review of the routed block and its checks, and
+R3-1 to R3-6 come from a review of the routed block and its checks, and
 changed the bench, the checks and the flow, not the RTL. The
 table lists each failing case, its severity, the fix and the run or model
 that covers it.
@@ -269,6 +269,14 @@ that covers it.
        labelled and the cells coloured by engine and unit, signal routing
        off.
      - ``make doc-picture``
+   * - R3-6
+     - The DRC deck ran on 125 of the die's 625 windows, and the mutants are
+       one draw, so the routed block was judged on samples.
+     - Moderate
+     - Two more draws of windows and mutants, ``--seed 11`` and ``--seed 12``,
+       on the release layout; a new DRC rule is to be fixed at its cause
+       and a new survivor to get a better test.
+     - R12 (both draws started, not finished at the release)
 
 2. Bench runs
 =============
