@@ -422,8 +422,8 @@ mode both are held at 0, and ``clk_scan`` and ``scan_in`` are held constant.
 The 40 scan chains each stay within one clock domain, none ends on the first
 flop of a synchronizer, and none holds more than 1,000 flops, as listed below
 (run R09, whose chains have the lengths of run R07). A scan shift simulation
-moved a walking one through every chain of the final netlist of run R07 with
-no error (runs R07 and R08).
+moved a walking one through every chain of the final netlist with no error
+(runs R07, R08 and R11).
 
 ========  ======  ==============  ===========
 Domain    Chains  Flops a chain   Flops
@@ -529,16 +529,16 @@ The specification allows a static IR drop of 3% per rail, which the block
 and the chip share, since their drops add. The block's own drop, from the
 bump pads down to its cells, is listed below with what it leaves the chip
 from its supply to the bump pads, at the workload's power (205.3 mW at TT,
-run R07).
+run R11).
 
 =====  ===============  ================  =========================
-Rail   Block (run R07)  Left to the chip  Worst point in the block
+Rail   Block (run R11)  Left to the chip  Worst point in the block
 =====  ===============  ================  =========================
-VDD    2.46% (17.3 mV)  0.54% (3.8 mV)    Context macro of engine 1
+VDD    2.47% (17.3 mV)  0.53% (3.7 mV)    Context macro of engine 1
 VSS    1.93% (13.5 mV)  1.07% (7.5 mV)    Slot file 0 of engine 0
 =====  ===============  ================  =========================
 
-The chip's grid, bumps and package must therefore stay within 3.8 mV on VDD
+The chip's grid, bumps and package must therefore stay within 3.7 mV on VDD
 and 7.5 mV on VSS at 0.7 V. The block's figures take the macros at their
 Liberty power plus the specification's estimate of 4 mW for each 256x256
 bank and 1 mW for each other macro, about 180 mW in all, and so rest on
@@ -557,7 +557,7 @@ Figure                                               Why it is an estimate
 Minimum period of every clock pin in the abstract    Includes the paths into and out of the macros
 ``clk_core`` min clock tree path                     Arrival at the slot file clock pins, loaded by the typical view
 IR drop of both rails                                Macro power from the typical view and the specification's estimate
-Setup and hold margins of the sign-off run (R07)     Include the macro paths
+Setup and hold margins of the sign-off run (R11)     Include the macro paths
 ===================================================  ==================================================
 
 The setup, hold and clock-to-output arcs of the ports rest on no macro
@@ -567,4 +567,5 @@ pulse width, period and insertion arcs. The LEF and the SDC views are not
 held to the layout by a check of their own, though the SDC views read back
 with the routed block gave the same internal timing as the committed
 constraints at SS and FF in both modes (views built from the R09 layout).
-The GDS view is a copy of the final GDS of run R09.
+The GDS view is a copy of the final GDS of the R09 layout, which the
+release run R11 checked.
