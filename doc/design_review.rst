@@ -276,7 +276,9 @@ that covers it.
      - Two more draws of windows and mutants, ``--seed 11`` and ``--seed 12``,
        on the release layout; a new DRC rule is to be fixed at its cause
        and a new survivor to get a better test.
-     - R12 (both draws started, not finished at the release)
+     - R12: no DRC violation in either draw; seed 11 passes the mutant bar
+       with five survivors, seed 12 fails it (24 of 30), survivors without
+       a better test yet
 
 2. Bench runs
 =============
