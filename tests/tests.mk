@@ -70,16 +70,27 @@ equiv: $(EQUIV_NETLIST)
 	$(EQUIVALENCE) $< $(EQUIV_STAGES) $(TEST_DIR)/equiv/$(EQUIV_STAGE)
 
 # ------------------------------------------------------------------------------
-# Surviving mutant of the context read enable
+# Surviving mutants proven equal
 # ------------------------------------------------------------------------------
 
 # Sign-off's mutant 99 holds the scheduler's table read enable of the
 # context macro at 1, outside the table read state. The proof shows that no
 # port or register changes. The same proof with the enable stuck at 0 must
-# end in a counterexample, so that a broken proof cannot pass.
+# end in a counterexample, so that a broken proof cannot pass. Control
+# mutant 103 of the draw with seed 12 holds the same enable at 1 for reads
+# of the other tables, and takes the same proof and control.
 MUTANT_DIR    = $(TEST_DIR)/mutant
 MUTANT_PROOF  = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.sv --line 503 \
                 --old '(table_state == TABLE_READ)'
+KIND_PROOF    = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.sv --line 503 \
+                --old '(table_kind == TABLE_CONTEXT)'
+
+# Mutant 27 of sign-off's draw with seed 12 inverts bit 0 of the pointer sum in the flow
+# buffer's wrap compare against 12. Since 12 is even, the sum and the sum
+# with bit 0 inverted lie on the same side of it, and the proof over every
+# input of the function shows it. Bit 2 inverted must give a counterexample.
+POINTER_PROOF = python3 tests/mutant/prove_function.py --source rtl/imp_flow_buffer.sv \
+                --function pointer_add --line 58 --old "(sum >= 5'd12)"
 
 mutant-proof:
 	$(MUTANT_PROOF) --new "1'b1" --work $(MUTANT_DIR)/stuck_at_1
@@ -89,3 +100,17 @@ mutant-proof:
 	    exit 1; \
 	  fi
 	@echo "PASS mutant/control: the enable stuck at 0 ends in a counterexample"
+	$(KIND_PROOF) --new "1'b1" --work $(MUTANT_DIR)/kind_stuck_at_1
+	@status=0; $(KIND_PROOF) --new "1'b0" --work $(MUTANT_DIR)/kind_stuck_at_0 || status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "FAIL mutant/control: the table kind compare stuck at 0 ended with exit $$status, not a counterexample"; \
+	    exit 1; \
+	  fi
+	@echo "PASS mutant/control: the table kind compare stuck at 0 ends in a counterexample"
+	$(POINTER_PROOF) --new "((sum ^ 5'd1) >= 5'd12)" --work $(MUTANT_DIR)/pointer_bit_0
+	@status=0; $(POINTER_PROOF) --new "((sum ^ 5'd4) >= 5'd12)" --work $(MUTANT_DIR)/pointer_bit_2 || status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "FAIL mutant/control: bit 2 of the pointer sum inverted ended with exit $$status, not a counterexample"; \
+	    exit 1; \
+	  fi
+	@echo "PASS mutant/control: bit 2 of the pointer sum inverted ends in a counterexample"
