@@ -1779,6 +1779,7 @@ module imp_tb;
     check_counters(1, 0, 4'b0000, 4'b0000, 3);
     check_irq_quiet();
     core_reset_twice();
+    check_rate_copies();
   endtask
 
   // Each round stores a whole frame on both slices under a low server_ready, resets the core,
@@ -1832,6 +1833,106 @@ module imp_tb;
     drain(4'b0011, 3 * MULTIFRAME);
     check_counters(0, 0, 4'b0000, 4'b0000, 3);
     check_counters(1, 0, 4'b0000, 4'b0000, 3);
+    check_irq_quiet();
+  endtask
+
+  // Rate copies after a core reset, seen in bank 1. A flow whose group, index (flow bits 5:3 and
+  // 2:0) and engine add up to an even number gets a bank 1 rate row and no traffic. Every other
+  // flow keeps the bank 1 copy that the reset cleared, gets a bank 0 rate below 16 and sends
+  // idles. The switch, requested while the engine is disabled, takes place at the first slot 0,
+  // whose frame issues on the first slot tick, so the ingress leaves bank 0 within 24 cycles of
+  // the enable. Such a flow gains one bank 0 refill at most, stays below 16 tokens and deletes
+  // every idle. A copy reached by a write for another flow or bank, or left by the reset, shows
+  // as a kept idle. Bank 1 serves flow 0 alone.
+  task automatic check_rate_copies();
+    int        single [$];
+    int        idle_flows [2][$];
+    int        weights [$];
+    bit [31:0] value;
+    bit [31:0] blocks;
+    bit [1:0]  pending;
+    int        waited;
+
+    // Bank 1 calendars; engine 0's bank 1 rates are those of its round robin plan
+    single = '{0};
+    for (int engine = 0; engine < 2; engine++) begin
+      plan_slots(engine, 1, single);
+      write_calendar(engine, 1);
+    end
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      plan_rate(1, 1, flow, 16);
+      write_rate(1, 1, flow);
+    end
+    core_reset_pulse();
+    repeat (16) @(posedge clk_fab);
+
+    for (int engine = 0; engine < 2; engine++) begin
+      boards[engine].restart();
+      models[engine].restart();
+      table_write(engine, TABLE_CONTEXT, 0, {22'h0, plan_sequence[engine][0], 17'h0, 9'h0});
+      boards[engine].next_sequence[0] = int'(plan_sequence[engine][0]);
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        if ((flow / 8 + flow % 8 + engine) % 2 == 0) begin
+          plan_rate(engine, 1, flow, 64);
+          write_rate(engine, 1, flow);
+        end else begin
+          idle_flows[engine].push_back(flow);
+        end
+      end
+      foreach (idle_flows[engine][index]) begin
+        plan_rate(engine, 0, idle_flows[engine][index], 15);
+        write_rate(engine, 0, idle_flows[engine][index]);
+      end
+      boards[engine].switch_begin(0);
+      models[engine].switch_begin(core_cycle);
+      engine_write(engine, REG_SWITCH, 32'h1);
+      plan_enable[engine] = '1;
+    end
+    provision_start(0);
+    provision_start(1);
+    pending = 2'b11;
+    waited  = 0;
+    while (pending != 2'b00 && waited < 20) begin
+      repeat (40) @(posedge clk_core);
+      waited++;
+      for (int engine = 0; engine < 2; engine++) begin
+        if (pending[engine]) begin
+          engine_read(engine, REG_SWITCH, value);
+          if (!value[0]) begin
+            if (value != 32'h2) begin
+              bench_error($sformatf("engine %0d: SWITCH %h after its first slot 0, expected 2", engine, value));
+            end
+            pending[engine] = 1'b0;
+            models[engine].switch_end_at(core_cycle);
+            boards[engine].switch_end();
+          end
+        end
+      end
+    end
+    if (pending != 2'b00) begin
+      bench_error($sformatf("engines %b: bank switch still pending after the first slot 0", pending));
+    end
+
+    // Idles alone, then the counts
+    foreach (idle_flows[0][index]) begin
+      weights.push_back(1);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      traffic[lane].weighted(idle_flows[lane], weights);
+      traffic[lane].set_mix(0, 0, 100);
+    end
+    repeat (640) @(posedge clk_core);
+    traffic[0].stop();
+    traffic[1].stop();
+    repeat (64) @(posedge clk_core);
+    for (int engine = 0; engine < 2; engine++) begin
+      check_counters(engine, 0, 4'b0100, 4'b0100, 3);
+      engine_read(engine, REG_CNT_BLOCKS, blocks);
+      engine_read(engine, REG_CNT_IDLES, value);
+      if (blocks == 32'h0 || value != blocks) begin
+        bench_error($sformatf("engine %0d: %0d of %0d idles deleted at rate 0", engine, value, blocks));
+      end
+    end
     check_irq_quiet();
   endtask
 
@@ -1904,6 +2005,7 @@ module imp_tb;
     end
     otn_reset_twice();
     otn_reset_in_core_reset();
+    core_reset_in_otn_reset();
     otn_reset_across_slots();
 
     drain(4'b0011, 3 * MULTIFRAME);
@@ -1962,6 +2064,59 @@ module imp_tb;
       repeat (16) @(posedge clk_fab);
       reset_setup(1'b0);
       repeat (1500) @(posedge clk_core);
+    end
+  endtask
+
+  // Otn reset across a core reset and the bring-up, so both FIFO pointers restart. Lane 0 stops
+  // with its FIFO full behind the beat it offers, at a beat count since the bring-up that leaves
+  // the stored words one short of a lap of 32 pointer codes: a write pointer kept through the
+  // reset of both sides, but cleared by a core reset alone, would then cost a flush of 31 words.
+  task automatic core_reset_in_otn_reset();
+    longint taken;
+    ready_mode[0] = READY_LOW;
+    ready_mode[1] = READY_LOW;
+    repeat (40) @(negedge clk_otn);
+    for (int step = 0; step <= 32; step++) begin
+      taken = 12 * boards[0].epoch_frames + (boards[0].in_frame ? boards[0].beats : 0);
+      if ((taken + 17) % 32 == 31) begin
+        break;
+      end
+      if (step == 32 || server_valid[0] !== 1'b1) begin
+        bench_error("lane 0: no full FIFO to stop at before the otn reset");
+        break;
+      end
+      // One beat, then the FIFO fills again
+      @(posedge clk_otn);
+      #(0.1);
+      ready_mode[0] = READY_ALWAYS;
+      @(posedge clk_otn);
+      #(0.1);
+      ready_mode[0] = READY_LOW;
+      repeat (8) @(negedge clk_otn);
+    end
+    repeat (40) @(negedge clk_otn);
+
+    @(negedge clk_otn);
+    #(otn_period / 4.0);
+    otn_reset_begin_all();
+    ready_mode[0] = READY_ALWAYS;
+    ready_mode[1] = READY_ALWAYS;
+    repeat (8) @(posedge clk_core);
+    core_reset_pulse();
+    traffic[0].stop();
+    traffic[1].stop();
+    repeat (16) @(posedge clk_fab);
+    reset_setup(1'b0);
+    repeat (200) @(posedge clk_core);
+    @(negedge clk_otn);
+    #(otn_period / 4.0);
+    otn_reset_end_all();
+    otn_reset_settle();
+    repeat (600) @(posedge clk_core);
+    for (int lane = 0; lane < 2; lane++) begin
+      check_resume(lane, "otn reset across a core reset and the bring-up");
+      ahb_check(engine_address(lane, REG_EVENT), 32'h8, 32'h8);
+      engine_write(lane, REG_EVENT, 32'h8);
     end
   endtask
 
@@ -2088,6 +2243,45 @@ module imp_tb;
     check_counters(0, 0, 4'b0000, 4'b0000, 3);
     check_counters(1, 0, 4'b0000, 4'b0000, 3);
     check_irq_quiet();
+    fab_reset_in_test_mode();
+  endtask
+
+  // Test mode holds the reset synchronizers inactive, so a low rst_fab_n leaves the fab domain
+  // running on clk_scan and ahb_irq at its level. Last step of a run, since the domains stay on
+  // clk_scan.
+  task automatic fab_reset_in_test_mode();
+    bit low_seen;
+    low_seen = 1'b0;
+    otn_reset_pulse();
+    otn_reset_settle();
+    repeat (10) @(posedge clk_fab);
+    if (ahb_irq !== 1'b1) begin
+      bench_error("ahb_irq low after frames dropped at an otn reset");
+    end
+    monitor_on = 1'b0;
+
+    // Clocks are polled rather than waited on, which keeps clk_scan out of the bench's triggers.
+    // The change comes early in a low phase of clk_scan, at an instant where the functional
+    // clocks are low too, and the samples fall early in later low phases.
+    while (clk_scan !== 1'b1) #(0.25);
+    while (clk_scan !== 1'b0) #(0.25);
+    for (int step = 0; step < 40 && {clk_core, clk_otn, clk_fab} !== 3'b000; step++) begin
+      #(0.04);
+    end
+    test_mode = 1'b1;
+    #(4 * scan_period);
+    if (ahb_irq !== 1'b1) begin
+      bench_error("ahb_irq low after the change to test mode");
+    end
+    rst_fab_n = 1'b0;
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      #(scan_period);
+      if (ahb_irq !== 1'b1 && !low_seen) begin
+        bench_error("ahb_irq low in test mode with rst_fab_n low");
+        low_seen = 1'b1;
+      end
+    end
+    rst_fab_n = 1'b1;
   endtask
 
   task automatic check_table_word(int engine, int table_id, int index, bit [63:0] expected, string name);
