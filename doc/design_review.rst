@@ -277,8 +277,10 @@ that covers it.
        on the release layout; a new DRC rule is to be fixed at its cause
        and a new survivor to get a better test.
      - R12: no DRC violation in either draw; seed 11 passes the mutant bar
-       with five survivors, seed 12 fails it (24 of 30), survivors without
-       a better test yet
+       with five survivors, seed 12 fails it (24 of 30). R14: reset_core,
+       reset_otn and reset_fab catch six of the fourteen survivors,
+       ``make mutant-proof`` proves two equal, and seed 12 then passes
+       (section 3 of the README lists the six left)
 
 2. Bench runs
 =============
@@ -322,17 +324,23 @@ model. The table below gives what each run must show beyond that.
        and a falling interrupt, and engine reads from the first cycle after
        its release (OKAY from the third ``clk_fab`` edge). The started frame
        completes under a low ``server_ready``, registers read their reset
-       values, and no stale, partial or repeated frame follows.
+       values, and no stale, partial or repeated frame follows. After a
+       last core reset, every rate copy in bank 1 is either rewritten or
+       still cleared, which a cleared flow shows by deleting every idle.
    * - reset_otn
      - An otn reset alone in mid-frame, once long and once just over the
        shortest length. ``server_valid`` and ``server_sof`` low from the
        first ``clk_otn`` edge, lost frames seen as sequence gaps with
-       EVENT[3], and the first frame after whole.
+       EVENT[3], and the first frame after whole. An otn reset across a
+       core reset and the bring-up, with the FIFO stopped one word short of
+       a pointer lap, resumes within the interface's bound.
    * - reset_fab
      - A fab reset alone during an engine write and during an engine read.
        The access is abandoned, the write takes effect or not, the access on
        the third edge after the release is answered normally, and traffic and
-       registers are unaffected.
+       registers are unaffected. Last, in test mode, ``rst_fab_n`` low
+       leaves ``ahb_irq`` at its level, since the synchronizers hold the
+       reset inactive.
    * - ahb
      - Every register and its reset value, no wait state on global registers,
        ERROR for size, alignment, address, engine and table 3, IDLE and BUSY,

@@ -31,6 +31,7 @@ R10    overflow run, resets       bench           n/a         n/a      n/a     n
 R11    release sign-off           sign-off        +20.8       0        +14.1   1 (adj.)  0      18,099
 R12    record, sampled checks     sign-off parts  n/a         n/a      n/a     n/a       0      n/a
 R13    release sign-off           sign-off        +20.8       0        +14.1   1 (adj.)  0      18,099
+R14    mutant survivors           bench, proofs   n/a         n/a      n/a     n/a       n/a    n/a
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
