@@ -423,7 +423,7 @@ The 40 scan chains each stay within one clock domain, none ends on the first
 flop of a synchronizer, and none holds more than 1,000 flops, as listed below
 (run R09, whose chains have the lengths of run R07). A scan shift simulation
 moved a walking one through every chain of the final netlist with no error
-(runs R07, R08 and R11).
+(runs R07, R08, R11, R13 and R15).
 
 ========  ======  ==============  ===========
 Domain    Chains  Flops a chain   Flops
@@ -568,4 +568,4 @@ held to the layout by a check of their own, though the SDC views read back
 with the routed block gave the same internal timing as the committed
 constraints at SS and FF in both modes (views built from the R09 layout).
 The GDS view is a copy of the final GDS of the R09 layout, which the
-release run R11 checked.
+release runs R11, R13 and R15 checked.

@@ -32,6 +32,7 @@ R11    release sign-off           sign-off        +20.8       0        +14.1   1
 R12    record, sampled checks     sign-off parts  n/a         n/a      n/a     n/a       0      n/a
 R13    release sign-off           sign-off        +20.8       0        +14.1   1 (adj.)  0      18,099
 R14    mutant survivors           bench, proofs   n/a         n/a      n/a     n/a       n/a    n/a
+R15    release 1.0 sign-off       sign-off        +20.8       0        +14.1   1 (adj.)  0      18,099
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
