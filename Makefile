@@ -11,6 +11,11 @@ SDC_FILE       ?= constraints/func.sdc
 SDC_FILES      ?= constraints/func.sdc constraints/shift.sdc
 RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+POWER_CONFIG   ?= signoff/$(DESIGN).power.toml
+
+# base: release 1.0's flow from the RTL; eco1: the ECO level, whose layout
+# comes from flow/eco1.mk and whose make calls set the rest (ECO_MAKE)
+LEVEL          ?= base
 PYTHON_EXE     ?= python3
 LOG_DIR         = $(BUILD_DIR)/logs
 REPORT_DIR      = $(BUILD_DIR)/reports
@@ -48,6 +53,8 @@ define content_stamp
 endef
 
 FLOW_COMMON = flow/config.tcl flow/setup.tcl tools/tools.mk $(SDC_FILES)
+
+ifeq ($(LEVEL),base)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -127,6 +134,8 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD_DIR)/final.def $@ $(BUILD_DIR)/final.manifest > $(LOG_DIR)/6_gds.log 2>&1
 
+endif
+
 # ------------------------------------------------------------------------------
 # Reports and pictures
 # ------------------------------------------------------------------------------
@@ -194,6 +203,7 @@ include scripts/checks.mk
 include tests/tests.mk
 include model/model.mk
 include flow/views.mk
+include flow/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Landing check and full sign-off
@@ -220,14 +230,36 @@ ci:
 	$(MAKE) equiv EQUIV_STAGE=5_3_eco
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
 
-# Every result from a clean checkout: the final views, the sign-off command
-# and the own checks; each step runs and the target fails if any failed
+# Every result from a clean checkout, for release 1.0 and the ECO level of
+# release 1.1: both layouts, the sign-off command on each, and every own
+# check; each step runs and the target fails if any failed
 signoff:
 	$(MAKE) final
+	$(MAKE) eco1
 	$(MAKE) bump-sources
+	$(ECO_MAKE) bump-sources
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN) || status=1; \
-	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) level-signoff || status=1; \
+	$(ECO_MAKE) level-signoff || status=1; \
+	$(MAKE) mutant-proof || status=1; \
+	$(MAKE) check-selftest || status=1; \
+	exit $$status
+
+# The sign-off command and the own checks of one level's final layout
+FLOORPLAN_DEF ?= $(BUILD_DIR)/3_place.def
+LEVEL_NAME    ?= $(DESIGN)
+
+.PHONY: level-signoff level-checks
+
+level-signoff:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(LEVEL_NAME) || status=1; \
+	$(MAKE) level-checks || status=1; \
+	exit $$status
+
+level-checks:
+	status=0; \
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOORPLAN_DEF) || status=1; \
 	$(MAKE) check-clock CHECK_DEF=$(BUILD_DIR)/final.def || status=1; \
 	$(MAKE) check-cells CHECK_DEF=$(BUILD_DIR)/final.def || status=1; \
 	$(MAKE) views || status=1; \
@@ -235,13 +267,11 @@ signoff:
 	$(MAKE) scan-sim SCAN_STAGE=6_final || status=1; \
 	$(MAKE) fourstate || status=1; \
 	$(MAKE) equiv EQUIV_STAGE=6_final || status=1; \
-	$(MAKE) mutant-proof || status=1; \
-	$(MAKE) check-selftest || status=1; \
 	exit $$status
 
 # The sign-off power sources at the bump sites, from the final DEF's M9 straps
 bump-sources: $(BUILD_DIR)/final.gds
-	$(PYTHON_EXE) scripts/bump_sources.py $(BUILD_DIR)/final.def signoff/$(DESIGN).power.toml
+	$(PYTHON_EXE) scripts/bump_sources.py $(BUILD_DIR)/final.def $(POWER_CONFIG)
 
 # The small layout picture of the README by engine and unit, from the final DEF
 doc-picture: $(BUILD_DIR)/final.gds

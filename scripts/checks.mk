@@ -13,8 +13,10 @@ CHECK_RUN     ?= openroad -no_init -no_splash -exit
 
 # Routed stages are extracted unless SPEF_FILE names the flow's parasitics;
 # the offset table, planned against measured, lands beside the reports. On
-# the final layout the committed table must equal it.
-OFFSET_COMMITTED ?= $(if $(filter final,$(CHECK_STAGE)),doc/clock_offsets.csv)
+# the final layout the level's own committed table must equal it, since new
+# sinks move the mean register arrival that the offsets are taken from.
+OFFSET_COMMITTED_FINAL ?= doc/clock_offsets.csv
+OFFSET_COMMITTED       ?= $(if $(filter final,$(CHECK_STAGE)),$(OFFSET_COMMITTED_FINAL))
 
 check-clock:
 	@mkdir -p $(REPORT_DIR)
@@ -25,7 +27,7 @@ check-clock:
 
 # After the signing-off run, the final layout's table becomes the committed one
 offset-table: $(REPORT_DIR)/final.clock_offsets.csv
-	cp $< doc/clock_offsets.csv
+	cp $< $(OFFSET_COMMITTED_FINAL)
 
 check-cells:
 	DEF_FILE=$(CHECK_DEF) $(CHECK_RUN) scripts/check_cells.tcl

@@ -37,7 +37,8 @@ FOURSTATE_TOP    = fourstate_tb
 FOURSTATE_DIR    = $(TEST_DIR)/fourstate
 FOURSTATE_FILES  = $(FOURSTATE_DIR)/files.f
 FOURSTATE_LOG    = $(FOURSTATE_DIR)/run.log
-FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOURSTATE_DESIGN ?= design.json
+FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FOURSTATE_DESIGN)"))["files"]))')
 
 # The RTL instantiates the kit's clock gate, whose model is among the flops
 FOURSTATE_CELLS  = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
