@@ -69,26 +69,30 @@ proc read_timing {mode} {
   set_propagated_clock [all_clocks]
 }
 
-# One mode at all three corners, so that each port delay refers to the
-# register nearest the mean arrival at every corner
+# One mode at one corner alone, as sign-off reads the committed constraints,
+# so that each port delay refers to the register nearest that corner's mean
+# arrival. With several corners loaded, one register serves them all. The
+# layout tool credits the clock path that a port's register shares with the
+# reference register, so another register moves port slacks by up to 24 ps.
 if {$view eq "sdc"} {
-  set mode $::env(MODE)
-  read_corners [dict keys $corner_libs]
+  set mode   $::env(MODE)
+  set corner $::env(CORNER)
+  read_corners [list $corner]
   read_db [file join $build_dir 6_final.odb]
   set_mode $mode
-  foreach corner [dict keys $corner_libs] {
-    define_scene $corner -mode $mode -liberty [corner_liberty $corner]
-  }
   read_timing $mode
   write_sdc -mode $mode $view_file
 
-  # Drives name their cell alone, not the slow library that it was found in
-  # first, so that the file serves the libraries of every corner
+  # Drives name their cell alone, not the library that it was found in, so
+  # that the file serves the chip's own names for the corner's libraries
   set channel [open $view_file]
   set text [read $channel]
   close $channel
   regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
   regsub -all -line {^# libraries: .*\n} $text {} text
+  if {![regsub -line {^current_design } $text "# Mode $mode at corner $corner alone\n&" text]} {
+    error "$view_file names no current design"
+  }
   set channel [open $view_file w]
   puts -nonewline $channel $text
   close $channel

@@ -365,6 +365,55 @@ else
 fi
 
 # ------------------------------------------------------------------------------
+# SDC view timed with all corners in one session
+# ------------------------------------------------------------------------------
+
+# The functional view is written as release 1.0 wrote it, with SS, TT and FF
+# loaded together, so that one reference register of each clock serves
+# every corner. Its port slacks at SS run against those of the committed
+# constraints that the views check left.
+views_dir=$BUILD_DIR/views
+committed_slacks=$BUILD_DIR/abstract/SS.func.committed.tsv
+if [ -z "${LAYOUT:-}" ]; then
+  echo "FAIL selftest/views_sdc_merged: not run, no layout tool command in LAYOUT (make check-selftest)"
+  misses=$((misses + 1))
+elif [ ! -f "$views_dir/$DESIGN.v" ] || [ ! -f "$views_dir/${DESIGN}_SS.spef" ] || [ ! -f "$committed_slacks" ]; then
+  echo "FAIL selftest/views_sdc_merged: not run, no views and committed slacks of SS in $BUILD_DIR (make check-views)"
+  misses=$((misses + 1))
+elif ! VIEW_THREADS=${VIEW_THREADS:-4} NETLIST=$views_dir/$DESIGN.v SPEF_FILE=$views_dir/${DESIGN}_SS.spef \
+    BAD_SDC=$scratch/merged.func.sdc $LAYOUT tests/cases/views_merged_corners.tcl > "$scratch/merged_view.log" 2>&1; then
+  echo "FAIL selftest/views_sdc_merged: writing the merged view failed"
+  tail -n 5 "$scratch/merged_view.log"
+  misses=$((misses + 1))
+elif ! VIEW_THREADS=${VIEW_THREADS:-4} CORNER=SS NETLIST=$views_dir/$DESIGN.v SPEF_FILE=$views_dir/${DESIGN}_SS.spef \
+    SDC=$scratch/merged.func.sdc SLACK_TABLE=$scratch/merged.func.tsv \
+    $LAYOUT scripts/check_views_slack.tcl > "$scratch/merged_slack.log" 2>&1; then
+  echo "FAIL selftest/views_sdc_merged: timing the merged view failed"
+  tail -n 5 "$scratch/merged_slack.log"
+  misses=$((misses + 1))
+else
+  expect_failure views_sdc_merged "views/sdc/func/SS" "beyond" \
+    tclsh scripts/check_views_sdc.tcl func SS "$committed_slacks" "$scratch/merged.func.tsv"
+fi
+
+# ------------------------------------------------------------------------------
+# LEF view with its outline, a pin and an obstruction off the layout
+# ------------------------------------------------------------------------------
+
+good_lef=$views_dir/$DESIGN.lef
+if [ ! -f "$good_lef" ] || [ ! -f "$BUILD_DIR/final.def" ]; then
+  echo "FAIL selftest/views_lef_doctored: not run, no LEF view and final DEF in $BUILD_DIR (make views)"
+  misses=$((misses + 1))
+elif ! python3 tests/cases/views_lef_doctored.py "$good_lef" "$scratch/doctored.lef" > "$scratch/doctored_lef.log" 2>&1; then
+  echo "FAIL selftest/views_lef_doctored: doctoring $good_lef failed"
+  tail -n 5 "$scratch/doctored_lef.log"
+  misses=$((misses + 1))
+else
+  expect_failure views_lef_doctored "views/lef/outline views/lef/pins views/lef/obstructions" "in the LEF" \
+    python3 scripts/check_views_lef.py "$scratch/doctored.lef" "$BUILD_DIR/final.def"
+fi
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
