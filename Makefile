@@ -13,9 +13,11 @@ RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 POWER_CONFIG   ?= signoff/$(DESIGN).power.toml
 
-# base: release 1.0's flow from the RTL; eco1: the ECO level, whose layout
-# comes from flow/eco1.mk and whose make calls set the rest (ECO_MAKE)
-LEVEL          ?= base
+# base: release 1.0's flow from the RTL; eco1: the ECO level in its own
+# folder, whose layout comes from flow/eco1.mk alone, so that no stage of
+# release 1.0's flow ever runs there
+ECO_LEVEL       = imp_top_eco1
+LEVEL          ?= $(if $(filter build/$(ECO_LEVEL),$(BUILD_DIR:/=)),eco1,base)
 PYTHON_EXE     ?= python3
 LOG_DIR         = $(BUILD_DIR)/logs
 REPORT_DIR      = $(BUILD_DIR)/reports
@@ -167,9 +169,12 @@ check-floorplan: $(if $(filter $(CHECK_DEF),$(BUILD_DIR)/3_place.def),$(BUILD_DI
 
 # Routing, macros, supplies, endpoints and slack of the routed layout; the
 # log of the same session shows any constraint that matches nothing
-check-flow: $(BUILD_DIR)/5_3_eco.odb
-	@echo "Checks of $(BUILD_DIR)/5_3_eco.odb"
-	@STAGE=5_3_eco PENDING_FILE=signoff/pending $(LAYOUT) flow/check.tcl > $(LOG_DIR)/check.log 2>&1; \
+CHECK_FLOW_STAGE ?= 5_3_eco
+
+check-flow: $(BUILD_DIR)/$(CHECK_FLOW_STAGE).odb
+	@echo "Checks of $(BUILD_DIR)/$(CHECK_FLOW_STAGE).odb"
+	@mkdir -p $(LOG_DIR)
+	@STAGE=$(CHECK_FLOW_STAGE) PENDING_FILE=signoff/pending $(LAYOUT) flow/check.tcl > $(LOG_DIR)/check.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(LOG_DIR)/check.log; \
 	misses=$$(grep -cE '$(SDC_MISS_MESSAGES)' $(LOG_DIR)/check.log); \
@@ -219,16 +224,35 @@ SIGNOFF_FLAGS ?=
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# The functional checks with mutants and coverage, the proof of the surviving
-# mutant, the flow through detailed routing and the ECO with its layout
-# checks, the early sign-off on the placed DEF, and the proof of the ECO
-# netlist against the RTL
+# What continuous integration runs, in three parts side by side: the
+# layout of both levels with their gates and proofs, and the function checks
+# of each level with mutants and coverage
+CI_FUNCTION = lock,design,bench,coverage,mutants
+
+.PHONY: ci-layout ci-function ci-eco-function
+
 ci:
-	$(MAKE) mutant-proof
+	$(MAKE) -j 3 --output-sync=target ci-layout ci-function ci-eco-function
+
+# Release 1.0's flow through detailed routing and its ECO with the layout
+# checks, the early sign-off on the placed DEF and the proof of the routed
+# netlist; then the ECO stage of release 1.1 with its layout gates and proof
+ci-layout:
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early
 	$(MAKE) equiv EQUIV_STAGE=5_3_eco
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
+	$(MAKE) eco1
+	signoff run $(ECO_CONFIG) --early $(ECO_DIR)/final.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-eco-early
+	$(ECO_MAKE) check-flow CHECK_FLOW_STAGE=6_final
+	$(ECO_MAKE) check-floorplan CHECK_DEF=$(ECO_DIR)/final.def
+	$(ECO_MAKE) equiv EQUIV_STAGE=6_final
+
+ci-function:
+	$(MAKE) mutant-proof
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
+
+ci-eco-function: $(ECO_DIR)/sources.done
+	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-eco-function
 
 # Every result from a clean checkout, for release 1.0 and the ECO level of
 # release 1.1: both layouts, the sign-off command on each, and every own
@@ -263,6 +287,7 @@ level-checks:
 	$(MAKE) check-clock CHECK_DEF=$(BUILD_DIR)/final.def || status=1; \
 	$(MAKE) check-cells CHECK_DEF=$(BUILD_DIR)/final.def || status=1; \
 	$(MAKE) views || status=1; \
+	$(MAKE) check-views || status=1; \
 	$(MAKE) check-abstract || status=1; \
 	$(MAKE) scan-sim SCAN_STAGE=6_final || status=1; \
 	$(MAKE) fourstate || status=1; \

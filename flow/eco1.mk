@@ -3,7 +3,6 @@
 # Level imp_top_eco1: patched sources, synthesis and the ECO stage
 # ==============================================================================
 
-ECO_LEVEL      = imp_top_eco1
 ECO_DIR        = build/$(ECO_LEVEL)
 ECO_BASE_DIR   = build/$(DESIGN)
 ECO_PATCHES    = $(sort $(wildcard eco/*.patch))
@@ -56,3 +55,28 @@ $(ECO_DIR)/1_synth.stamp: $(ECO_DIR)/sources.done FORCE
 $(ECO_DIR)/synth.v: $(ECO_DIR)/1_synth.stamp
 	@mkdir -p $(ECO_LOG_DIR) $(ECO_DIR)/reports
 	BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$@ $(SYNTHESIS) > $(ECO_LOG_DIR)/1_synth.log 2>&1
+
+# ------------------------------------------------------------------------------
+# ECO stage on the final layout of release 1.0
+# ------------------------------------------------------------------------------
+
+# The stage reads release 1.0's final database, which only the release's own
+# flow builds: a make call on release 1.0's folder brings it up to date
+# first, while one on the ECO folder only reads it. Its DEF stands for the
+# database in the digest.
+ECO_BASE_DATABASE = $(ECO_BASE_DIR)/6_final.odb
+ECO_BASE_BUILT    = $(if $(filter base,$(LEVEL)),$(ECO_BASE_DIR)/final.gds)
+ECO_STAGE_FILES   = $(ECO_BASE_DIR)/6_final.def $(ECO_DIR)/synth.v flow/config.tcl flow/setup.tcl \
+                    flow/clock.tcl flow/scan.tcl flow/eco1.tcl tools/tools.mk $(SDC_FILES)
+
+$(ECO_DIR)/6_final.stamp: $(ECO_DIR)/synth.v $(ECO_BASE_BUILT) FORCE
+	@test -f $(ECO_BASE_DATABASE) || { echo "eco1: no $(ECO_BASE_DATABASE); release 1.0 must be final"; exit 1; }
+	$(call content_stamp,$(ECO_STAGE_FILES),$(TOOL_VERSIONS))
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp
+	@mkdir -p $(ECO_LOG_DIR) $(ECO_DIR)/reports
+	BUILD_DIR=$(ECO_DIR) ECO_BASE_DATABASE=$(ECO_BASE_DATABASE) $(LAYOUT) flow/eco1.tcl > $(ECO_LOG_DIR)/6_final.log 2>&1
+
+# The ECO stage writes final.def and the manifest beside its database
+$(ECO_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_DIR)/final.def $@ $(ECO_DIR)/final.manifest > $(ECO_LOG_DIR)/6_gds.log 2>&1

@@ -360,22 +360,35 @@ foreach layer [concat {M1 M2 M5 M6} $rule_supply_layers] {
 }
 verdict layers/power_grid [expr {[llength $missing] == 0}] [expr {[llength $missing] ? "no supply wires on $missing" : "supply on [lsort [dict keys $supply_layers]]"}]
 
+# Routed signal wires are read from the DEF's NETS section, where each ROUTED
+# or NEW statement names its layer; supply wires stand in SPECIALNETS
 set high_signal {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+set top_level   [layer_level $rule_top_signal]
+set levels      [dict create]
+set net_name    ""
+set in_nets     0
+set channel     [open $::env(DEF_FILE)]
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS\s} $line]
     continue
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL" || $wire eq ""} {
-    continue
+  if {[string match "END NETS*" $line]} {
+    break
   }
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > [layer_level $rule_top_signal]} {
-      lappend high_signal [$net getName]
-      break
+  regexp {^\s*-\s+(\S+)} $line -> net_name
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)} $line] {
+    if {![dict exists $levels $layer]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      dict set levels $layer [expr {$tech_layer eq "NULL" ? 99 : [$tech_layer getRoutingLevel]}]
+    }
+    if {[dict get $levels $layer] > $top_level && [lsearch -exact $high_signal $net_name] < 0} {
+      lappend high_signal $net_name
     }
   }
 }
+close $channel
+
 verdict layers/signal_wires [expr {[llength $high_signal] == 0}] [expr {[llength $high_signal] ? [lrange $high_signal 0 3] : "none above $rule_top_signal"}]
 
 # ------------------------------------------------------------------------------

@@ -244,6 +244,17 @@ else
     $openroad_run scripts/check_floorplan.tcl
 fi
 
+# A routed DEF with one signal wire moved up to M8, above the signal layers
+routed_def=$BUILD_DIR/final.def
+if ! awk '/^NETS /{nets=1} nets && !done && / NEW M7 /{sub(/ NEW M7 /, " NEW M8 "); done=1} {print}' \
+    "$routed_def" > "$scratch/high_wire.def" || cmp -s "$routed_def" "$scratch/high_wire.def"; then
+  echo "FAIL selftest/floorplan_high_wire: doctoring $routed_def failed"
+  misses=$((misses + 1))
+else
+  DEF_FILE=$scratch/high_wire.def expect_failure floorplan_high_wire "layers/signal_wires" "" \
+    $openroad_run scripts/check_floorplan.tcl
+fi
+
 # ------------------------------------------------------------------------------
 # Scan shift through a broken chain
 # ------------------------------------------------------------------------------

@@ -12,6 +12,34 @@ def   = "build/imp_top_eco1/final.def"
 gds   = "build/imp_top_eco1/final.gds"
 
 # ------------------------------------------------------------------------------
+# Frozen layout of release 1.0
+# ------------------------------------------------------------------------------
+
+# The ECO starts from release 1.0's final layout and adds cells in free
+# sites; no released cell moves, and ports, pins, their order and the
+# outline stay as released
+[frozen]
+start = "build/imp_top/final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Size of the change, derived in the run record of the ECO stage (R16)
+[[goal]]
+figure = "cells_added"
+max    = 600
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1000
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
