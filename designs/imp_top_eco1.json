@@ -64,11 +64,14 @@
     "files": [
       "build/imp_top_eco1/tb/imp_tb_pkg.sv",
       "build/imp_top_eco1/tb/imp_ref_model.sv",
+      "build/imp_top_eco1/tb/imp_tick_model.sv",
       "build/imp_top_eco1/tb/imp_scoreboard.sv",
       "build/imp_top_eco1/tb/imp_traffic.sv",
       "build/imp_top_eco1/tb/imp_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/imp_top_eco1/tb"
+    ],
     "seconds": 20,
     "plusargs": [
       "+test=workload",

@@ -14,7 +14,7 @@ ECO_LOG_DIR    = $(ECO_DIR)/logs
 ECO_MAKE       = $(MAKE) LEVEL=eco1 BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
                  SIGNOFF_CONFIG=$(ECO_CONFIG) POWER_CONFIG=signoff/$(ECO_LEVEL).power.toml \
                  LEVEL_NAME=$(ECO_LEVEL) FLOORPLAN_DEF=$(ECO_DIR)/final.def \
-                 FOURSTATE_DESIGN=designs/$(ECO_LEVEL).json OFFSET_COMMITTED_FINAL=doc/clock_offsets_eco1.csv
+                 FOURSTATE_DESIGN=designs/$(ECO_LEVEL).json FOURSTATE_PARAMETERS=BLOCK_ID=1229803522 OFFSET_COMMITTED_FINAL=doc/clock_offsets_eco1.csv
 
 .PHONY: eco-sources eco-synth eco1 eco1-checks
 

@@ -1779,16 +1779,39 @@ module imp_tb;
     check_counters(1, 0, 4'b0000, 4'b0000, 3);
     check_irq_quiet();
     core_reset_twice();
-    check_rate_copies();
+    check_rate_copies(0);
+    check_rate_copies(1);
+  endtask
+
+  // New frame offers on each slice from the fall of rst_core_n to the deadline after which no
+  // frame may start
+  task automatic count_early_offers(ref int offers [2]);
+    real     deadline;
+    bit [1:0] offered;
+
+    deadline = $realtime + core_period + 3.5 * otn_period;
+    offered  = server_valid & server_sof;
+    while ($realtime <= deadline) begin
+      @(posedge clk_otn);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (server_valid[lane] && server_sof[lane] && !offered[lane] && $realtime <= deadline) begin
+          offers[lane]++;
+        end
+        offered[lane] = server_valid[lane] && server_sof[lane];
+      end
+    end
   endtask
 
   // Each round stores a whole frame on both slices under a low server_ready, resets the core,
   // raises server_ready within two otn cycles, and resets the core again while the FIFO is being
   // released, N core cycles after the first reset ends. The stored frame arrives whole or not at
-  // all, and after the bring-up only whole frames follow.
+  // all, and after the bring-up only whole frames follow. A frame that a slice first offers
+  // before the core reset's deadline may still start, as in a slice stopped at the last beat of
+  // a frame with the next one stored.
   task automatic core_reset_twice();
     int     gaps [$];
     longint frames_before [2];
+    int     early_offers [2];
 
     gaps = '{0, 9, 27, 60};
     foreach (gaps[round]) begin
@@ -1805,6 +1828,7 @@ module imp_tb;
         frames_before[lane] = boards[lane].frames;
       end
 
+      early_offers = '{0, 0};
       fork
         core_reset_pulse();
         begin
@@ -1812,12 +1836,13 @@ module imp_tb;
           ready_mode[0] = READY_ALWAYS;
           ready_mode[1] = READY_ALWAYS;
         end
+        count_early_offers(early_offers);
       join
       repeat (gaps[round]) @(posedge clk_core);
       core_reset_pulse();
       repeat (40) @(posedge clk_otn);
       for (int lane = 0; lane < 2; lane++) begin
-        if (boards[lane].frames - frames_before[lane] > 1 || boards[lane].in_frame) begin
+        if (boards[lane].frames - frames_before[lane] > 1 + early_offers[lane] || boards[lane].in_frame) begin
           bench_error($sformatf("lane %0d: %0d frames after the core reset with one stored%s", lane,
                                 boards[lane].frames - frames_before[lane], boards[lane].in_frame ? ", one cut" : ""));
         end
@@ -1837,14 +1862,16 @@ module imp_tb;
   endtask
 
   // Rate copies after a core reset, seen in bank 1. A flow whose group, index (flow bits 5:3 and
-  // 2:0) and engine add up to an even number gets a bank 1 rate row and no traffic. Every other
-  // flow keeps the bank 1 copy that the reset cleared, gets a bank 0 rate below 16 and sends
-  // idles. The switch, requested while the engine is disabled, takes place at the first slot 0,
-  // whose frame issues on the first slot tick, so the ingress leaves bank 0 within 24 cycles of
-  // the enable. Such a flow gains one bank 0 refill at most, stays below 16 tokens and deletes
-  // every idle. A copy reached by a write for another flow or bank, or left by the reset, shows
-  // as a kept idle. Bank 1 serves flow 0 alone.
-  task automatic check_rate_copies();
+  // 2:0) and engine add up to a number of the given parity gets a bank 1 rate row and no traffic.
+  // Every other flow keeps the bank 1 copy that the reset cleared, gets a bank 0 rate below 16
+  // and sends idles. The switch, requested while the engine is disabled, takes place at the
+  // first slot 0, whose frame issues on the first slot tick, so the ingress leaves bank 0 within
+  // 24 cycles of the enable. Such a flow gains one bank 0 refill at most, stays below 16 tokens
+  // and deletes every idle. A copy reached by a write for another flow or bank, or left by the
+  // reset, shows as a kept idle. Bank 1 serves flow 0 alone. The run takes parity 0 and then 1,
+  // so that the reset clear of every flow's bank 1 copy is seen once. Every copy holds a nonzero
+  // rate before the first reset from the bring-up, and before the second from the first pass.
+  task automatic check_rate_copies(int parity);
     int        single [$];
     int        idle_flows [2][$];
     int        weights [$];
@@ -1853,15 +1880,18 @@ module imp_tb;
     bit [1:0]  pending;
     int        waited;
 
-    // Bank 1 calendars; engine 0's bank 1 rates are those of its round robin plan
-    single = '{0};
-    for (int engine = 0; engine < 2; engine++) begin
-      plan_slots(engine, 1, single);
-      write_calendar(engine, 1);
-    end
-    for (int flow = 0; flow < FLOWS; flow++) begin
-      plan_rate(1, 1, flow, 16);
-      write_rate(1, 1, flow);
+    // Bank 1 calendars, which the second reset keeps; engine 0's bank 1 rates are those of its
+    // round robin plan
+    if (parity == 0) begin
+      single = '{0};
+      for (int engine = 0; engine < 2; engine++) begin
+        plan_slots(engine, 1, single);
+        write_calendar(engine, 1);
+      end
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        plan_rate(1, 1, flow, 16);
+        write_rate(1, 1, flow);
+      end
     end
     core_reset_pulse();
     repeat (16) @(posedge clk_fab);
@@ -1872,7 +1902,7 @@ module imp_tb;
       table_write(engine, TABLE_CONTEXT, 0, {22'h0, plan_sequence[engine][0], 17'h0, 9'h0});
       boards[engine].next_sequence[0] = int'(plan_sequence[engine][0]);
       for (int flow = 0; flow < FLOWS; flow++) begin
-        if ((flow / 8 + flow % 8 + engine) % 2 == 0) begin
+        if ((flow / 8 + flow % 8 + engine) % 2 == parity) begin
           plan_rate(engine, 1, flow, 64);
           write_rate(engine, 1, flow);
         end else begin
@@ -2073,6 +2103,27 @@ module imp_tb;
   // reset of both sides, but cleared by a core reset alone, would then cost a flush of 31 words.
   task automatic core_reset_in_otn_reset();
     longint taken;
+
+    // A core reset alone, then a core reset inside an otn reset, leave both pointers at 0 whatever
+    // the earlier steps have left and whichever of the two resets clears the write pointer. The
+    // beats taken since the bring-up that follows then give the pointers.
+    core_reset_pulse();
+    repeat (80) @(posedge clk_otn);
+    @(negedge clk_otn);
+    #(otn_period / 4.0);
+    otn_reset_begin_all();
+    repeat (8) @(posedge clk_core);
+    core_reset_pulse();
+    traffic[0].stop();
+    traffic[1].stop();
+    repeat (16) @(posedge clk_fab);
+    @(negedge clk_otn);
+    #(otn_period / 4.0);
+    otn_reset_end_all();
+    otn_reset_settle();
+    reset_setup(1'b0);
+    repeat (600) @(posedge clk_core);
+
     ready_mode[0] = READY_LOW;
     ready_mode[1] = READY_LOW;
     repeat (40) @(negedge clk_otn);

@@ -38,6 +38,9 @@ FOURSTATE_DIR    = $(TEST_DIR)/fourstate
 FOURSTATE_FILES  = $(FOURSTATE_DIR)/files.f
 FOURSTATE_LOG    = $(FOURSTATE_DIR)/run.log
 FOURSTATE_DESIGN ?= design.json
+
+# ID that the reads after reset expect, 0x494D5001 in release 1.0
+FOURSTATE_PARAMETERS ?= BLOCK_ID=1229803521
 FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FOURSTATE_DESIGN)"))["files"]))')
 
 # The RTL instantiates the kit's clock gate, whose model is among the flops
@@ -93,7 +96,41 @@ KIND_PROOF    = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.
 POINTER_PROOF = python3 tests/mutant/prove_function.py --source rtl/imp_flow_buffer.sv \
                 --function pointer_add --line 58 --old "(sum >= 5'd12)"
 
+# Survivors of the draws with seeds 11 and 12, each with a control that must
+# end in a counterexample (tests/mutant/prove_pair.py lists them):
+#   transcoder_kind      seed 12 mutant 20, seed 11 mutant 31: the reset clear of
+#                        one flow's block kinds moved to another flow changes
+#                        unit_data only while unit_valid is low; the proof
+#                        flow_buffer_data, which takes about ten minutes and
+#                        is run by hand, shows that such data reaches only
+#                        idle bank pins
+#   scheduler_flow       seed 11 control 90: the slot's flow loaded every cycle
+#   ingress_reset        seed 12 control 94: a rate write in flight wins over
+#                        the reset clear of one rate copy
+#   scheduler_cap        every frame carries 184 data bytes at most
+#   frame_builder_limit  seed 11 mutant 2: bit 8 of the beat limit held at 0,
+#                        under that cap
+#   engine_access        every engine access is answered within 16 core edges
+#   bridge_abort         seed 11 mutant 5: the bridge's core side goes to DONE
+#                        after an access that a fab reset aborted, for fab
+#                        resets of the 32 ns minimum and that answer time
+PAIR_PROOF   = python3 tests/mutant/prove_pair.py
+PAIR_PROOFS  = transcoder_kind:transcoder_fill scheduler_flow:scheduler_flow_early \
+               ingress_reset:ingress_no_reset scheduler_cap:scheduler_cap_183 \
+               frame_builder_limit:frame_builder_limit_7 engine_access:engine_access_fast \
+               bridge_abort:bridge_abort_short
+
 mutant-proof:
+	@for pair in $(PAIR_PROOFS); do \
+	  proof=$${pair%%:*}; control=$${pair##*:}; \
+	  $(PAIR_PROOF) --proof $$proof --work $(MUTANT_DIR)/$$proof || exit 1; \
+	  status=0; $(PAIR_PROOF) --proof $$control --work $(MUTANT_DIR)/$$control || status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "FAIL pair/control: $$control ended with exit $$status, not a counterexample"; \
+	    exit 1; \
+	  fi; \
+	  echo "PASS pair/control: $$control ends in a counterexample"; \
+	done
 	$(MUTANT_PROOF) --new "1'b1" --work $(MUTANT_DIR)/stuck_at_1
 	@status=0; $(MUTANT_PROOF) --new "1'b0" --work $(MUTANT_DIR)/stuck_at_0 || status=$$?; \
 	  if [ $$status -ne 1 ]; then \

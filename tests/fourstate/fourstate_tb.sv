@@ -6,8 +6,9 @@
 `timescale 1ns / 1ps
 
 module fourstate_tb #(
-  parameter int ENGINES = 2,
-  parameter int CHAINS  = 40
+  parameter int          ENGINES  = 2,
+  parameter int          CHAINS   = 40,
+  parameter logic [31:0] BLOCK_ID = 32'h494D_5001
 );
 
   localparam real CORE_PERIOD   = 0.64;
@@ -22,7 +23,6 @@ module fourstate_tb #(
   localparam logic [15:0] ID_ADDRESS     = 16'h0000;
   localparam logic [15:0] CONFIG_ADDRESS = 16'h0004;
   localparam logic [15:0] IRQ_ADDRESS    = 16'h0008;
-  localparam logic [31:0] BLOCK_ID       = 32'h494D_5001;
 
   // ==========================================================================
   // Design

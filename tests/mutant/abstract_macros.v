@@ -1,9 +1,9 @@
 // ============================================================================
 // abstract_macros.v
-// Macro models for the mutant equivalence proof
+// Macro and clock gate models for the mutant proofs
 // ============================================================================
 
-// The proof compares two copies of the scheduler. Memory contents are left
+// The proofs compare two copies of a unit. Memory contents are left
 // out: stored_word is the word at the address read, which the proof gives
 // both copies alike, since their write pins are proven equal. unknown_word
 // stands for the simulation models' x on a cycle without a read.
@@ -19,6 +19,42 @@ module fakeram7_256x32 (
 
   wire [31:0] stored_word;
   wire [31:0] unknown_word;
+
+  always @(posedge clk) begin
+    rd_out <= ce_in ? stored_word : unknown_word;
+  end
+
+endmodule
+
+module fakeram7_256x256 (
+  input  wire         clk,
+  input  wire         ce_in,
+  input  wire         we_in,
+  input  wire [7:0]   addr_in,
+  input  wire [255:0] wd_in,
+  output reg  [255:0] rd_out
+);
+
+  wire [255:0] stored_word;
+  wire [255:0] unknown_word;
+
+  always @(posedge clk) begin
+    rd_out <= ce_in ? stored_word : unknown_word;
+  end
+
+endmodule
+
+module fakeram7_256x34 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [33:0] wd_in,
+  output reg  [33:0] rd_out
+);
+
+  wire [33:0] stored_word;
+  wire [33:0] unknown_word;
 
   always @(posedge clk) begin
     rd_out <= ce_in ? stored_word : unknown_word;
@@ -62,5 +98,25 @@ module fakeregfile_64x64 (
   always @(posedge rclk) begin
     rdata_out <= ren_in ? stored_word : unknown_word;
   end
+
+endmodule
+
+// Clock gate cell: the enable passes while the clock is low
+module ICGx1_ASAP7_75t_R (
+  output wire GCLK,
+  input  wire CLK,
+  input  wire ENA,
+  input  wire SE
+);
+
+  reg enable_latched;
+
+  always @* begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
 
 endmodule
