@@ -19,7 +19,9 @@ R2-1 to R2-5 from the review of the later changes. Cases R2-6 to R2-11 were
 found later, one by the bench and five by the protocol and pipeline models
 (specification, section 5.7), and changed the design in the same way. Cases
 R3-1 to R3-6 come from a review of the routed block and its checks, and
-changed the bench, the checks and the flow, not the RTL. The
+changed the bench, the checks and the flow, not the RTL. Cases ECO1-1
+to ECO1-4 come from a review of the plan of release 1.1 (ECO 1), and
+cases R4-1 to R4-5 from a review of release 1.0 made with it. The
 table lists each failing case, its severity, the fix and the run or model
 that covers it.
 
@@ -281,6 +283,107 @@ that covers it.
        reset_otn and reset_fab catch six of the fourteen survivors,
        ``make mutant-proof`` proves two equal, and seed 12 then passes
        (section 3 of the README lists the six left)
+   * - ECO1-1
+     - ``server_ready`` stalls, a tick is held, and the stall ends so that
+       the frame issues in the cycle where the tick count passes 21. The
+       frame takes the held tick and the new one is held, so nothing is
+       lost, but a rule of "a tick while one is held" counts one, about
+       once in 22 recovered frames.
+     - Serious
+     - A tick is lost only when the engine is enabled, the count passes 21,
+       a tick is held and no frame issues in that cycle. The pulse is
+       registered on the ungated core clock beside the other event pulses.
+     - backpressure: 44 stalls an engine ending on every phase of the tick
+       count, frames plus lost plus held against the ticks counted, and the
+       exact rise of CNT_TICKS_LOST over the sweep; ``tests/eco/bench_selftest.sh``
+       sees it fail on the released RTL and on this rule as a mutant (R16)
+   * - ECO1-2
+     - The engine config units stand beside fab-side flops of the bridge
+       and the interrupt synchronizer, so a new flop stitched into the
+       nearest chain can land in a fab chain. The chain list that the scan
+       shift reads is written only by the scan stage.
+     - Moderate
+     - Each new flop goes into the nearest link of a core chain of its own
+       engine, and the ECO stage writes the chain list anew by tracing the
+       chains.
+     - Floorplan check on the ECO layout (40 chains, one domain each) and
+       the scan shift through every chain of the ECO netlist (R16)
+   * - ECO1-3
+     - The new sinks on ``clk_core`` leaf nets move the mean register
+       arrival that offsets are measured from, enough to change rows of the
+       table at 0.1 ps, so one committed table fails one of the two levels.
+     - Moderate
+     - Each level commits and checks its own offset table:
+       ``doc/clock_offsets.csv`` for release 1.0 and
+       ``doc/clock_offsets_eco1.csv`` for release 1.1, which is handed off
+       with it.
+     - Own check ``clock/offset_table`` of both levels in ``make signoff``
+   * - ECO1-4
+     - The ID is unchanged, so a driver for both releases finds the counter
+       only by reading 0x044, which gives ERROR in release 1.0. Software
+       that wrote all ones to EVENT_EN in 1.0 gets EVENT[4] interrupts in
+       1.1 that it never clears.
+     - Moderate
+     - ID 0x494D5002 in release 1.1. The interface states that software
+       writes 0 to reserved bits.
+     - ahb run of each release's bench: ID, 0x044 (counter in 1.1, ERROR in
+       1.0) and 0x048
+   * - R4-1
+     - The SDC views were written with the three corners loaded, so one
+       reference register per clock served every corner, and port slacks in
+       the layout tool stood up to 7.8 ps (func) and 24.3 ps (shift) from
+       those of the committed constraints.
+     - Moderate
+     - One SDC view for each mode and corner, each written in a session
+       with that corner alone.
+     - Own check ``views/sdc`` in ``make check-views`` (13,170 port slacks,
+       worst 0.00 ps), and its self-test on a view written with the three
+       corners loaded (7.79 ps)
+   * - R4-2
+     - Nothing checked the LEF view, so a wrong outline, pin or obstruction
+       would reach integration unseen.
+     - Minor
+     - The LEF is compared with the final DEF: outline, every pin's name,
+       direction, layer, shapes and edge, and obstructions over the DEF's
+       layers.
+     - Own checks ``views/lef`` in ``make check-views``, and their self-test
+       on a LEF with a taller outline, a pin on the wrong edge and no M5
+       obstruction
+   * - R4-3
+     - Six survivors of the seed 11 and 12 draws rested on arguments alone
+       (block kinds whose reset clear moved, bit 8 of the beat limit, the
+       slot's flow loaded every cycle, a rate write winning over a rate
+       copy's reset clear, the bridge sent to DONE after an aborted
+       access), and an argument can miss the input that shows a mutant.
+     - Moderate
+     - Proofs at each unit's ports, under the interface's 32 ns reset
+       minimum where a mutant depends on it, with the scheduler's 184-byte
+       cap and a 16-edge engine answer proven too. Each proof has a control
+       mutant that ends in a counterexample.
+     - ``make mutant-proof``, and the flow buffer proof of mutants 20 and
+       31, run by hand (``tests/mutant/prove_pair.py``)
+   * - R4-4
+     - The started-frame deadline of reset_core had never been seen to
+       fail. The pointer-lap step of reset_otn took its FIFO pointers from
+       the steps before it. The rate check saw bank 1 of half the flows, so
+       a kept copy of engine 0's flow 22 passed.
+     - Moderate
+     - A doctored bench that lowers ``rst_core_n`` 40 ns late fails on the
+       deadline. The lap step first resets the core alone and then both
+       sides. The rate check runs once for each parity of flow.
+     - reset_core and reset_otn, and ``tests/bench/run_cases.sh`` (four
+       doctored benches fail; the release 1.0 bench passes two of them)
+   * - R4-5
+     - The ingress's rate copies and token registers stand at the east end
+       of each engine half while the lanes enter from the west, so the
+       lane's flow number and decision cross the half twice.
+     - Minor
+     - Measured in R17: 14 wires an engine cross, 2,600 to 3,200 um and 28
+       to 40 uW, with no slack lost, because about 55 other wires of the
+       state lead east. The next implementation places the lane side and
+       the state in two regions (specification, section 7.2). The layout of
+       this release is unchanged.
+     - R17 (``scripts/ingress_nets.tcl`` on the final DEF)
 
 2. Bench runs
 =============

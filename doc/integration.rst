@@ -46,8 +46,10 @@ Liberty    ``imp_top_FF.lib``               Timing abstract, functional mode, 0.
 Netlist    ``imp_top.v``                    Final Verilog netlist, fill and tap cells included
 SPEF       ``imp_top_SS.spef``, ``_TT``,    Parasitics of the routed block, one file for each corner
            ``_FF``
-SDC        ``imp_top.func.sdc``             Functional mode constraints, written out for the routed block
-SDC        ``imp_top.shift.sdc``            Scan shift constraints, written out for the routed block
+SDC        ``imp_top_SS.func.sdc``,         Functional mode constraints of the routed block, one file for each corner
+           ``_TT``, ``_FF``
+SDC        ``imp_top_SS.shift.sdc``,        Scan shift constraints of the routed block, one file for each corner
+           ``_TT``, ``_FF``
 =========  ===============================  ==============================================================
 
 The LEF blocks M1 to M9 and the threshold implant layers over the whole die,
@@ -57,21 +59,44 @@ rules, so one extraction of the final database serves all three corners, and
 the three SPEF files are links to the same file. The flow times every corner
 with one extraction too, and the sign-off run's three extractions are alike.
 
-The SDC views are the committed constraints as the routed block reads them.
-The committed files compute each port delay's reference register from the
-built clock tree and use the sign-off command's helper for it, so the views
-write them out with every reference resolved to a register clock pin and
-with no script left. Each reference is the register nearest the mean clock
-arrival at all three corners. The sign-off run picks the nearest register at
-each corner alone, so a port's slack under the SDC view can differ from the
-one under the committed constraints at a corner. Over every port, resolved
-at each corner against the view, the largest difference was 7.8 ps, on the
-hold of ``server_data[22]`` at SS (views built from the R09 layout; 7.6 ps
-on the R07 layout). An earlier comparison of fewer ports had found 3.2 ps.
-Integration should therefore take the SDC views' port slacks as within
-about 8 ps of the block's own, and the Liberty abstract, which the abstract
-check holds within 2 ps, as the reference. Each driving cell names its cell
-without a library, so that the file serves the libraries of every corner.
+The SDC views are the committed constraints as the routed block reads them
+at one corner. Port delays count from the mean clock arrival at the block's
+registers, so after the clock tree is built the committed files take the
+register nearest that mean as each delay's reference pin. The views write
+every reference out as a register clock pin and need no script of the
+project. The nearest register differs between corners, so there is one SDC
+view for each mode and corner, each written in a session with only that
+corner's libraries loaded, as the sign-off run reads the committed
+constraints, and a timer must read the view of the corner that it times.
+The reference registers of the views built from the R09 layout are listed
+below.
+
+======  ============  ======================================================================
+Corner  Clock         Reference register
+======  ============  ======================================================================
+SS      ``clk_core``  ``g_engine[0].u_engine.u_ingress.g_rate_group[1].group_rate[1][0][9]``
+SS      ``clk_otn``   ``g_engine[0].u_engine.u_server_fifo.server_data[76]``
+SS      ``clk_fab``   ``u_config_bridge.held_wdata[26]``
+SS      ``clk_scan``  ``g_engine[1].u_engine.u_ingress.g_rate_group[7].group_rate[1][4][8]``
+TT      ``clk_core``  ``g_engine[1].u_engine.u_server_fifo.g_word[4].word_data[28]``
+TT      ``clk_otn``   ``g_engine[1].u_engine.u_server_fifo.server_data[31]``
+TT      ``clk_fab``   ``u_fab_reset_sync.held``
+TT      ``clk_scan``  ``g_engine[1].u_engine.u_flow_buffer.queue_unit[7][172]``
+FF      ``clk_core``  ``g_engine[0].u_engine.u_flow_buffer.queue_unit[8][145]``
+FF      ``clk_otn``   ``g_engine[0].u_engine.u_server_fifo.in_frame``
+FF      ``clk_fab``   ``u_config_bridge.held_wdata[26]``
+FF      ``clk_scan``  ``g_engine[1].u_engine.u_ingress.g_rate_group[2].group_rate[1][1][0]``
+======  ============  ======================================================================
+
+A timer that credits the clock path shared by a port's register and the
+reference register, as the layout tool does and the sign-off timer does not,
+moves a port's slack by the change in that shared path when the reference
+changes. Release 1.0 wrote one view per mode with all three corners loaded,
+and in the layout tool its port slacks stood up to 7.8 ps (functional mode,
+``server_data[22]``) and 24.3 ps (shift mode, ``scan_out[33]``) from those
+of the committed constraints at SS. Those two files are withdrawn. Each
+driving cell names its cell without a library, so that a file serves the
+libraries of its corner.
 
 2.2 Building the views
 ----------------------
@@ -84,11 +109,13 @@ own corner's libraries loaded, from the functional constraints with the
 .. code-block:: sh
 
    make views
+   make check-views
    make check-abstract
-   make views VIEW_THREADS=4
 
-``VIEW_THREADS`` caps each session's threads where sessions run side by
-side, and left empty takes the flow's count. The build times of the views
+``VIEW_THREADS`` sets each session's threads, 4 unless given, and left
+empty takes the flow's count. ``make views`` reads the final layout and
+never builds it. The six SDC sessions took 78 s in all and ``make
+check-views`` 2.2 min (views built from the R09 layout). The build times of the views
 built from the R07 layout, with 4 threads a session, are listed below.
 
 =========================  =======  ====================================
@@ -99,8 +126,8 @@ Abstract LEF               1.5 s    LEF
 Liberty SS                 32.9 s   ``imp_top_SS.lib``
 Liberty TT                 28.7 s   ``imp_top_TT.lib``
 Liberty FF                 31.5 s   ``imp_top_FF.lib``
-SDC func                   26.9 s   ``imp_top.func.sdc``
-SDC shift                  19.2 s   ``imp_top.shift.sdc``
+SDC func                   26.9 s   one SDC view of release 1.0, all corners loaded
+SDC shift                  19.2 s   one SDC view of release 1.0, all corners loaded
 Flat port arcs SS          14.7 s   Reference of the abstract check
 Flat port arcs TT          14.9 s   Reference of the abstract check
 Flat port arcs FF          16.7 s   Reference of the abstract check
@@ -196,6 +223,61 @@ operating point (0.70 V, 25 C), although its port arcs equal the correct
 view's. Its ``clk_core`` minimum period (617 ps, the SS value, against
 383 ps, views built from the R09 layout) is among the arcs that the check
 does not compare.
+
+2.5 Views check
+---------------
+
+``make check-views`` holds the SDC and LEF views to the routed block. For
+each mode and corner it times the final netlist with its SPEF twice, under
+the committed constraints and under the view, and compares every port's
+setup and hold slack, rising and falling, within the abstract check's 2 ps.
+A port constrained under one file and not the other fails too. It also
+compares the LEF with the final DEF: the outline, every pin's name,
+direction, use, shapes and die edge, and an obstruction on every layer that
+the DEF's wires and pins use, covering their extent within the outline. On
+the views built from the R09 layout every slack of both modes at all three
+corners matched exactly (13,170 slacks), and the LEF matched the DEF in 597
+pins and 685 shapes. ``make check-selftest`` shows the check failing on a
+functional view written with the three corners loaded together (7.79 ps at
+SS), and on a LEF that is 0.27 um taller, has ``client_valid[0]`` on the
+east edge and has no M5 obstruction.
+
+The check compares the views with the committed constraints in the layout
+tool's timer only. The sign-off timer gives no credit for the shared clock
+path, so its port slacks differ from the layout tool's by up to 7.9 ps on the
+server outputs, and the two timers' copies of the sign-off helper can pick
+different ``clk_core`` references at SS (0.45 ps apart in the sign-off
+timer). The check compares each port's worst slack only, not internal
+paths.
+
+2.6 Views of release 1.1
+------------------------
+
+The views of release 1.1 are built from the ECO layout in
+``build/imp_top_eco1`` by ``make views BUILD_DIR=build/imp_top_eco1``, and
+``make check-views`` and ``make check-abstract`` run on them in ``make
+signoff``. The ECO adds cells and clock sinks and reroutes nets, which moves
+the mean register arrival, so integration must take again the netlist, the
+SPEF, the GDS, the three Liberty views, all six SDC views, whose reference
+registers can differ from release 1.0's, and the offset table
+``doc/clock_offsets_eco1.csv``. The ECO keeps the outline and every pin, so
+the LEF is expected to equal release 1.0's, and the views check holds it to
+the ECO layout's DEF. Integration must in any case replace release 1.0's
+``imp_top.func.sdc`` and ``imp_top.shift.sdc`` with the six files of one
+corner each.
+
+Release 1.1 changes the registers as listed below (interface specification,
+sections 8.1 and 10.1). No port, pin, timing budget or clock changes.
+
+==============================  ==================  ==================================================
+Register                        Release 1.0         Release 1.1
+==============================  ==================  ==================================================
+ID, global 0x0000               0x494D5001          0x494D5002
+EVENT, engine 0x024             bits 3:0            bit 4 added: slot tick lost, RW1C
+EVENT_EN, engine 0x028          bits 3:0            bit 4 added; software writes 0 to reserved bits
+CNT_TICKS_LOST, engine 0x044    ERROR response      lost slot ticks, RO, 32 bits, wraps
+Engine offsets 0x048 and up     ERROR response      ERROR response
+==============================  ==================  ==================================================
 
 3. Pins
 =======

@@ -160,7 +160,9 @@ While its engine is enabled a slice sends one frame per 22 ``clk_core``
 cycles (14.08 ns), which is 109.1 Gb/s against a raw rate of 112 Gb/s.
 Holding ``server_ready`` low only delays frames. A long hold makes the engine
 keep units in its buffers, and units beyond a flow's twelve are dropped and
-counted (Section 10).
+counted (Section 10). A hold that keeps a frame waiting for more than a slot
+also loses slot ticks, so the calendar falls behind by one slot for each
+(Section 10.1).
 
 5.2 Frame format
 ----------------
@@ -315,40 +317,47 @@ registers are listed below.
 ==========  ============  ======  ===========  ==========================================
 Address     Name          Access  Reset        Description
 ==========  ============  ======  ===========  ==========================================
-0x0000      ID            RO      0x494D5001   Block identifier
+0x0000      ID            RO      0x494D5002   Block identifier and release
 0x0004      CONFIG        RO      N            Engine count in bits 2:0
 0x0008      IRQ_STATUS    RO      0            Bit e: engine e has an enabled event set
 ==========  ============  ======  ===========  ==========================================
 
-Engine e (0 to N-1) has its registers at 0x1000 x (e + 1) plus the offsets
-below. Reserved bits read 0 and ignore writes. A write to a read-only register
-is ignored and answered OKAY.
+The ID is 0x494D5002 in release 1.1 and 0x494D5001 in release 1.0. Software
+reads it to tell the releases apart before it touches offset 0x044, which
+gives an ERROR response in release 1.0.
 
-======  ============  ======  =====  =================================================================
-Offset  Name          Access  Reset  Fields
-======  ============  ======  =====  =================================================================
-0x000   CTRL          RW      0      [0] engine enable
-0x004   SWITCH        RW      0      Write [0] = 1 requests a bank switch. Read [0] switch pending, [1] active bank
-0x008   FLOW_EN_LO    RW      0      Bit f enables flow f, flows 31 to 0
-0x00C   FLOW_EN_HI    RW      0      Bit f enables flow 32 + f
-0x010   TBL_WDATA_LO  RW      0      Table write data, bits 31:0
-0x014   TBL_WDATA_HI  RW      0      Table write data, bits 63:32
-0x018   TBL_CMD       WO      \-     [31] write (1) or read (0), [25:24] table, [8:0] index. Reads 0
-0x01C   TBL_RDATA_LO  RO      0      Result of the last table read, bits 31:0
-0x020   TBL_RDATA_HI  RO      0      Result of the last table read, bits 63:32
-0x024   EVENT         RW1C    0      [0] unit dropped, [1] unit error, [2] switch done, [3] frame dropped
-0x028   EVENT_EN      RW      0      Interrupt enable for each EVENT bit
-0x030   CNT_BLOCKS    RO      0      Blocks taken, deleted idles included
-0x034   CNT_IDLES     RO      0      Idle blocks deleted
-0x038   CNT_UNITS     RO      0      Units written to the flow buffers
-0x03C   CNT_FRAMES    RO      0      Frames issued
-0x040   CNT_DROPS     RO      0      Units dropped at a full flow buffer
-======  ============  ======  =====  =================================================================
+Engine e (0 to N-1) has its registers at 0x1000 x (e + 1) plus the offsets
+below. Reserved bits read 0 and ignore writes, and software writes 0 to them.
+This matters for EVENT_EN, whose bit 4 is reserved in release 1.0 and enables
+the EVENT[4] interrupt in release 1.1. A write to a read-only register is
+ignored and answered OKAY. Items marked 1.1 are new in release 1.1.
+
+======  ==============  ======  =====  =================================================================================================
+Offset  Name            Access  Reset  Fields
+======  ==============  ======  =====  =================================================================================================
+0x000   CTRL            RW      0      [0] engine enable
+0x004   SWITCH          RW      0      Write [0] = 1 requests a bank switch. Read [0] switch pending, [1] active bank
+0x008   FLOW_EN_LO      RW      0      Bit f enables flow f, flows 31 to 0
+0x00C   FLOW_EN_HI      RW      0      Bit f enables flow 32 + f
+0x010   TBL_WDATA_LO    RW      0      Table write data, bits 31:0
+0x014   TBL_WDATA_HI    RW      0      Table write data, bits 63:32
+0x018   TBL_CMD         WO      \-     [31] write (1) or read (0), [25:24] table, [8:0] index. Reads 0
+0x01C   TBL_RDATA_LO    RO      0      Result of the last table read, bits 31:0
+0x020   TBL_RDATA_HI    RO      0      Result of the last table read, bits 63:32
+0x024   EVENT           RW1C    0      [0] unit dropped, [1] unit error, [2] switch done, [3] frame dropped, [4] slot tick lost (1.1)
+0x028   EVENT_EN        RW      0      Interrupt enable for each EVENT bit, [4:0] (1.1), [3:0] (1.0)
+0x030   CNT_BLOCKS      RO      0      Blocks taken, deleted idles included
+0x034   CNT_IDLES       RO      0      Idle blocks deleted
+0x038   CNT_UNITS       RO      0      Units written to the flow buffers
+0x03C   CNT_FRAMES      RO      0      Frames issued
+0x040   CNT_DROPS       RO      0      Units dropped at a full flow buffer
+0x044   CNT_TICKS_LOST  RO      0      Slot ticks lost (1.1)
+======  ==============  ======  =====  =================================================================================================
 
 Counters are 32 bits and wrap. Every other address, including offset 0x02C,
-offsets from 0x044 up, and engines at or above N, gives an ERROR response.
-Engine registers are reset by the core reset, global ones hold constants or
-the interrupt levels.
+offsets from 0x048 up (0x044 up in release 1.0), and engines at or above N,
+gives an ERROR response. Engine registers are reset by the core reset, global
+ones hold constants or the interrupt levels.
 
 8.2 Table commands
 ------------------
@@ -458,12 +467,50 @@ Bit  Event            Raised when
 1    Unit error       A unit read from a bank has a parity or lap mismatch, and is still sent
 2    Switch done      A bank switch has taken place at slot 0
 3    Frame dropped    The core side drops a frame built while it sees the otn side in reset or flushing
+4    Slot tick lost   A slot tick is lost (Section 10.1), also counted in CNT_TICKS_LOST. New in release 1.1
 ===  ===============  ======================================================================
 
 IRQ_STATUS bit e is high while engine e has any EVENT bit set whose EVENT_EN
 bit is set, and ``ahb_irq`` is the OR of the IRQ_STATUS bits. Both follow an
 event or a clear within 8 ``clk_fab`` cycles. A dropped unit leaves a gap of
 257 bits in its flow's stream, and nothing else is lost or reordered.
+
+10.1 Slot ticks lost
+--------------------
+
+Release 1.1 reports the slot ticks that an engine loses. Release 1.0 loses
+them in the same way but shows no trace of them, so a long ``server_ready``
+hold followed by unit drops looks like a client above its rate.
+
+Each engine has a tick count that is 0 after a core reset and advances by one
+in every ``clk_core`` cycle with CTRL[0] set. It holds while the engine is
+disabled. Every 22nd such cycle, where the count passes 21, is a slot tick.
+A frame issues on a tick, or at once when a tick is already held, and the
+engine holds at most one tick. A tick is lost when all of the following hold
+in the cycle where the count passes 21.
+
+* The engine is enabled.
+* A tick is already held.
+* No frame issues in that cycle.
+
+A frame that issues in that cycle takes the held tick, and the new tick is
+held, so nothing is lost. Each lost tick adds one to CNT_TICKS_LOST and sets
+EVENT[4]. Over any interval the frames issued (CNT_FRAMES, frames dropped at
+an otn reset included) plus the ticks lost plus the held tick (0 or 1) equal
+the ticks counted, within one tick at the ends of the interval. In normal
+operation a frame waits for more than a slot only while a low
+``server_ready`` holds the slice. Each lost tick delays every later slot by
+one slot time, and no slot is skipped.
+
+The resets act on the new event and counter as follows.
+
+============  ====================================================================================
+Reset         EVENT[4] and CNT_TICKS_LOST
+============  ====================================================================================
+Core          Both 0, with the tick count and the held tick. The engine is disabled until software enables it again
+Otn           Both kept. While the core side sees the otn side in reset or flushing it drops each frame as it is built, so frames still issue on their ticks and no tick is lost. After the reset the core side waits less than a slot for the FIFO handshake, which loses no tick either. Ticks lost under a low ``server_ready`` before the reset stay counted
+Fab           Both kept, and the core domain goes on losing and counting ticks as before
+============  ====================================================================================
 
 11. Resets
 ==========
@@ -530,7 +577,8 @@ that hold, it drops every frame it builds, sets EVENT[3], and still frees each
 dropped frame's units. A lost
 frame has consumed its sequence number and its data bytes, so the receiver
 sees a gap in both, and the next frame of the flow continues the stream after
-the lost bytes. Everything else in the engines runs on.
+the lost bytes. Everything else in the engines runs on, and an otn reset by
+itself loses no slot tick (Section 10.1).
 
 With its engine enabled and the core domain out of reset, a slice presents
 beat 0 of a new frame within 24 ``clk_otn`` cycles and 48 ``clk_core`` cycles
@@ -600,6 +648,8 @@ Switch request while SWITCH[0] is 1                 Ignored
 Switch request in the cycle of a switch             Ignored, so SWITCH[0] reads 0 afterwards and a new request is needed
 Switch request with the engine disabled             Pending until the first slot 0 after the engine is enabled
 EVENT clear and a new event of the same bit         The bit stays set
+EVENT[4] clear in the cycle of a lost tick          EVENT[4] stays set and the tick is counted (release 1.1)
+Frame issue in the cycle of a tick, a tick held     The frame takes the held tick and the new tick is held, so no tick is lost (release 1.1)
 Counter read while it counts                        The value at one cycle during the access
 Engine access while the core domain is in reset     ERROR
 Any access while the fab domain is in reset         Ignored

@@ -263,6 +263,19 @@ The sample point matters to the buffer bound of Section 8.4. A unit written
 just after the sample waits for the next frame of its flow, so the held count
 is taken as late as the data count arithmetic allows.
 
+A tick that comes while another is held, in a cycle in which no frame issues,
+is lost. Release 1.0 loses it without a trace, and release 1.1 counts it. A
+tick is lost when the engine is enabled, the count passes 21, a tick is held
+and no frame issues in that cycle. A frame that issues in the cycle of the
+tick takes the held tick and leaves the new one held, so that tick is not
+lost. The scheduler registers the lost-tick pulse on the ungated
+core clock beside its other event pulses, and the engine's configuration unit
+counts it in CNT_TICKS_LOST and sets EVENT[4] (Section 8.6). Both sit in the
+core domain and are read through the existing bridge, so the change adds no
+crossing. Over any interval the frames issued plus the ticks lost plus the
+held tick (0 or 1) equal the ticks counted, within one tick at the ends of
+the interval. Frames dropped at an otn reset have issued and count as frames.
+
 3.6 Sigma-delta data count
 --------------------------
 
@@ -651,6 +664,27 @@ trunk. The lane of engine 1 crosses engine 0's area
 through one register stage. The AHB slave and the config bridge sit in the
 17 um gap at the middle of the south edge.
 
+The ingress registers stand at the east end because nearly all of their
+connections lead east (run R17). Of the wires that leave the rate copies,
+token registers and decision registers, about 55 per engine go to the flow
+enables of the engine configuration, the high marks of the flow buffer and
+the scheduler's rate write, and 14 to the lane side: the flow number and the
+valid bit eastward, and the flow number and the decision back to the
+kept-block registers. The 66-bit block itself stays within 11 um of the lane
+pins. Those 14 wires cost 2,600 to 3,200 um and 28 to 40 uW per engine with
+no loss of slack, and moving the state to the west edge would lengthen the
+look-up and rate-write wires by 4,800 to 23,500 um per engine for at most
+51 uW. The next implementation therefore keeps the ingress in two parts,
+each in a placement region of its own. The lane side (the block's input
+registers, the block copy and the kept-block registers) stands at the west
+edge beside the lane pins and the transcoder. The state (rate copies, token
+registers, decision registers and the input registers of the flow number
+and the valid bit) fills the pocket between the outer side column and the
+core's east edge over the depth of the macro row, 46.5 x 84.0 um for about
+1,530 um2 of cells, beside the server FIFO and the scheduler's rate-write
+registers. The pocket west of the outer bank stays with the flow buffer and
+the transcoder. Release 1.1 keeps the layout of release 1.0.
+
 The floorplan script holds this plan for two engines only. At any other
 engine count, which it takes from the ``client_valid`` ports of the netlist,
 it stops with an error that names the count.
@@ -939,6 +973,43 @@ Nothing else is lost, duplicated or reordered: the write queue cannot
 overflow, the builder only waits, and a late tick is held. A frame that waits
 longer than a slot can lose at most the ticks beyond the one held, which slows
 the calendar and leaves the data in the buffers.
+
+A frame waits that long only when a low ``server_ready`` has filled the
+server FIFO. Each lost tick delays every later slot by one slot time, so the
+flows are served below their provisioned rates, and a flow close to its rate
+can then reach the twelve-unit drop. In release 1.0 nothing shows the lost
+ticks, and such drops look like a client above its rate. Release 1.1 counts
+every lost tick (Section 3.5) in CNT_TICKS_LOST at engine offset 0x044, a
+32-bit read-only counter that wraps, and sets EVENT[4], which is cleared by
+writing 1 and raises the interrupt when EVENT_EN[4] is set. Offsets from
+0x048 up give an ERROR response. The ID register reads 0x494D5002 in release
+1.1 and 0x494D5001 in release 1.0, so software can tell the releases apart
+before it reads offset 0x044, which gives an ERROR response in release 1.0.
+Software writes 0 to the reserved bits of EVENT_EN. A driver that sets them
+on release 1.0 would enable the EVENT[4] interrupt on release 1.1 and never
+clear it.
+
+In release 1.1 the reset of each domain acts on the new bit and counter as
+listed below.
+
+============  ==========================================================================
+Reset         EVENT[4] and CNT_TICKS_LOST
+============  ==========================================================================
+Core          Cleared, with the tick count and the held tick
+Otn           Kept. No tick is lost because of the reset, as explained below
+Fab           Kept, and the core domain goes on counting lost ticks
+============  ==========================================================================
+
+While the core side sees the otn side's hold it discards every beat (Section
+5.3), so the builder never waits and frames issue on their ticks. Before it
+sees the hold, a frame waits on a full FIFO only if ``server_ready`` was low.
+After the reset the core side waits in hold and release for the FIFO
+handshake, one crossing each way, which takes at most 3 ``clk_otn`` and 4
+``clk_core`` cycles (about 9.4 core cycles at the nominal clocks), well under
+a slot. An otn reset alone therefore loses no tick, and ticks lost under a low
+``server_ready`` before it stay counted. A clear of EVENT[4] in the same cycle
+as a lost tick leaves the bit set, as for the other events, and the tick is
+counted.
 
 8.7 Other sizes
 ---------------
