@@ -224,15 +224,15 @@ SIGNOFF_FLAGS ?=
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# What continuous integration runs, in three parts side by side: the
-# layout of both levels with their gates and proofs, and the function checks
-# of each level with mutants and coverage
+# What continuous integration runs, in four parts side by side: the layout
+# of both levels with their gates and proofs, the function checks of each
+# level with mutants and coverage, and the proofs of the surviving mutants
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: ci-layout ci-function ci-eco-function
+.PHONY: ci-layout ci-function ci-eco-function ci-proofs
 
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-layout ci-function ci-eco-function
+	$(MAKE) -j 4 --output-sync=target ci-layout ci-function ci-eco-function ci-proofs
 
 # Release 1.0's flow through detailed routing and its ECO with the layout
 # checks, the early sign-off on the placed DEF and the proof of the routed
@@ -247,8 +247,10 @@ ci-layout:
 	$(ECO_MAKE) check-floorplan CHECK_DEF=$(ECO_DIR)/final.def
 	$(ECO_MAKE) equiv EQUIV_STAGE=6_final
 
-ci-function:
+ci-proofs:
 	$(MAKE) mutant-proof
+
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
 
 ci-eco-function: $(ECO_DIR)/sources.done
