@@ -152,3 +152,18 @@ mutant-proof:
 	    exit 1; \
 	  fi
 	@echo "PASS mutant/control: bit 2 of the pointer sum inverted ends in a counterexample"
+
+# ------------------------------------------------------------------------------
+# Bench checks seen failing on doctored input
+# ------------------------------------------------------------------------------
+
+.PHONY: bench-cases eco-bench-selftest
+
+# The four doctored release 1.0 benches, each of which must fail
+bench-cases:
+	SIM_BUILD="$(SCAN_BUILD)" tests/bench/run_cases.sh
+
+# The slot tick check of release 1.1 on the released RTL and on a counting
+# mutant, each of which must fail, and on the patched RTL, which must pass
+eco-bench-selftest:
+	tests/eco/bench_selftest.sh
