@@ -169,12 +169,14 @@ check-floorplan: $(if $(filter $(CHECK_DEF),$(BUILD_DIR)/3_place.def),$(BUILD_DI
 
 # Routing, macros, supplies, endpoints and slack of the routed layout; the
 # log of the same session shows any constraint that matches nothing
-CHECK_FLOW_STAGE ?= 5_3_eco
+CHECK_FLOW_STAGE  ?= 5_3_eco
+CHECK_ROUTER_STAGE ?= $(CHECK_FLOW_STAGE)
 
 check-flow: $(BUILD_DIR)/$(CHECK_FLOW_STAGE).odb
 	@echo "Checks of $(BUILD_DIR)/$(CHECK_FLOW_STAGE).odb"
 	@mkdir -p $(LOG_DIR)
-	@STAGE=$(CHECK_FLOW_STAGE) PENDING_FILE=signoff/pending $(LAYOUT) flow/check.tcl > $(LOG_DIR)/check.log 2>&1; \
+	@STAGE=$(CHECK_FLOW_STAGE) ROUTER_STAGE=$(CHECK_ROUTER_STAGE) PENDING_FILE=signoff/pending \
+	  $(LAYOUT) flow/check.tcl > $(LOG_DIR)/check.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(LOG_DIR)/check.log; \
 	misses=$$(grep -cE '$(SDC_MISS_MESSAGES)' $(LOG_DIR)/check.log); \
@@ -243,7 +245,7 @@ ci-layout:
 	$(MAKE) equiv EQUIV_STAGE=5_3_eco
 	$(MAKE) eco1
 	signoff run $(ECO_CONFIG) --early $(ECO_DIR)/final.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-eco-early
-	$(ECO_MAKE) check-flow CHECK_FLOW_STAGE=6_final
+	$(ECO_MAKE) check-flow CHECK_FLOW_STAGE=6_final CHECK_ROUTER_STAGE=eco1
 	$(ECO_MAKE) check-floorplan CHECK_DEF=$(ECO_DIR)/final.def
 	$(ECO_MAKE) equiv EQUIV_STAGE=6_final
 

@@ -64,8 +64,10 @@ foreach net [$block getNets] {
 verdict routing/unrouted [expr {[llength $unrouted] == 0}] \
   "[llength $unrouted] of $signal_nets signal nets without wire[some $unrouted]"
 
-# The router's own count, which the route and ECO stages write
-set channel [open [file join $report_dir $stage.router.txt]]
+# The router's own count, which the route and ECO stages write under their
+# own names; the ECO level's final stage reads its ECO stage's count
+set router_stage [expr {[info exists ::env(ROUTER_STAGE)] ? $::env(ROUTER_STAGE) : $stage}]
+set channel [open [file join $report_dir $router_stage.router.txt]]
 set violations [string trim [read $channel]]
 close $channel
 verdict routing/violations [expr {[string is integer -strict $violations] && $violations == 0}] \
