@@ -33,6 +33,9 @@ R12    record, sampled checks     sign-off parts  n/a         n/a      n/a     n
 R13    release sign-off           sign-off        +20.8       0        +14.1   1 (adj.)  0      18,099
 R14    mutant survivors           bench, proofs   n/a         n/a      n/a     n/a       n/a    n/a
 R15    release 1.0 sign-off       sign-off        +20.8       0        +14.1   1 (adj.)  0      18,099
+R16    ECO 1 stage                routed ECO      +21.1       0        +10.3   n/a       0      18,413
+R17    ingress placement          measurement     n/a         n/a      n/a     n/a       n/a    n/a
+R18    ECO level sign-off checks  sign-off parts  +21.1       0        +10.3   n/a       n/a    n/a
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
@@ -40,6 +43,11 @@ new layout.
 
 R09's slack and hold are the flow's own figures on its extraction; the
 sign-off figures of that layout stand in its record.
+
+R16's slack and hold are the sign-off command's on the ECO layout
+(``--only slack,electrical,routing``), and its area is the floorplan
+check's cell area. The ECO routes only the nets that it touches, so it has
+no global-route overflow of its own.
 
 R01's area is the four-engine synthesis, with estimated slack. R03 gives the
 flow buffer's worst path alone.
