@@ -14,6 +14,8 @@ imp_top,setup_slack_ns,0.014636
 imp_top,synth_cells,93781
 imp_top,timed_endpoints,108966
 imp_top,wire_length_um,946122
+imp_top_eco1,bench_client_gbps,200
+imp_top_eco1,bench_samebank_gbps,200
 imp_top_eco1,cell_area_um2,18172
 imp_top_eco1,core_area_um2,58773.8
 imp_top_eco1,die_area_um2,59825.7
