@@ -80,3 +80,12 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.stamp
 # The ECO stage writes final.def and the manifest beside its database
 $(ECO_DIR)/final.gds: $(ECO_DIR)/6_final.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(ECO_DIR)/final.def $@ $(ECO_DIR)/final.manifest > $(ECO_LOG_DIR)/6_gds.log 2>&1
+
+# The README picture of the cells that the ECO added, on the ECO layout
+.PHONY: doc-eco-picture
+
+doc-eco-picture: $(ECO_DIR)/final.gds
+	@mkdir -p $(ECO_LOG_DIR)
+	$(PYTHON_EXE) flow/eco_picture.py $(ECO_BASE_DIR)/final.def $(ECO_DIR)/final.def $(ECO_DIR)/final.manifest \
+	  doc/layout_eco1.png > $(ECO_LOG_DIR)/eco_picture.log 2>&1
+	cat $(ECO_LOG_DIR)/eco_picture.log
