@@ -318,6 +318,7 @@ that covers it.
        ``doc/clock_offsets_eco1.csv`` for release 1.1, which is handed off
        with it.
      - Own check ``clock/offset_table`` of both levels in ``make signoff``
+       (R19)
    * - ECO1-4
      - The ID is unchanged, so a driver for both releases finds the counter
        only by reading 0x044, which gives ERROR in release 1.0. Software

@@ -261,8 +261,9 @@ the mean register arrival, so integration must take again the netlist, the
 SPEF, the GDS, the three Liberty views, all six SDC views, whose reference
 registers can differ from release 1.0's, and the offset table
 ``doc/clock_offsets_eco1.csv``. The ECO keeps the outline and every pin, so
-the LEF is expected to equal release 1.0's, and the views check holds it to
-the ECO layout's DEF. Integration must in any case replace release 1.0's
+the views check held the LEF to the ECO layout's DEF in the release run
+R19 (597 pins, as in release 1.0), and passed the SDC and Liberty views of
+release 1.1 there. Integration must in any case replace release 1.0's
 ``imp_top.func.sdc`` and ``imp_top.shift.sdc`` with the six files of one
 corner each.
 
@@ -645,9 +646,11 @@ Setup and hold margins of the sign-off run (R11)     Include the macro paths
 The setup, hold and clock-to-output arcs of the ports rest on no macro
 view, since no port path reaches a macro. The abstract check compares the
 port arcs and the operating point of each corner, and not the clock pins'
-pulse width, period and insertion arcs. The LEF and the SDC views are not
-held to the layout by a check of their own, though the SDC views read back
-with the routed block gave the same internal timing as the committed
-constraints at SS and FF in both modes (views built from the R09 layout).
+pulse width, period and insertion arcs. The views check (section 2.5)
+holds the LEF to the final DEF and the SDC views' port slacks to the
+committed constraints', in the layout tool's timer only; it compares no
+internal path, though the SDC views read back with the routed block gave
+the same internal timing as the committed constraints at SS and FF in both
+modes (views built from the R09 layout).
 The GDS view is a copy of the final GDS of the R09 layout, which the
 release runs R11, R13 and R15 checked.

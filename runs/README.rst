@@ -36,6 +36,7 @@ R15    release 1.0 sign-off       sign-off        +20.8       0        +14.1   1
 R16    ECO 1 stage                routed ECO      +21.1       0        +10.3   n/a       0      18,413
 R17    ingress placement          measurement     n/a         n/a      n/a     n/a       n/a    n/a
 R18    ECO level sign-off checks  sign-off parts  +21.1       0        +10.3   n/a       n/a    n/a
+R19    release 1.1 sign-off       sign-off        +21.1       0        +10.3   n/a       0      18,172
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
@@ -43,6 +44,9 @@ new layout.
 
 R09's slack and hold are the flow's own figures on its extraction; the
 sign-off figures of that layout stand in its record.
+
+R19 signed off both levels in one release run; its row gives the ECO
+level's figures (release 1.0's are those of R15).
 
 R16's slack and hold are the sign-off command's on the ECO layout
 (``--only slack,electrical,routing``), and its area is the floorplan
