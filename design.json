@@ -36,11 +36,12 @@
     "files": [
       "tb/imp_tb_pkg.sv",
       "tb/imp_ref_model.sv",
+      "tb/imp_tick_model.sv",
       "tb/imp_scoreboard.sv",
       "tb/imp_traffic.sv",
       "tb/imp_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "seconds": 20,
     "plusargs": [
       "+test=workload",

@@ -182,6 +182,7 @@ module imp_engine #(
   logic         event_switch_done;
   logic         event_frame;
   logic         event_frame_dropped;
+  logic         event_tick_lost;
 
   imp_engine_config u_config (
     .clk                 (clk_core),
@@ -214,6 +215,7 @@ module imp_engine #(
     .event_switch_done   (event_switch_done),
     .event_frame         (event_frame),
     .event_frame_dropped (event_frame_dropped),
+    .event_tick_lost     (event_tick_lost),
     .irq_level           (irq_level)
   );
 
@@ -310,7 +312,8 @@ module imp_engine #(
     .issue_free        (issue_free),
     .issue_ready       (issue_ready),
     .frame_done        (frame_done),
-    .event_frame       (event_frame)
+    .event_frame       (event_frame),
+    .event_tick_lost   (event_tick_lost)
   );
 
   imp_frame_builder u_frame_builder (

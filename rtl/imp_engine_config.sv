@@ -44,6 +44,7 @@ module imp_engine_config (
   input  logic        event_switch_done,
   input  logic        event_frame,
   input  logic        event_frame_dropped,
+  input  logic        event_tick_lost,
 
   output logic        irq_level
 );
@@ -65,30 +66,32 @@ module imp_engine_config (
   localparam logic [11:0] OFFSET_CNT_UNITS    = 12'h038;
   localparam logic [11:0] OFFSET_CNT_FRAMES   = 12'h03C;
   localparam logic [11:0] OFFSET_CNT_DROPS    = 12'h040;
+  localparam logic [11:0] OFFSET_CNT_LOST     = 12'h044;
 
   localparam logic [1:0]  TABLE_RESERVED      = 2'd3;
 
   logic [63:0] table_rdata;
-  logic [3:0]  event_status;
-  logic [3:0]  event_enable;
+  logic [4:0]  event_status;
+  logic [4:0]  event_enable;
   logic [31:0] count_blocks;
   logic [31:0] count_idles;
   logic [31:0] count_units;
   logic [31:0] count_frames;
   logic [31:0] count_drops;
+  logic [31:0] count_lost;
 
   // Event flops behind the engine gate hold their last value while the gate
   // is closed. gate_open is high in the cycles that follow a gated edge, so
   // each such pulse counts once.
   logic        gate_open;
-  logic [3:0]  event_set;
+  logic [4:0]  event_set;
   logic        table_done;
 
   always_ff @(posedge clk) begin
     gate_open <= clock_enable;
   end
 
-  assign event_set  = {event_frame_dropped, event_switch_done, event_unit_error, event_unit_dropped} & {4{gate_open}};
+  assign event_set  = {event_tick_lost, event_frame_dropped, event_switch_done, event_unit_error, event_unit_dropped} & {5{gate_open}};
   assign table_done = tbl_req && tbl_ack;
 
   // Access decode
@@ -113,13 +116,14 @@ module imp_engine_config (
       OFFSET_TBL_CMD:      read_value = '0;
       OFFSET_TBL_RDATA_LO: read_value = table_rdata[31:0];
       OFFSET_TBL_RDATA_HI: read_value = table_rdata[63:32];
-      OFFSET_EVENT:        read_value = {28'd0, event_status};
-      OFFSET_EVENT_EN:     read_value = {28'd0, event_enable};
+      OFFSET_EVENT:        read_value = {27'd0, event_status};
+      OFFSET_EVENT_EN:     read_value = {27'd0, event_enable};
       OFFSET_CNT_BLOCKS:   read_value = count_blocks;
       OFFSET_CNT_IDLES:    read_value = count_idles;
       OFFSET_CNT_UNITS:    read_value = count_units;
       OFFSET_CNT_FRAMES:   read_value = count_frames;
       OFFSET_CNT_DROPS:    read_value = count_drops;
+      OFFSET_CNT_LOST:     read_value = count_lost;
       default:             known      = 1'b0;
     endcase
   end
@@ -159,7 +163,7 @@ module imp_engine_config (
           OFFSET_FLOW_EN_HI:   flow_enable[63:32] <= cfg_wdata;
           OFFSET_TBL_WDATA_LO: tbl_wdata[31:0]    <= cfg_wdata;
           OFFSET_TBL_WDATA_HI: tbl_wdata[63:32]   <= cfg_wdata;
-          OFFSET_EVENT_EN:     event_enable       <= cfg_wdata[3:0];
+          OFFSET_EVENT_EN:     event_enable       <= cfg_wdata[4:0];
           default:             ;
         endcase
       end
@@ -195,7 +199,7 @@ module imp_engine_config (
       event_status <= '0;
     end
     else if (cfg_req && cfg_write && cfg_addr == OFFSET_EVENT) begin
-      event_status <= (event_status & ~cfg_wdata[3:0]) | event_set;
+      event_status <= (event_status & ~cfg_wdata[4:0]) | event_set;
     end
     else begin
       event_status <= event_status | event_set;
@@ -219,6 +223,7 @@ module imp_engine_config (
       count_units  <= '0;
       count_frames <= '0;
       count_drops  <= '0;
+      count_lost   <= '0;
     end
     else begin
       count_blocks <= count_blocks + 32'(event_block && gate_open);
@@ -226,6 +231,7 @@ module imp_engine_config (
       count_units  <= count_units + 32'(event_unit_written && gate_open);
       count_frames <= count_frames + 32'(event_frame && gate_open);
       count_drops  <= count_drops + 32'(event_unit_dropped && gate_open);
+      count_lost   <= count_lost + 32'(event_tick_lost && gate_open);
     end
   end
 

@@ -40,7 +40,8 @@ module imp_scheduler (
   output logic [2:0]  issue_free,
   input  logic        issue_ready,
   input  logic        frame_done,
-  output logic        event_frame
+  output logic        event_frame,
+  output logic        event_tick_lost
 );
 
   localparam logic [4:0]  TICK_LAST  = 5'd21;
@@ -90,6 +91,7 @@ module imp_scheduler (
   logic        flip_now;
   logic        held_due;
   logic        issue_accept;
+  logic        tick_lost;
 
   // Macro ports, scheduler side
   logic        own_calendar_read;
@@ -174,6 +176,10 @@ module imp_scheduler (
 
   assign issue_accept = issue_valid & issue_ready;
 
+  // A tick is lost when it comes while one is held and no frame takes the
+  // held one in that cycle; a frame issued on the tick leaves the new one held
+  assign tick_lost = engine_enable & (tick_count == TICK_LAST) & tick_pending & ~issue_accept;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tick_count   <= 5'd0;
@@ -256,10 +262,12 @@ module imp_scheduler (
       switch_pending    <= 1'b0;
       event_switch_done <= 1'b0;
       event_frame       <= 1'b0;
+      event_tick_lost   <= 1'b0;
     end
     else begin
       event_switch_done <= flip_now;
       event_frame       <= issue_accept & engine_enable;
+      event_tick_lost   <= tick_lost;
       if (flip_now) begin
         active_bank    <= ~active_bank;
         switch_pending <= 1'b0;

@@ -903,8 +903,9 @@ module imp_tb;
     end
 
     engine_read(engine, REG_EVENT, value);
+    check_ticks_quiet(engine, value[4]);
     if ((value[3:0] & ~events_allowed) != 4'h0 || (value[3:0] & events_required) != events_required ||
-        value[31:4] != 28'h0) begin
+        value[31:5] != 27'h0) begin
       bench_error($sformatf("engine %0d: EVENT %h, allowed %h, required %h", engine, value, events_allowed,
                             events_required));
     end
@@ -931,6 +932,7 @@ module imp_tb;
     engine_check(engine, REG_CNT_UNITS, 32'h0);
     engine_check(engine, REG_CNT_FRAMES, 32'h0);
     engine_check(engine, REG_CNT_DROPS, 32'h0);
+    engine_check(engine, REG_CNT_LOST, 32'h0);
   endtask
 
   task automatic check_irq_quiet();
@@ -2460,8 +2462,8 @@ module imp_tb;
     ahb_check(ADDR_CONFIG, 32'(engines_present), 32'hFFFF_FFFF);
 
     // Unmapped addresses and engines at or above N
-    unmapped = '{16'h000C, 16'h0010, 16'h0100, 16'h0FFC, 16'h102C, 16'h1044, 16'h1048, 16'h1100, 16'h1FFC,
-                 16'h202C, 16'h2044, 16'h6000, 16'h8000, 16'hF000, 16'hFFFC};
+    unmapped = '{16'h000C, 16'h0010, 16'h0100, 16'h0FFC, 16'h102C, 16'h1048, 16'h104C, 16'h1100, 16'h1FFC,
+                 16'h202C, 16'h2048, 16'h6000, 16'h8000, 16'hF000, 16'hFFFC};
     for (int engine = engines_present; engine <= ENGINES; engine++) begin
       unmapped.push_back(engine_address(engine, REG_CTRL));
       unmapped.push_back(engine_address(engine, REG_CNT_DROPS));
@@ -2534,7 +2536,7 @@ module imp_tb;
     engine_check(1, REG_FLOW_EN_HI, 32'h5A3C_F069);
     engine_check(1, REG_TBL_WDATA_LO, 32'hDEAD_BEEF);
     engine_check(1, REG_TBL_WDATA_HI, 32'h0123_4567);
-    engine_check(1, REG_EVENT_EN, 32'hF);
+    engine_check(1, REG_EVENT_EN, 32'h1F);
     engine_check(1, REG_TBL_CMD, 32'h0);
     engine_check(1, REG_SWITCH, 32'h0);
     engine_write(1, REG_CNT_BLOCKS, 32'hFFFF_FFFF);
@@ -2624,6 +2626,7 @@ module imp_tb;
     end
     engine_write(0, REG_EVENT, 32'h1);
     engine_write(0, REG_EVENT_EN, 32'hF);
+    tick_lost_event_checks();
 
     // Disabled engine: no slots and no intake; enabled again, it resumes at the next slot
     begin
@@ -2721,6 +2724,7 @@ module imp_tb;
     drain(4'b0011, 4 * MULTIFRAME);
     check_counters(0, 0, 4'b0000, 4'b0000, 3);
     check_counters(1, 0, 4'b0000, 4'b0000, 3);
+    slot_tick_stalls();
 
     // Ready held low under full data traffic from empty buffers: every unit beyond twelve is
     // dropped whole, so the blocks missing at the output come in fours and match CNT_DROPS.
@@ -3121,6 +3125,8 @@ module imp_tb;
                             models[1].carried, window_cycles));
     end
   endtask
+
+  `include "imp_tick_checks.svh"
 
   // ==========================================================================
   // Sequence: each run in its own process, started by its name
