@@ -139,6 +139,18 @@ proc macro_clock_pins {net} {
   return $pins
 }
 
+# Clock gates on a net, each with the net that its output drives
+proc clock_gates {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst [driven_net $inst]
+    }
+  }
+  return $gates
+}
+
 # ------------------------------------------------------------------------------
 # Measurement
 # ------------------------------------------------------------------------------

@@ -44,8 +44,20 @@ set port_net [[$block findBTerm $core_clock_port] getNet]
 set clock_port_buffer [insert_buffer -buffer_cell $trunk_cell -net [$port_net getName] \
   -location [list $core_x0 $port_y] -buffer_name clk_core_port -net_name clk_core_port]
 
-# Macro clock pins leave the register tree until the tree stands
+# Macro clock pins leave the register tree until the tree stands. The
+# banks and slot files sit behind their engine's clock gate, and each pin
+# keeps the net that it came from, free or gated.
 set macro_pins [macro_clock_pins $core_root]
+set macro_nets [dict create]
+foreach iterm $macro_pins {
+  dict set macro_nets [pin_name $iterm] $core_root
+}
+foreach {gate gated_net} [clock_gates $core_root] {
+  foreach iterm [macro_clock_pins $gated_net] {
+    lappend macro_pins $iterm
+    dict set macro_nets [pin_name $iterm] $gated_net
+  }
+}
 foreach iterm $macro_pins {
   $iterm disconnect
 }
@@ -134,11 +146,12 @@ set_mode [lindex $modes 0]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Macro clocks on the taps
+# Macro clocks on the taps and the engine gates
 # ------------------------------------------------------------------------------
 
-# Each engine's macro pins hang on its tap through one head buffer and one
-# leaf buffer a macro, ahead of the register tree's levels, so that the
+# Each engine's free macro pins hang on its tap, and its gated ones on the
+# output of its engine clock gate, each group through one head buffer and
+# one leaf buffer a macro, ahead of the register tree's levels, so that the
 # macros are clocked early by construction. The leaves stand together at the
 # head and drive the long wires to their macros, so that the head's own net
 # stays short and a delay cell added before one leaf later moves no other.
@@ -148,15 +161,36 @@ foreach iterm $macro_pins {
   if {$engine eq ""} {
     set engine [nearest_key $centroids [iterm_location $iterm]]
   }
-  dict lappend macro_groups $engine $iterm
+  set source [dict get $macro_nets [pin_name $iterm]]
+  if {$source eq $core_root} {
+    dict lappend macro_groups [list $engine free] $iterm
+  } else {
+    dict lappend macro_groups [list $engine gated] $iterm
+  }
 }
 
-dict for {engine iterms} $macro_groups {
-  set tap_net [driven_net [dict get $taps $engine]]
-  set cluster [centroid $iterms]
+dict for {group iterms} $macro_groups {
+  lassign $group engine kind
+  if {$kind eq "free"} {
+    set source_net [driven_net [dict get $taps $engine]]
+    set head_name macro_clock_head_$engine
+    set head_net macro_clock_$engine
+  } else {
+    set source_net [dict get $macro_nets [pin_name [lindex $iterms 0]]]
+    set head_name macro_clock_gated_head_$engine
+    set head_net macro_clock_gated_$engine
+  }
+
+  # A gated group's head and leaves stand at the gate's output, which then
+  # drives no long wire of its own and keeps the pace of the gated tree
+  if {$kind eq "free"} {
+    set cluster [centroid $iterms]
+  } else {
+    set cluster [iterm_location [$source_net getFirstOutput]]
+  }
   set by_macro [dict create]
   foreach iterm $iterms {
-    $iterm connect $tap_net
+    $iterm connect $source_net
     dict lappend by_macro [[$iterm getInst] getName] $iterm
   }
   set leaf_pins {}
@@ -166,7 +200,7 @@ dict for {engine iterms} $macro_groups {
     lappend leaf_pins [[db_inst $leaf] findITerm A]
   }
   insert_buffer -buffer_cell $macro_head_cell -load_pins [pin_names $leaf_pins] \
-    -location $cluster -buffer_name macro_clock_head_$engine -net_name macro_clock_$engine
+    -location $cluster -buffer_name $head_name -net_name $head_net
 }
 detailed_placement
 estimate_parasitics -placement

@@ -244,7 +244,6 @@ module imp_engine #(
 
   imp_transcoder u_transcoder (
     .clk        (clk_engine),
-    .clk_free   (clk_core),
     .rst        (rst_core),
     .blk_valid  (blk_valid),
     .blk_flow   (blk_flow),
@@ -256,7 +255,6 @@ module imp_engine #(
 
   imp_flow_buffer u_flow_buffer (
     .clk                (clk_engine),
-    .clk_free           (clk_core),
     .rst                (rst_core),
     .unit_valid         (unit_valid),
     .unit_flow          (unit_flow),

@@ -5,7 +5,6 @@
 
 module imp_flow_buffer (
   input  logic         clk,
-  input  logic         clk_free,
   input  logic         rst,
 
   input  logic         unit_valid,
@@ -360,6 +359,9 @@ module imp_flow_buffer (
   logic [255:0] bank_read [3];
   logic [33:0]  side_read [3];
 
+  // The macros run on the engine clock. A macro drives its read word only
+  // until its next edge, so on the free clock a stop of the engine between
+  // the read and the response register would lose the word.
   for (genvar k = 0; k < 3; k++) begin : g_bank
     logic       read_here;
     logic       write_here;
@@ -373,7 +375,7 @@ module imp_flow_buffer (
       .DEPTH (256),
       .WIDTH (256)
     ) u_bank (
-      .clk   (clk_free),
+      .clk   (clk),
       .ce    (read_here | write_here),
       .we    (write_here),
       .addr  (address),
@@ -385,7 +387,7 @@ module imp_flow_buffer (
       .DEPTH (256),
       .WIDTH (34)
     ) u_side (
-      .clk   (clk_free),
+      .clk   (clk),
       .ce    (read_here | write_here),
       .we    (write_here),
       .addr  (address),

@@ -5,7 +5,6 @@
 
 module imp_transcoder (
   input  logic         clk,
-  input  logic         clk_free,
   input  logic         rst,
 
   input  logic         blk_valid,
@@ -91,9 +90,11 @@ module imp_transcoder (
 
   logic [63:0] slot_data [3];
 
+  // On the engine clock, so that the read of a group completed just before
+  // the engine stops still holds when the unit register takes it
   for (genvar k = 0; k < 3; k++) begin : g_slot
     imp_sram_2p u_slot (
-      .clk          (clk_free),
+      .clk          (clk),
       .write_enable (write_valid[k]),
       .write_addr   (write_flow),
       .write_data   (write_payload),
