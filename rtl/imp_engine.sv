@@ -94,8 +94,20 @@ module imp_engine #(
   logic clock_enable;
   logic engine_enable;
 
+  // Reset level once a core edge has taken it. The reset rises at any time
+  // against the clock, so a gate enable or a register that outlives the
+  // reset takes this level, never the raw one, and cannot part at an edge.
+  logic rst_core_sampled;
+  logic rst_core_steady;
+
+  always_ff @(posedge clk_core) begin
+    rst_core_sampled <= rst_core;
+  end
+
+  assign rst_core_steady = rst_core & rst_core_sampled;
+
   // Open during reset so that every gated flop sees its reset
-  assign clock_enable = engine_enable || rst_core;
+  assign clock_enable = engine_enable || rst_core_steady;
 
   imp_clock_gate u_engine_gate (
     .clk         (clk_core),
@@ -345,21 +357,22 @@ module imp_engine #(
   );
 
   imp_server_fifo u_server_fifo (
-    .clk          (clk_engine),
-    .clk_free     (clk_core),
-    .rst_core     (rst_core),
-    .scan_en      (scan_en),
-    .fifo_valid   (fifo_valid),
-    .fifo_sof     (fifo_sof),
-    .fifo_data    (fifo_data),
-    .fifo_ready   (fifo_ready),
-    .flush        (flush),
-    .clk_otn      (clk_otn),
-    .rst_otn      (rst_otn),
-    .server_valid (server_valid),
-    .server_ready (server_ready),
-    .server_sof   (server_sof),
-    .server_data  (server_data)
+    .clk             (clk_engine),
+    .clk_free        (clk_core),
+    .rst_core        (rst_core),
+    .rst_core_steady (rst_core_steady),
+    .scan_en         (scan_en),
+    .fifo_valid      (fifo_valid),
+    .fifo_sof        (fifo_sof),
+    .fifo_data       (fifo_data),
+    .fifo_ready      (fifo_ready),
+    .flush           (flush),
+    .clk_otn         (clk_otn),
+    .rst_otn         (rst_otn),
+    .server_valid    (server_valid),
+    .server_ready    (server_ready),
+    .server_sof      (server_sof),
+    .server_data     (server_data)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module imp_server_fifo (
   input  logic         clk,
   input  logic         clk_free,
   input  logic         rst_core,
+  input  logic         rst_core_steady,
   input  logic         scan_en,
   input  logic         fifo_valid,
   input  logic         fifo_sof,
@@ -61,6 +62,8 @@ module imp_server_fifo (
 
   // Otn side
   otn_state_t  otn_state;
+  logic        rst_otn_sampled;
+  logic        rst_otn_steady;
   logic        otn_hold;
   logic        otn_drained;
   logic        core_hold_seen;
@@ -93,7 +96,7 @@ module imp_server_fifo (
   for (genvar word = 0; word < WORDS; word++) begin : g_word
     imp_clock_gate u_gate (
       .clk         (clk_free),
-      .enable      (word_write[word] | (rst_core & otn_hold_seen)),
+      .enable      (word_write[word] | (rst_core_steady & otn_hold_seen)),
       .test_enable (scan_en),
       .gated_clk   (word_clk[word])
     );
@@ -209,12 +212,14 @@ module imp_server_fifo (
 
   // The write pointer survives a core reset alone. It is cleared only while
   // both sides are in reset, when the otn side ignores it until it settles.
+  // Both conditions take the sampled reset level, so that every bit of the
+  // pointer steps or holds at the edge where the reset rises.
   always_ff @(posedge clk) begin
-    if (rst_core && otn_reset_seen) begin
+    if (rst_core_steady && otn_reset_seen) begin
       write_pointer <= 5'd0;
       write_gray    <= 5'd0;
     end
-    else if (!rst_core) begin
+    else if (!rst_core_steady) begin
       write_pointer <= write_next;
       write_gray    <= write_next ^ (write_next >> 1);
     end
@@ -317,13 +322,20 @@ module imp_server_fifo (
     end
   end
 
+  // Otn reset level once an otn edge has taken it, for the read pointer
+  always_ff @(posedge clk_otn) begin
+    rst_otn_sampled <= rst_otn;
+  end
+
+  assign rst_otn_steady = rst_otn & rst_otn_sampled;
+
   // The read pointer survives an otn reset alone and steps one code a cycle
   always_ff @(posedge clk_otn) begin
-    if (rst_otn && core_reset_seen) begin
+    if (rst_otn_steady && core_reset_seen) begin
       read_pointer <= 5'd0;
       read_gray    <= 5'd0;
     end
-    else if (!rst_otn && (beat_load || word_skip)) begin
+    else if (!rst_otn_steady && (beat_load || word_skip)) begin
       read_pointer <= read_pointer + 5'd1;
       read_gray    <= (read_pointer + 5'd1) ^ ((read_pointer + 5'd1) >> 1);
     end
