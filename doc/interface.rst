@@ -19,7 +19,9 @@ and it serves 64 flows numbered 0 to 63 within that engine. An AHB-Lite slave
 on ``clk_fab`` carries the registers and tables of all engines. The lanes of a
 vector port are packed with lane 0 in the low bits. This document gives every
 rule that is visible at the ports and registers, and every number that a
-self-checking testbench needs.
+self-checking testbench needs. Every rule holds with each functional clock within
+200 ppm of its nominal frequency, and the slices keep one frame per slot with
+``clk_otn`` down to 2.6 % below its nominal frequency against ``clk_core``.
 
 2. Ports
 ========
@@ -230,8 +232,8 @@ every data byte is the next byte of the flow's stream.
 ===========================
 
 Each engine sends exactly one frame per calendar slot, in slot order 0 to 255,
-and never skips a slot. The frame for a slot is issued no sooner than one slot
-time (22 core cycles) after the previous one. When the engine is first
+and never skips a slot. A frame issues on a slot tick, or at once when a tick
+is already held (Section 10.1). When the engine is first
 enabled after a core reset, the first frame is slot 0 of multiframe 0. A 4-bit multiframe counter
 mf rises each time slot 255 is followed by slot 0, and it is 0 after a core
 reset.
@@ -243,7 +245,8 @@ bits of mf (bitrev4(1) = 8, bitrev4(2) = 4). Setting flow_a = flow_b gives the
 whole slot to one flow. A slot is sent even when its flow is disabled, with
 data while the flow holds units and stuff after that. Clearing CTRL[0] stops
 the slots and holds the engine's state, and setting it again resumes from the
-next slot.
+next slot. A frame that has issued leaves whole, before the engine stops or
+after it is enabled again.
 
 7. Provisioning
 ===============
@@ -407,9 +410,9 @@ The slave follows AHB-Lite. An address phase is taken on a rising edge of
 ``clk_fab`` with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high
 (NONSEQ or SEQ). The responses are listed below.
 
-=========================================================  ==================================================
+=========================================================  ======================================================================================================
 Transfer                                                   Response
-=========================================================  ==================================================
+=========================================================  ======================================================================================================
 IDLE or BUSY                                               OKAY, no wait state
 Global register, word size, aligned                        OKAY, no wait state
 Engine register, core domain out of reset                  OKAY after 1 to 20 wait states (Section 9.2)
@@ -417,8 +420,8 @@ Size other than word, or ``ahb_haddr[1:0]`` not 0          ERROR at once
 Other global offset, engine at or above N                  ERROR at once
 Engine register while the core domain is seen in reset     ERROR at once
 Unmapped engine offset, TBL_CMD of table 3                 ERROR after the bridge's wait states
-Engine access waiting when the core reset is seen          ERROR within 3 ``clk_fab`` edges of the core entering reset
-=========================================================  ==================================================
+Engine access waiting when the core reset is seen          ERROR, its first cycle driven at the latest from the third ``clk_fab`` edge after ``rst_core_n`` falls
+=========================================================  ======================================================================================================
 
 An ERROR takes two cycles, the first with ``ahb_hreadyout`` low and
 ``ahb_hresp`` high and the second with both high. An ERROR at once has its
@@ -547,7 +550,7 @@ pulse until each domain has been reset for at least 32 ns.
 While the core domain is in reset, client blocks are ignored and an AHB access
 to an engine register ends with ERROR, including one that was waiting when the
 reset began. Global registers answer normally, and IRQ_STATUS and ``ahb_irq``
-fall. The otn side completes the frame it has started, even under a low
+fall within 8 ``clk_fab`` cycles of the fall of ``rst_core_n``. The otn side completes the frame it has started, even under a low
 ``server_ready``, and then steps past every word it has not sent, so no
 partial, stale or repeated frame is sent. The core side writes no new frame
 until the otn side has reported this flush done.
