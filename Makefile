@@ -13,11 +13,6 @@ RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 POWER_CONFIG   ?= signoff/$(DESIGN).power.toml
 
-# base: release 1.0's flow from the RTL; eco1: the ECO level in its own
-# folder, whose layout comes from flow/eco1.mk alone, so that no stage of
-# release 1.0's flow ever runs there
-ECO_LEVEL       = imp_top_eco1
-LEVEL          ?= $(if $(filter build/$(ECO_LEVEL),$(BUILD_DIR:/=)),eco1,base)
 PYTHON_EXE     ?= python3
 LOG_DIR         = $(BUILD_DIR)/logs
 REPORT_DIR      = $(BUILD_DIR)/reports
@@ -55,8 +50,6 @@ define content_stamp
 endef
 
 FLOW_COMMON = flow/config.tcl flow/setup.tcl tools/tools.mk $(SDC_FILES)
-
-ifeq ($(LEVEL),base)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -136,8 +129,6 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py $(BUILD_DIR)/final.def $@ $(BUILD_DIR)/final.manifest > $(LOG_DIR)/6_gds.log 2>&1
 
-endif
-
 # ------------------------------------------------------------------------------
 # Reports and pictures
 # ------------------------------------------------------------------------------
@@ -208,9 +199,9 @@ FORCE:
 
 include scripts/checks.mk
 include tests/tests.mk
+include tests/fifo/fifo.mk
 include model/model.mk
 include flow/views.mk
-include flow/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Landing check and full sign-off
@@ -226,28 +217,24 @@ SIGNOFF_FLAGS ?=
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# What continuous integration runs, in four parts side by side: the layout
-# of both levels with their gates and proofs, the function checks of each
-# level with mutants and coverage, and the proofs of the surviving mutants
+# What continuous integration runs, in three parts side by side: the
+# layout with its gates and proof, the function checks with mutants and
+# coverage, and the proofs of the surviving mutants
 CI_FUNCTION = lock,design,bench,coverage,mutants
 
-.PHONY: ci-layout ci-function ci-eco-function ci-proofs
+.PHONY: ci-layout ci-function ci-proofs
 
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-layout ci-function ci-eco-function ci-proofs
+	$(MAKE) -j 3 --output-sync=target ci-layout ci-function ci-proofs
 
-# Release 1.0's flow through detailed routing and its ECO with the layout
-# checks, the early sign-off on the placed DEF and the proof of the routed
-# netlist; then the ECO stage of release 1.1 with its layout gates and proof
+# The flow through detailed routing and its ECO with the layout checks, the
+# early sign-off on the placed DEF, the proof of the routed netlist and the
+# reset tear test of the server FIFO
 ci-layout:
 	$(MAKE) ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-early
 	$(MAKE) equiv EQUIV_STAGE=5_3_eco
-	$(MAKE) eco1
-	signoff run $(ECO_CONFIG) --early $(ECO_DIR)/final.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-eco-early
-	$(ECO_MAKE) check-flow CHECK_FLOW_STAGE=6_final CHECK_ROUTER_STAGE=eco1
-	$(ECO_MAKE) check-floorplan CHECK_DEF=$(ECO_DIR)/final.def
-	$(ECO_MAKE) equiv EQUIV_STAGE=6_final
+	$(MAKE) fifo-tear
 
 ci-proofs:
 	$(MAKE) mutant-proof
@@ -255,22 +242,16 @@ ci-proofs:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-function
 
-ci-eco-function: $(ECO_DIR)/sources.done
-	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-eco-function
-
-# Every result from a clean checkout, for release 1.0 and the ECO level of
-# release 1.1: both layouts, the sign-off command on each, and every own
-# check; each step runs and the target fails if any failed
+# Every result from a clean checkout: the layout, the sign-off command on
+# it, and every own check; each step runs and the target fails if any failed
 signoff:
 	$(MAKE) final
-	$(MAKE) eco1
 	$(MAKE) bump-sources
-	$(ECO_MAKE) bump-sources
 	status=0; \
 	$(MAKE) level-signoff || status=1; \
-	$(ECO_MAKE) level-signoff || status=1; \
 	$(MAKE) mutant-proof || status=1; \
 	$(MAKE) check-selftest || status=1; \
+	$(MAKE) fifo-tear-selftest || status=1; \
 	exit $$status
 
 # The sign-off command and the own checks of one level's final layout

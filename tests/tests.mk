@@ -39,8 +39,8 @@ FOURSTATE_FILES  = $(FOURSTATE_DIR)/files.f
 FOURSTATE_LOG    = $(FOURSTATE_DIR)/run.log
 FOURSTATE_DESIGN ?= design.json
 
-# ID that the reads after reset expect, 0x494D5001 in release 1.0
-FOURSTATE_PARAMETERS ?= BLOCK_ID=1229803521
+# ID that the reads after reset expect, 0x494D5002
+FOURSTATE_PARAMETERS ?= BLOCK_ID=1229803522
 FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FOURSTATE_DESIGN)"))["files"]))')
 
 # The RTL instantiates the kit's clock gate, whose model is among the flops
@@ -84,9 +84,9 @@ equiv: $(EQUIV_NETLIST)
 # mutant 103 of the draw with seed 12 holds the same enable at 1 for reads
 # of the other tables, and takes the same proof and control.
 MUTANT_DIR    = $(TEST_DIR)/mutant
-MUTANT_PROOF  = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.sv --line 503 \
+MUTANT_PROOF  = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.sv --line 511 \
                 --old '(table_state == TABLE_READ)'
-KIND_PROOF    = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.sv --line 503 \
+KIND_PROOF    = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.sv --line 511 \
                 --old '(table_kind == TABLE_CONTEXT)'
 
 # Mutant 27 of sign-off's draw with seed 12 inverts bit 0 of the pointer sum in the flow
@@ -94,7 +94,7 @@ KIND_PROOF    = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.
 # with bit 0 inverted lie on the same side of it, and the proof over every
 # input of the function shows it. Bit 2 inverted must give a counterexample.
 POINTER_PROOF = python3 tests/mutant/prove_function.py --source rtl/imp_flow_buffer.sv \
-                --function pointer_add --line 58 --old "(sum >= 5'd12)"
+                --function pointer_add --line 57 --old "(sum >= 5'd12)"
 
 # Survivors of the draws with seeds 11 and 12, each with a control that must
 # end in a counterexample (tests/mutant/prove_pair.py lists them):
