@@ -101,7 +101,7 @@ POINTER_PROOF = python3 tests/mutant/prove_function.py --source rtl/imp_flow_buf
 #   transcoder_kind      seed 12 mutant 20, seed 11 mutant 31: the reset clear of
 #                        one flow's block kinds moved to another flow changes
 #                        unit_data only while unit_valid is low; the proof
-#                        flow_buffer_data, which takes about ten minutes and
+#                        flow_buffer_data, which takes about five minutes and
 #                        is run by hand, shows that such data reaches only
 #                        idle bank pins
 #   scheduler_flow       seed 11 control 90: the slot's flow loaded every cycle

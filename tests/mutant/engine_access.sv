@@ -26,6 +26,8 @@ module engine_access (
 );
 
   logic        clk_engine;
+  logic        rst_core_sampled;
+  logic        rst_core_steady;
   logic        clock_enable;
   logic        engine_enable;
   logic [63:0] flow_enable;
@@ -41,9 +43,15 @@ module engine_access (
   logic [63:0] tbl_rdata;
   logic        event_switch_done;
   logic        event_frame;
+  logic        event_tick_lost;
   logic        irq_level;
 
-  assign clock_enable = engine_enable || rst_core;
+  always_ff @(posedge clk_core) begin
+    rst_core_sampled <= rst_core;
+  end
+
+  assign rst_core_steady = rst_core & rst_core_sampled;
+  assign clock_enable    = engine_enable || rst_core_steady;
 
   imp_clock_gate u_engine_gate (
     .clk         (clk_core),
@@ -83,6 +91,7 @@ module engine_access (
     .event_switch_done   (event_switch_done),
     .event_frame         (event_frame),
     .event_frame_dropped (events[5]),
+    .event_tick_lost     (event_tick_lost),
     .irq_level           (irq_level)
   );
 
@@ -118,7 +127,8 @@ module engine_access (
     .issue_free        (),
     .issue_ready       (issue_ready),
     .frame_done        (frame_done),
-    .event_frame       (event_frame)
+    .event_frame       (event_frame),
+    .event_tick_lost   (event_tick_lost)
   );
 
 endmodule

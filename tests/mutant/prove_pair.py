@@ -84,7 +84,6 @@ def transcoder_loose(ports):
 
 TRANSCODER_KIND = {
     "top": "imp_transcoder",
-    "gated_clocks": [("clk", "clk_free")],
     "files": ["rtl/imp_transcoder.sv"],
     "loose": transcoder_loose,
     "covers": [f"{G('unit_valid')} && {G('unit_data')}[0] == 1'b0"],
@@ -105,14 +104,14 @@ def flow_buffer_loose(ports):
 # Both copies are the original flow buffer. The unit data that the
 # transcoder presents without unit_valid is the copies' own. Induction
 # stays undecided on this pair, and ABC's sequential equivalence flow,
-# which matches the copies' registers itself, decides it from zeros on one
-# clock, with the engine clock gate open. A closed gate holds the registers
-# on clk alike in both copies.
+# which matches the copies' registers itself, decides it from zeros. The
+# registers and macros all run on the engine clock, so a closed gate holds
+# both copies alike and the proof on that one clock covers every gate
+# pattern.
 FLOW_BUFFER_DATA = {
     "top": "imp_flow_buffer",
     "files": ["rtl/imp_flow_buffer.sv"],
     "engine": "abc dprove",
-    "tied_clocks": {"clk": "clk_free"},
     "shared_when": {"unit_data": "unit_valid"},
     "loose": flow_buffer_loose,
     # The queue's memory words past its 12 entries have no driver, and are
@@ -353,23 +352,23 @@ PROOFS = {
     # at reset, which covers both, since each kind bit is written before the
     # flow's fill count reaches it.
     "transcoder_kind": dict(TRANSCODER_KIND, edits=[
-        ("rtl/imp_transcoder.sv", 25, "logic [2:0]  block_kind [64];",
+        ("rtl/imp_transcoder.sv", 24, "logic [2:0]  block_kind [64];",
          "logic [2:0]  block_kind [64]; logic [2:0]  reset_kind [64];"),
-        ("rtl/imp_transcoder.sv", 51, "block_kind[i] <= 3'd0;", "block_kind[i] <= reset_kind[i];"),
+        ("rtl/imp_transcoder.sv", 50, "block_kind[i] <= 3'd0;", "block_kind[i] <= reset_kind[i];"),
     ]),
     # Control: the fill count of flow 38 keeps its value at reset
     "transcoder_fill": dict(TRANSCODER_KIND, edits=[
-        ("rtl/imp_transcoder.sv", 50, "fill[i]       <= 2'd0;", "if (i != 38) fill[i] <= 2'd0;"),
+        ("rtl/imp_transcoder.sv", 49, "fill[i]       <= 2'd0;", "if (i != 38) fill[i] <= 2'd0;"),
     ]),
     # Seed 11 control mutant 90 loads the slot's flow in every cycle. Its
     # inputs hold from the flow phase to the next calendar phase, and it is
     # used only from the rate phase on.
     "scheduler_flow": dict(SCHEDULER_FLOW, edits=[
-        ("rtl/imp_scheduler.sv", 325, "if (phase == PHASE_FLOW) begin", "if (1'b1) begin"),
+        ("rtl/imp_scheduler.sv", 333, "if (phase == PHASE_FLOW) begin", "if (1'b1) begin"),
     ]),
     # Control: the slot's flow loaded a phase early, before the calendar word
     "scheduler_flow_early": dict(SCHEDULER_FLOW, edits=[
-        ("rtl/imp_scheduler.sv", 325, "phase == PHASE_FLOW", "phase == PHASE_CALENDAR_DATA"),
+        ("rtl/imp_scheduler.sv", 333, "phase == PHASE_FLOW", "phase == PHASE_CALENDAR_DATA"),
     ]),
     # Seed 12 control mutant 94 lets a rate write in flight at reset win
     # over the reset clear of one rate copy. The write is cleared on the
@@ -405,12 +404,12 @@ PROOFS = {
     ]),
     # The flow buffer passes unit data without unit_valid to the bank
     # macros' data pins only while they do not write, which completes the
-    # case of mutants 20 and 31. It takes about ten minutes, so make
+    # case of mutants 20 and 31. It takes about five minutes, so make
     # mutant-proof leaves it out.
     "flow_buffer_data": FLOW_BUFFER_DATA,
     # Control: the write queue also takes unit data without unit_valid
     "flow_buffer_queue": dict(FLOW_BUFFER_DATA, edits=[
-        ("rtl/imp_flow_buffer.sv", 142, "unit_valid && queue_write_pointer", "queue_write_pointer"),
+        ("rtl/imp_flow_buffer.sv", 141, "unit_valid && queue_write_pointer", "queue_write_pointer"),
     ]),
 }
 
@@ -518,14 +517,11 @@ def write_harness(proof, ports_file, harness_file):
             fail(f"no input {name} in {proof['top']}")
     # An input shared while a condition holds, and each copy's own otherwise
     shared_when = proof.get("shared_when", {})
-    tied = proof.get("tied_clocks", {})
-    harness_inputs = [(escape(name), width[name]) for name in inputs if name not in separate and name not in tied]
+    harness_inputs = [(escape(name), width[name]) for name in inputs if name not in separate]
     harness_inputs += [(escape(f"{copy}_in.{name}"), width[name])
                        for name in list(separate) + list(shared_when) for copy in copies]
 
     def feed(copy, name):
-        if name in tied:
-            return escape(tied[name])
         if name in shared_when:
             return f"({escape(shared_when[name])} ? {escape(name)} : {escape(f'{copy}_in.{name}')})"
         return escape(f"{copy}_in.{name}") if name in separate else escape(name)
