@@ -14,6 +14,7 @@ package imp_ref_model_pkg;
     bit        idle;
     bit        optional;
     bit        lost;
+    bit        uncertain;
     bit        tail;
     bit        window;
     bit [63:0] keep_mask;
@@ -32,6 +33,7 @@ package imp_ref_model_pkg;
   class imp_lane_model;
     int        lane;
     bit        accepting;
+    bit        enable_changing;
     bit [63:0] flow_enable;
     int        rate_copy [2][FLOWS];
     int        active_bank;
@@ -57,6 +59,7 @@ package imp_ref_model_pkg;
     int        delete_low  [64];
     int        delete_high [64];
     int        accepted_blocks;
+    int        uncertain_blocks;
 
     // High mark bounds
     int         kept_most [FLOWS];
@@ -101,6 +104,7 @@ package imp_ref_model_pkg;
     // Core reset: every flop of the engine returns to its reset value
     function void restart();
       accepting           = 1'b0;
+      enable_changing     = 1'b0;
       flow_enable         = '0;
       active_bank         = 0;
       bank_before         = 0;
@@ -109,6 +113,7 @@ package imp_ref_model_pkg;
       previous_switch_end = -1;
       live                = '1;
       accepted_blocks     = 0;
+      uncertain_blocks    = 0;
       for (int flow = 0; flow < FLOWS; flow++) begin
         rate_copy[0][flow]  = 0;
         rate_copy[1][flow]  = 0;
@@ -143,12 +148,62 @@ package imp_ref_model_pkg;
     endfunction
 
     function void enable(longint start_cycle, longint end_cycle);
-      accepting    = 1'b1;
-      enable_start = start_cycle;
-      enable_end   = end_cycle;
+      accepting       = 1'b1;
+      enable_changing = 1'b0;
+      enable_start    = start_cycle;
+      enable_end      = end_cycle;
       for (int flow = 0; flow < FLOWS; flow++) begin
         enable_fresh[flow] = 1'b1;
       end
+    endfunction
+
+    // A block sent while a CTRL[0] write is in flight may or may not be taken
+    function void enable_change_begin();
+      accepting       = 1'b1;
+      enable_changing = 1'b1;
+    endfunction
+
+    // Engine disabled: its state holds. The refill counter stops for a time
+    // that is known only within the two CTRL writes, so every refill phase
+    // is possible again and the token counts are bounded only by their limits.
+    function void hold();
+      accepting       = 1'b0;
+      enable_changing = 1'b0;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        int kept_least_phase;
+        int kept_most_phase;
+        kept_least_phase = 1 << 30;
+        kept_most_phase  = 0;
+        for (int phase = 0; phase < 64; phase++) begin
+          if (live[phase]) begin
+            kept_least_phase = (kept_low[phase][flow] < kept_least_phase) ? kept_low[phase][flow] : kept_least_phase;
+            kept_most_phase  = (kept_high[phase][flow] > kept_most_phase) ? kept_high[phase][flow] : kept_most_phase;
+          end
+        end
+        for (int phase = 0; phase < 64; phase++) begin
+          kept_low[phase][flow]   = kept_least_phase;
+          kept_high[phase][flow]  = kept_most_phase;
+          token_low[phase][flow]  = TOKEN_MIN;
+          token_high[phase][flow] = TOKEN_MAX;
+        end
+      end
+      begin
+        int deleted_least;
+        int deleted_most;
+        deleted_least = 1 << 30;
+        deleted_most  = 0;
+        for (int phase = 0; phase < 64; phase++) begin
+          if (live[phase]) begin
+            deleted_least = (delete_low[phase] < deleted_least) ? delete_low[phase] : deleted_least;
+            deleted_most  = (delete_high[phase] > deleted_most) ? delete_high[phase] : deleted_most;
+          end
+        end
+        for (int phase = 0; phase < 64; phase++) begin
+          delete_low[phase]  = deleted_least;
+          delete_high[phase] = deleted_most;
+        end
+      end
+      live = '1;
     endfunction
 
     function void switch_begin(longint cycle);
@@ -250,17 +305,35 @@ package imp_ref_model_pkg;
       if (!accepting || !flow_enable[flow]) begin
         return;
       end
-      accepted_blocks++;
 
       entry.block       = block;
       entry.idle        = is_idle(block);
-      entry.optional    = optional_mode[flow] | lost;
+      entry.optional    = optional_mode[flow] | lost | enable_changing;
       entry.lost        = lost;
+      entry.uncertain   = enable_changing;
       entry.tail        = tail_mode[flow];
       entry.window      = window_open;
       entry.cycle       = cycle;
       entry.keep_mask   = '0;
       entry.delete_mask = '0;
+
+      // Taken or not, decided when the stream shows it. The CTRL[0] writes
+      // come just before and after hold, which leaves the token counts at
+      // their limits, so only the kept counts move here.
+      if (enable_changing) begin
+        if (entry.idle) begin
+          bench_error($sformatf("lane %0d flow %0d: idle block sent during a CTRL write, which the model cannot bound",
+                                lane, flow));
+        end
+        uncertain_blocks++;
+        for (int phase = 0; phase < 64; phase++) begin
+          kept_high[phase][flow]++;
+        end
+        kept_most[flow]++;
+        expected[flow].push_back(entry);
+        return;
+      end
+      accepted_blocks++;
 
       // Held units are bounded by the blocks kept over all phases, and within one phase by its own count
       high_mark_clear = (kept_most[flow] / 4 - freed_units[flow]) < HIGH_MARK;
@@ -344,6 +417,25 @@ package imp_ref_model_pkg;
     function void resync(int flow);
       pending_idles[flow] = 0;
       loose_next[flow]    = 1'b1;
+    endfunction
+
+    // A block sent during a CTRL write, shown taken by its own arrival or not
+    // taken by the arrival of a later one
+    function void settle_uncertain(int flow, bit taken);
+      uncertain_blocks--;
+      for (int phase = 0; phase < 64; phase++) begin
+        if (taken) begin
+          kept_low[phase][flow]++;
+        end else begin
+          kept_high[phase][flow]--;
+        end
+      end
+      if (taken) begin
+        accepted_blocks++;
+        kept_least[flow]++;
+      end else begin
+        kept_most[flow]--;
+      end
     endfunction
 
     // A block decoded from the server side
@@ -443,6 +535,10 @@ package imp_ref_model_pkg;
         entry = expected[flow].pop_front();
         if (entry.window) begin
           carried++;
+        end
+        if (entry.uncertain) begin
+          settle_uncertain(flow, index == found);
+          continue;
         end
         if (index < found && entry.optional && !entry.idle) begin
           skipped_blocks++;

@@ -52,6 +52,8 @@ package imp_scoreboard_pkg;
     bit [127:0]     previous_data;
     bit             core_down;
     realtime        core_down_deadline;
+    bit             stopped;
+    realtime        stop_deadline;
     bit             offering;
     realtime        offer_time;
 
@@ -117,6 +119,8 @@ package imp_scoreboard_pkg;
       previous_data      = '0;
       core_down          = 1'b0;
       core_down_deadline = 0.0;
+      stopped            = 1'b0;
+      stop_deadline      = 0.0;
       offering           = 1'b0;
       offer_time         = 0.0;
       running            = 1'b0;
@@ -132,6 +136,7 @@ package imp_scoreboard_pkg;
       switch_from  = 0;
       walk_search  = 1'b0;
       core_down    = 1'b0;
+      stopped      = 1'b0;
       epoch_frames = 0;
       lost_known   = 1'b0;
       for (int flow = 0; flow < FLOWS; flow++) begin
@@ -173,6 +178,16 @@ package imp_scoreboard_pkg;
         core_down_deadline = deadline;
       end
       core_down = 1'b1;
+    endfunction
+
+    // CTRL[0] cleared: a frame that issued before may still start until the deadline
+    function void stop_begin(realtime deadline);
+      stopped       = 1'b1;
+      stop_deadline = deadline;
+    endfunction
+
+    function void stop_end();
+      stopped = 1'b0;
     endfunction
 
     // A frame cut by the otn reset is discarded; frames after it may skip sequence numbers and slots
@@ -602,6 +617,9 @@ package imp_scoreboard_pkg;
           end
           if (core_down && offer_time > core_down_deadline) begin
             bench_error($sformatf("lane %0d: frame started after the core domain entered reset", lane));
+          end
+          if (stopped && offer_time > stop_deadline) begin
+            bench_error($sformatf("lane %0d: frame started while the engine was disabled", lane));
           end
           offering = 1'b0;
           in_frame = 1'b1;

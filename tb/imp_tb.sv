@@ -875,9 +875,13 @@ module imp_tb;
     int        high;
     longint    frames_before;
 
+    // Blocks sent during a CTRL write are counted once the stream shows whether they were taken
     engine_read(engine, REG_CNT_BLOCKS, value);
-    if (value != 32'(models[engine].accepted_blocks)) begin
-      bench_error($sformatf("engine %0d: CNT_BLOCKS %0d, model %0d", engine, value, models[engine].accepted_blocks));
+    if (value < 32'(models[engine].accepted_blocks) ||
+        value > 32'(models[engine].accepted_blocks + models[engine].uncertain_blocks)) begin
+      bench_error($sformatf("engine %0d: CNT_BLOCKS %0d, model %0d to %0d", engine, value,
+                            models[engine].accepted_blocks,
+                            models[engine].accepted_blocks + models[engine].uncertain_blocks));
     end
 
     engine_read(engine, REG_CNT_IDLES, value);
@@ -2444,7 +2448,7 @@ module imp_tb;
     engine_check(engine, REG_TBL_RDATA_HI, 32'h0000_03A5);
   endtask
 
-  // Register responses, errors, sizes, read-back, tables, events and the interrupt
+  // Register responses, errors, sizes, read-back, tables, events, the interrupt and engine stops
   task automatic test_ahb();
     bit [31:0] value;
     bit        error;
@@ -2662,7 +2666,91 @@ module imp_tb;
       check_context_live(0, 1);
     end
     check_counters(0, 2, 4'b0000, 4'b0000, 3);
+    disable_resume_checks(1);
     check_irq_quiet();
+  endtask
+
+  // Engine enable cleared and set again in mid-traffic. The gate closes at a
+  // random point, so some stops fall between a bank read and its response
+  // register, or between a slot read and the unit register. One round in
+  // three stops the lane first, the others keep it sending through the stop.
+  localparam int DISABLE_ROUNDS = 48;
+
+  task automatic disable_resume_checks(int engine);
+    int        pair [$];
+    int        flows [$];
+    int        weights [$];
+    bit [31:0] value;
+    longint    first;
+    longint    frames_before;
+    int        waited;
+
+    // Two flows in alternate slots, so that a skipped or repeated slot breaks the calendar order
+    plan_clear(engine);
+    pair = '{7, 40};
+    plan_slots(engine, 0, pair);
+    foreach (pair[index]) begin
+      plan_rate(engine, 0, pair[index], 512);
+      plan_rate(engine, 1, pair[index], 512);
+    end
+    plan_enable[engine] = (64'h1 << 7) | (64'h1 << 40);
+    provision(engine);
+    traffic[engine].set_mix(8, 4, 0);
+    flows   = '{7, 40, -1};
+    weights = '{9, 9, 2};
+
+    for (int round = 0; round < DISABLE_ROUNDS; round++) begin
+      if (round % 3 == 0) begin
+        traffic[engine].stop();
+        for (int count = 0; count < 20; count++) begin
+          traffic[engine].add_step(7, KIND_DATA);
+          traffic[engine].add_step(40, KIND_DATA);
+        end
+        while (!traffic[engine].script_done()) begin
+          @(posedge clk_core);
+        end
+        repeat (bench_random.below(25)) @(posedge clk_core);
+      end else begin
+        traffic[engine].weighted(flows, weights);
+        repeat (60 + bench_random.below(241)) @(posedge clk_core);
+      end
+
+      // Stop: frames already issued may still start for two slot times
+      models[engine].enable_change_begin();
+      engine_write(engine, REG_CTRL, 32'h0);
+      models[engine].hold();
+      boards[engine].stop_begin($realtime + 2.0 * SLOT_CYCLES * core_period);
+      #(100.0 + real'(bench_random.below(501)));
+      boards[engine].stop_end();
+
+      // Resume at the next slot, with every block taken before the stop still to come out
+      frames_before = boards[engine].frames;
+      models[engine].enable_change_begin();
+      first = core_cycle;
+      engine_write(engine, REG_CTRL, 32'h1);
+      models[engine].enable(first, core_cycle);
+      waited = 0;
+      while (boards[engine].frames < frames_before + 2 && waited < 8) begin
+        repeat (SLOT_CYCLES) @(posedge clk_core);
+        waited++;
+      end
+      if (boards[engine].frames < frames_before + 2) begin
+        bench_error($sformatf("engine %0d: slots not resumed after stop %0d", engine, round));
+      end
+      engine_read(engine, REG_EVENT, value);
+      if (value[1]) begin
+        bench_error($sformatf("engine %0d: EVENT[1] set after stop %0d, a unit read across the stop changed", engine,
+                              round));
+      end else if (value != 32'h0) begin
+        bench_error($sformatf("engine %0d: EVENT %h after stop %0d", engine, value, round));
+      end
+      if (value != 32'h0) begin
+        engine_write(engine, REG_EVENT, value);
+      end
+    end
+
+    drain(4'(1 << engine), 3 * MULTIFRAME);
+    check_counters(engine, 0, 4'b0000, 4'b0000, 3);
   endtask
 
   // Server ready toggling, and a flow owning pairs of consecutive slots while ready is low

@@ -25,6 +25,12 @@ tests/bench/run_doctored.sh tests/cases/rb_pointer_lap_probe.patch reset_otn \
 tests/bench/run_doctored.sh tests/cases/rb_pointer_lap_alone.patch reset_otn \
   "otn reset across a core reset and the bring-up" || misses=$((misses + 1))
 
+# Engine stops of ahb: unit banks, side macros and slot files on the free clock,
+# as released, so a word read just before the engine gate closes is gone when
+# the gate opens again
+tests/bench/run_doctored.sh tests/cases/rb_macros_free_clock.patch ahb \
+  "a unit read across the stop changed" || misses=$((misses + 1))
+
 if [ $misses -ne 0 ]; then
   echo "FAIL bench/cases: $misses doctored cases not caught"
   exit 1
