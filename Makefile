@@ -200,6 +200,7 @@ FORCE:
 include scripts/checks.mk
 include tests/tests.mk
 include tests/fifo/fifo.mk
+include tests/provision/provision.mk
 include model/model.mk
 include flow/views.mk
 
@@ -252,6 +253,8 @@ signoff:
 	$(MAKE) mutant-proof || status=1; \
 	$(MAKE) check-selftest || status=1; \
 	$(MAKE) fifo-tear-selftest || status=1; \
+	$(MAKE) bench-cases || status=1; \
+	$(MAKE) provision-check || status=1; \
 	exit $$status
 
 # The sign-off command and the own checks of one level's final layout

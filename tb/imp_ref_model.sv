@@ -81,6 +81,10 @@ package imp_ref_model_pkg;
     longint    lost_blocks;
     longint    lost_seen;
     int        lost_flow_blocks [FLOWS];
+    longint    missing_blocks;
+    int        missing_flow_blocks [FLOWS];
+    longint    first_missing_cycle;
+    int        first_missing_flow;
 
     function new(int lane_index);
       lane = lane_index;
@@ -95,8 +99,12 @@ package imp_ref_model_pkg;
       lost_blocks    = 0;
       lost_seen      = 0;
       foreach (lost_flow_blocks[flow]) begin
-        lost_flow_blocks[flow] = 0;
+        lost_flow_blocks[flow]    = 0;
+        missing_flow_blocks[flow] = 0;
       end
+      missing_blocks      = 0;
+      first_missing_cycle = -1;
+      first_missing_flow  = -1;
       window_open    = 1'b0;
       restart();
     endfunction
@@ -545,6 +553,16 @@ package imp_ref_model_pkg;
           if (entry.lost) begin
             lost_blocks++;
             lost_flow_blocks[flow]++;
+          end
+        end
+
+        // Awaited blocks passed over, already reported above
+        if (index < found && !entry.optional && !entry.idle) begin
+          missing_blocks++;
+          missing_flow_blocks[flow]++;
+          if (first_missing_cycle < 0 || entry.cycle < first_missing_cycle) begin
+            first_missing_cycle = entry.cycle;
+            first_missing_flow  = flow;
           end
         end
         if (index == found && entry.lost) begin

@@ -3214,14 +3214,363 @@ module imp_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Provisioning by whole slots and a share
+  // ==========================================================================
+
+  // Gap rule (G + L) x r <= 45,056 with L at its bound
+  localparam int GAP_BOUND        = 45056;
+  localparam int GAP_LATENCY      = 15;
+  localparam int SIXTEENTHS_TOTAL = 16 * CALENDAR_SLOTS;
+
+  // Window from the enable that passes every multiframe pattern at least once
+  localparam int PROVISION_WINDOW = 28 * MULTIFRAME;
+  localparam int PROVISION_POLL   = 1024;
+  localparam int PROVISION_LOAD   = 98;
+
+  // Input 1: one whole slot and 11 sixteenths of a slot 128 slots later
+  localparam int SINGLE_FLOW   = 3;
+  localparam int SINGLE_FILLER = 60;
+  localparam int SINGLE_RATE   = 7;
+  localparam int SINGLE_WHOLE  = 20;
+  localparam int SINGLE_SHARED = 148;
+  localparam int SINGLE_SHARE  = 11;
+
+  // Input 2: flows 0 to 30 at r = 14, 31 to 62 at r = 18, flow 63 without traffic
+  localparam int MIX_LOW_FLOWS   = 31;
+  localparam int MIX_HIGH_FLOWS  = 32;
+  localparam int MIX_LOW_RATE    = 14;
+  localparam int MIX_HIGH_RATE   = 18;
+  localparam int MIX_LOW_SPACING = 43;
+  localparam int MIX_SHARE       = 6;
+  localparam int MIX_FILLER      = 63;
+
+  int provision_rates [ENGINES][FLOWS];
+
+  // q = ceil(r x 706.75 / 184), where 706.75 / 184 = 2827 / 736
+  function automatic int provision_sixteenths(int rate);
+    return (rate * 2827 + 735) / 736;
+  endfunction
+
+  // Ingress rate and R from r alone, in both banks
+  function automatic void provision_rate(int engine, int flow, int rate);
+    int q;
+    q = provision_sixteenths(rate);
+    provision_rates[engine][flow] = rate;
+    for (int bank = 0; bank < 2; bank++) begin
+      plan_ingress[engine][bank][flow]    = rate;
+      plan_frame_rate[engine][bank][flow] = (q == 0) ? 0 : int'((longint'(RATE_SCALE) * rate + q - 1) / q);
+    end
+  endfunction
+
+  function automatic void plan_single(int engine);
+    plan_clear(engine);
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      provision_rates[engine][flow] = 0;
+    end
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      plan_calendar[engine][0][slot] = half_word(SINGLE_FILLER, SINGLE_FILLER, 0);
+    end
+    plan_calendar[engine][0][SINGLE_WHOLE]  = half_word(SINGLE_FLOW, SINGLE_FLOW, 0);
+    plan_calendar[engine][0][SINGLE_SHARED] = half_word(SINGLE_FLOW, SINGLE_FILLER, SINGLE_SHARE);
+    plan_calendar_valid[engine][0]          = 1'b1;
+    provision_rate(engine, SINGLE_FLOW, SINGLE_RATE);
+    provision_rate(engine, SINGLE_FILLER, 0);
+    plan_enable[engine] = (64'd1 << SINGLE_FLOW) | (64'd1 << SINGLE_FILLER);
+  endfunction
+
+  // The r = 18 flows own the even slots, 64 apart. The r = 14 flows own odd
+  // slots 86 apart, and the three runs of odd slots between hold the share
+  // slots. Two flows in one slot take all 16 sixteenths, so each r = 18 flow
+  // but the last gets 10 sixteenths, 4 above its q, in the share slot of an
+  // r = 14 flow, and the last shares its slot with flow 63.
+  function automatic void plan_mix(int engine);
+    bit used [CALENDAR_SLOTS];
+    int free [$];
+
+    plan_clear(engine);
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      used[slot] = 1'b0;
+    end
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot += 2) begin
+      int flow;
+      flow = MIX_LOW_FLOWS + (slot / 2) % MIX_HIGH_FLOWS;
+      plan_calendar[engine][0][slot] = half_word(flow, flow, 0);
+      used[slot] = 1'b1;
+    end
+    for (int flow = 0; flow < MIX_LOW_FLOWS; flow++) begin
+      int slot;
+      for (int index = 0; index < 3; index++) begin
+        slot = 2 * (flow + MIX_LOW_SPACING * index) + 1;
+        plan_calendar[engine][0][slot] = half_word(flow, flow, 0);
+        used[slot] = 1'b1;
+      end
+      slot = 2 * (MIX_LOW_FLOWS + MIX_LOW_SPACING * (flow % 3) + flow / 3) + 1;
+      plan_calendar[engine][0][slot] = half_word(flow, MIX_LOW_FLOWS + flow, MIX_SHARE);
+      used[slot] = 1'b1;
+    end
+
+    // Last r = 18 share, then whole slots of flow 63
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      if (!used[slot]) begin
+        free.push_back(slot);
+      end
+    end
+    plan_calendar[engine][0][free[0]] = half_word(MIX_FILLER - 1, MIX_FILLER, MIX_SHARE);
+    for (int index = 1; index < free.size(); index++) begin
+      plan_calendar[engine][0][free[index]] = half_word(MIX_FILLER, MIX_FILLER, 0);
+    end
+    plan_calendar_valid[engine][0] = 1'b1;
+
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      provision_rate(engine, flow, (flow < MIX_LOW_FLOWS) ? MIX_LOW_RATE :
+                                   (flow < MIX_FILLER) ? MIX_HIGH_RATE : 0);
+    end
+    plan_enable[engine] = '1;
+  endfunction
+
+  // Rules of the provisioning on bank 0's calendar, and the layout printed
+  function automatic void check_layout(int engine, int input_number);
+    int frames [FLOWS][$];
+    int total;
+    int given_total;
+    int most_flows;
+    int worst;
+
+    for (int multiframe = 0; multiframe < 16; multiframe++) begin
+      for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+        bit [15:0] half;
+        half = plan_calendar[engine][0][slot];
+        if (bitrev4(4'(multiframe)) < half[15:12]) begin
+          frames[half[5:0]].push_back(CALENDAR_SLOTS * multiframe + slot);
+        end else begin
+          frames[half[11:6]].push_back(CALENDAR_SLOTS * multiframe + slot);
+        end
+      end
+    end
+
+    // Flows that take a frame of the slot over the 16 multiframes
+    most_flows = 0;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      bit [FLOWS-1:0] served;
+      bit [15:0]      half;
+      served = '0;
+      half   = plan_calendar[engine][0][slot];
+      for (int multiframe = 0; multiframe < 16; multiframe++) begin
+        served[(bitrev4(4'(multiframe)) < half[15:12]) ? half[5:0] : half[11:6]] = 1'b1;
+      end
+      if ($countones(served) > most_flows) begin
+        most_flows = $countones(served);
+      end
+    end
+
+    total       = 0;
+    given_total = 0;
+    worst       = 0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      int    rate;
+      int    q;
+      int    gap;
+      int    product;
+      int    slots;
+      string whole;
+      string shared;
+
+      if (frames[flow].size() == 0) begin
+        continue;
+      end
+      rate = provision_rates[engine][flow];
+      q    = provision_sixteenths(rate);
+      gap  = frames[flow][0] + 16 * CALENDAR_SLOTS - frames[flow][frames[flow].size() - 1];
+      for (int index = 1; index < frames[flow].size(); index++) begin
+        if (frames[flow][index] - frames[flow][index - 1] > gap) begin
+          gap = frames[flow][index] - frames[flow][index - 1];
+        end
+      end
+      gap     = gap * SLOT_CYCLES;
+      product = (gap + GAP_LATENCY) * rate;
+      whole   = "";
+      shared  = "";
+      slots   = 0;
+      for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+        bit [15:0] half;
+        half = plan_calendar[engine][0][slot];
+        if (half[5:0] == half[11:6]) begin
+          if (int'(half[5:0]) == flow) begin
+            whole = {whole, $sformatf(" %0d", slot)};
+            slots++;
+          end
+        end else if (int'(half[5:0]) == flow) begin
+          shared = {shared, $sformatf(" %0d of slot %0d", half[15:12], slot)};
+        end else if (int'(half[11:6]) == flow) begin
+          shared = {shared, $sformatf(" %0d of slot %0d", 16 - int'(half[15:12]), slot)};
+        end
+      end
+      if (slots > 8) begin
+        whole = $sformatf(" %0d in all", slots);
+      end
+      $display("provision layout engine %0d flow %0d: r %0d, q %0d, given %0d, R %0d, whole slots%s, share%s, %s",
+               engine, flow, rate, q, frames[flow].size(), plan_frame_rate[engine][0][flow], whole,
+               (shared == "") ? " none" : shared, $sformatf("G %0d, (G + 15) x r %0d", gap, product));
+
+      if (rate == 0) begin
+        continue;
+      end
+      total       += q;
+      given_total += frames[flow].size();
+      if (product > worst) begin
+        worst = product;
+      end
+      if (frames[flow].size() < q) begin
+        bench_error($sformatf("provision input %0d: flow %0d given %0d sixteenths, under its q of %0d", input_number,
+                              flow, frames[flow].size(), q));
+      end
+      if (product > GAP_BOUND) begin
+        bench_error($sformatf("provision input %0d: flow %0d breaks the gap rule, (%0d + %0d) x %0d = %0d",
+                              input_number, flow, gap, GAP_LATENCY, rate, product));
+      end
+    end
+    if (total > SIXTEENTHS_TOTAL || most_flows > 2) begin
+      bench_error($sformatf("provision input %0d: sum of q %0d, up to %0d flows a slot", input_number, total,
+                            most_flows));
+    end
+    $display("provision layout engine %0d: sum of q %0d of %0d, %0d sixteenths to flows with traffic, %s %0d of %0d",
+             engine, total, SIXTEENTHS_TOTAL, given_total,
+             $sformatf("at most %0d flows a slot, largest (G + 15) x r", most_flows), worst, GAP_BOUND);
+  endfunction
+
+  // Data blocks only, each flow at 0.98 of its rate, evenly spread
+  function automatic void provision_traffic(int engine);
+    int flows [$];
+    int weights [$];
+    int total;
+    total = 0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (provision_rates[engine][flow] > 0) begin
+        flows.push_back(flow);
+        weights.push_back(PROVISION_LOAD * provision_rates[engine][flow]);
+        total += PROVISION_LOAD * provision_rates[engine][flow];
+      end
+    end
+    flows.push_back(-1);
+    weights.push_back(100 * 1024 - total);
+    traffic[engine].weighted(flows, weights);
+    traffic[engine].set_mix(0, 0, 0);
+  endfunction
+
+  // Two lawful provisionings, one per engine, must drop no unit
+  task automatic test_provision();
+    realtime   enable_time [2];
+    longint    enable_cycle [2];
+    realtime   poll_time [2];
+    realtime   drop_after [2];
+    realtime   drop_before [2];
+    bit [31:0] window_drops [2];
+    bit [31:0] drops [2];
+    bit [31:0] events [2];
+    bit [31:0] value;
+
+    plan_single(0);
+    plan_mix(1);
+    check_layout(0, 1);
+    check_layout(1, 2);
+
+    provision_tables(0);
+    provision_tables(1);
+    for (int engine = 0; engine < 2; engine++) begin
+      enable_time[engine]  = $realtime;
+      enable_cycle[engine] = core_cycle;
+      provision_start(engine);
+      provision_traffic(engine);
+      poll_time[engine]    = enable_time[engine];
+      drop_after[engine]   = -1.0;
+      drop_before[engine]  = -1.0;
+      window_drops[engine] = 0;
+    end
+
+    // CNT_DROPS polled through the window, which dates the first drop
+    while (core_cycle < enable_cycle[0] + PROVISION_WINDOW) begin
+      repeat (PROVISION_POLL) @(posedge clk_core);
+      for (int engine = 0; engine < 2; engine++) begin
+        engine_read(engine, REG_CNT_DROPS, value);
+        if (value != 0 && window_drops[engine] == 0) begin
+          drop_after[engine]  = poll_time[engine] - enable_time[engine];
+          drop_before[engine] = $realtime - enable_time[engine];
+        end
+        window_drops[engine] = value;
+        poll_time[engine]    = $realtime;
+      end
+    end
+    for (int engine = 0; engine < 2; engine++) begin
+      traffic[engine].stop();
+      engine_read(engine, REG_EVENT, events[engine]);
+    end
+
+    // The backlog leaves first, since the flush adds two units to every flow
+    repeat (2 * MULTIFRAME) @(posedge clk_core);
+    drain(4'b0011, 3 * MULTIFRAME);
+    for (int engine = 0; engine < 2; engine++) begin
+      bit [3:0] dropped;
+      engine_read(engine, REG_CNT_DROPS, drops[engine]);
+      dropped = {3'b000, drops[engine] != 0};
+      check_counters(engine, int'(drops[engine]), dropped, dropped, 3);
+    end
+    check_irq_quiet();
+
+    // Verdict and summary of each input
+    for (int engine = 0; engine < 2; engine++) begin
+      string first_drop;
+      string first_missing;
+      string missing;
+      int    missing_flows;
+
+      if (drops[engine] != 0) begin
+        bench_error($sformatf("provision input %0d: engine %0d CNT_DROPS %0d (%0d in the window), 0 expected",
+                              engine + 1, engine, drops[engine], window_drops[engine]));
+      end
+      if (events[engine][0]) begin
+        bench_error($sformatf("provision input %0d: EVENT[0] set at the end of the window", engine + 1));
+      end
+
+      first_drop    = "none";
+      first_missing = "none";
+      if (drop_after[engine] >= 0.0) begin
+        first_drop = $sformatf("%0.2f to %0.2f us after the enable", drop_after[engine] / 1000.0,
+                               drop_before[engine] / 1000.0);
+      end
+      if (models[engine].first_missing_flow >= 0) begin
+        first_missing = $sformatf("flow %0d, sent %0.2f us after the enable", models[engine].first_missing_flow,
+                                  real'(models[engine].first_missing_cycle - enable_cycle[engine]) * core_period /
+                                  1000.0);
+      end
+      missing       = "";
+      missing_flows = 0;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        if (models[engine].missing_flow_blocks[flow] > 0) begin
+          missing_flows++;
+          if (missing_flows <= 8) begin
+            missing = {missing, $sformatf(" %0d (%0d)", flow, models[engine].missing_flow_blocks[flow])};
+          end
+        end
+      end
+      $display("provision input %0d: engine %0d, CNT_DROPS %0d (%0d in the window), EVENT[0] %0d, first drop %s",
+               engine + 1, engine, drops[engine], window_drops[engine], events[engine][0], first_drop);
+      $display("provision input %0d: first missing block %s, blocks missing %0d, flows with missing blocks %0d%s",
+               engine + 1, first_missing, models[engine].missing_blocks, missing_flows,
+               (missing_flows == 0) ? "" : {":", missing, (missing_flows > 8) ? " ..." : ""});
+    end
+  endtask
+
   `include "imp_tick_checks.svh"
 
   // ==========================================================================
   // Sequence: each run in its own process, started by its name
   // ==========================================================================
 
-  localparam string TEST_NAMES [12] = '{"workload", "groups", "idles", "switch", "reset_core", "reset_otn",
-                                        "reset_fab", "ahb", "backpressure", "ppm", "samebank", "overflow"};
+  // The provision run stays out of the design's bench list while its drops are an open defect
+  localparam string TEST_NAMES [13] = '{"workload", "groups", "idles", "switch", "reset_core", "reset_otn",
+                                        "reset_fab", "ahb", "backpressure", "ppm", "samebank", "overflow",
+                                        "provision"};
 
   int test_code = -1;
   bit test_done = 1'b0;
@@ -3298,6 +3647,12 @@ module imp_tb;
     test_done = 1'b1;
   end
 
+  initial begin : run_provision
+    wait (test_code == 12);
+    test_provision();
+    test_done = 1'b1;
+  end
+
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -3307,6 +3662,11 @@ module imp_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     if (test_name == "ppm" && otn_ppm == 0.0) begin
       otn_ppm = 400.0;
+    end
+
+    // Provisioning of two engines over AHB, then 28 multiframes of traffic
+    if (test_name == "provision") begin
+      watchdog_us = 400.0;
     end
     otn_period = OTN_NOMINAL * (1.0 + otn_ppm * 1.0e-6);
 

@@ -1,0 +1,17 @@
+# ==============================================================================
+# provision.mk
+# Bench run of lawful provisionings that must drop nothing
+# ==============================================================================
+
+ifeq ($(SCAN_BUILD),)
+$(error tests/provision/provision.mk needs tools/verify.mk included first)
+endif
+
+PROVISION_DIR = $(BUILD_DIR)/tests/provision
+
+.PHONY: provision-check
+
+# A whole slot and a share, and a full lane of such flows, each within the
+# gap rule of the interface specification, section 7.1
+provision-check:
+	SIM_BUILD="$(SCAN_BUILD)" WORK_DIR=$(PROVISION_DIR) tests/provision/run_provision.sh
