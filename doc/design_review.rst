@@ -21,7 +21,9 @@ found later, one by the bench and five by the protocol and pipeline models
 R3-1 to R3-6 come from a review of the routed block and its checks, and
 changed the bench, the checks and the flow, not the RTL. Cases ECO1-1
 to ECO1-4 come from a review of the plan of release 1.1 (ECO 1), and
-cases R4-1 to R4-5 from a review of release 1.0 made with it. The
+cases R4-1 to R4-5 from a review of release 1.0 made with it. Cases R5-1
+to R5-3 are defects of release 1.1 found in legal use, each with its
+input; R5-1 and R5-2 are mended in release 1.2, and R5-3 is open. The
 table lists each failing case, its severity, the fix and the run or model
 that covers it.
 
@@ -372,8 +374,8 @@ that covers it.
      - A doctored bench that lowers ``rst_core_n`` 40 ns late fails on the
        deadline. The lap step first resets the core alone and then both
        sides. The rate check runs once for each parity of flow.
-     - reset_core and reset_otn, and ``tests/bench/run_cases.sh`` (four
-       doctored benches fail; the release 1.0 bench passes two of them)
+     - reset_core and reset_otn, and ``tests/bench/run_cases.sh`` (each
+       doctored bench fails; the release 1.0 bench passed two of these four)
    * - R4-5
      - The ingress's rate copies and token registers stand at the east end
        of each engine half while the lanes enter from the west, so the
@@ -385,6 +387,46 @@ that covers it.
        the state in two regions (specification, section 7.2). The layout of
        this release is unchanged.
      - R17 (``scripts/ingress_nets.tcl`` on the final DEF)
+   * - R5-1
+     - CTRL[0] cleared while a frame reads its units, or in the cycle after
+       a group completes. The banks, side words and slot files ran on the
+       free clock and their read registers on the engine clock, so the macro
+       was clocked again while the engine was stopped and the word taken at
+       the re-enable was not the one read: a unit never sent, or blocks 0 to
+       2 of another group.
+     - Serious
+     - The slot files, banks and side words run on the engine clock, behind
+       its gate, and hang on the gate's output in the tree stage.
+     - ahb (48 stops of engine 1 across unit reads and completed groups,
+       EVENT[1] read after each), and ``make bench-cases``, where the
+       macros back on the free clock fail the run
+   * - R5-2
+     - ``rst_core_n`` falls a few ps before the edge at which the FIFO's
+       write pointer steps over several bits. The pointer's hold took the
+       raw, asynchronously rising reset level, so its bits and its Gray copy
+       parted, and the otn side sent beats of an older frame. The read
+       pointer had the same construct under the otn reset.
+     - Serious
+     - The pointers, the FIFO word gates and the engine clock gate take the
+       reset level once a clock edge has sampled it (specification, section
+       5.2).
+     - ``make fifo-tear`` (torn outcomes deposited after the edge, both
+       pointers) and ``make fifo-tear-selftest`` (the raw level put back
+       fails)
+   * - R5-3
+     - A flow at r = 7 with one whole slot and 11 sixteenths of a second
+       slot, data at 0.98 of its rate, and a lane of 31 flows at r = 14 and
+       32 at r = 18: both keep the gap rule of interface section 7.1 and drop
+       units. Frames are nearly full, so a flow keeps up only through the
+       number of its frames, and the multiframes that lack the share's frame
+       can come close together.
+     - Serious
+     - None yet. The interface and the specification (sections 7.1, 13
+       and 8.4) state where the bound holds. A bound for such flows within
+       4,096 sixteenths needs a new provisioning rule or scheduler, which
+       this release does not have.
+     - ``make provision-check`` (the provision run, both cases, run R21),
+       which fails and stands in ``signoff/pending``
 
 2. Bench runs
 =============
@@ -450,7 +492,11 @@ model. The table below gives what each run must show beyond that.
        ERROR for size, alignment, address, engine and table 3, IDLE and BUSY,
        read-back and reserved bits, table words on every engine, RW1C and the
        interrupt, a switch request while one is pending, two units dropped
-       for a flow with no slot, and a disabled engine sending no frame.
+       for a flow with no slot, and a disabled engine sending no frame. Last,
+       engine 1 is stopped 48 times across unit reads and completed groups:
+       no frame starts while it is stopped, slots resume within 8 slot
+       times, every block taken comes out once and unchanged, and EVENT[1]
+       stays 0.
    * - backpressure
      - ``server_ready`` held low, toggled at random and in bursts, with a flow
        owning pairs of consecutive slots. Beats hold while stalled, no beat
@@ -473,3 +519,10 @@ model. The table below gives what each run must show beyond that.
        CNT_DROPS and raising EVENT[0], the dropped blocks never seen at the
        slice, both units of each pair written, and 64 of 64 flows of each
        engine on each path.
+   * - provision
+     - Not one of the twelve runs of sign-off, and run by ``make
+       provision-check``. A flow at r = 7 with one whole slot and 11
+       sixteenths of another on engine 0, and 31 flows at r = 14 and 32 at
+       r = 18 on engine 1, each layout checked against the rule of interface
+       section 7.1, data at 0.98 of every rate for 28 multiframes. No unit
+       may be dropped. It fails in this release (case R5-3).

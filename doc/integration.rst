@@ -250,25 +250,24 @@ different ``clk_core`` references at SS (0.45 ps apart in the sign-off
 timer). The check compares each port's worst slack only, not internal
 paths.
 
-2.6 Views of release 1.1
+2.6 Views of release 1.2
 ------------------------
 
-The views of release 1.1 are built from the ECO layout in
-``build/imp_top_eco1`` by ``make views BUILD_DIR=build/imp_top_eco1``, and
-``make check-views`` and ``make check-abstract`` run on them in ``make
-signoff``. The ECO adds cells and clock sinks and reroutes nets, which moves
-the mean register arrival, so integration must take again the netlist, the
-SPEF, the GDS, the three Liberty views, all six SDC views, whose reference
-registers can differ from release 1.0's, and the offset table
-``doc/clock_offsets_eco1.csv``. The ECO keeps the outline and every pin, so
-the views check held the LEF to the ECO layout's DEF in the release run
-R19 (597 pins, as in release 1.0), and passed the SDC and Liberty views of
-release 1.1 there. Integration must in any case replace release 1.0's
-``imp_top.func.sdc`` and ``imp_top.shift.sdc`` with the six files of one
-corner each.
+Release 1.2 is a new layout of the same outline and pins, built from the RTL
+that carries release 1.1's function and two repairs (README, section 1).
+The unit banks, side words and slot files now run on each engine's gated
+clock, and every cell is placed and routed anew, so integration must take
+again every view of section 2.1 and the offset table ``doc/clock_offsets.csv``.
+``make views``, ``make check-views`` and ``make check-abstract`` build and
+check them in ``make signoff`` as for the earlier releases. The views of
+release 1.1 came from its ECO layout and are rebuilt only from its release
+commit.
 
-Release 1.1 changes the registers as listed below (interface specification,
-sections 8.1 and 10.1). No port, pin, timing budget or clock changes.
+Release 1.2 keeps the registers of release 1.1, and the ID stays
+0x494D5002, since the repairs change no register or port. Release 1.1
+changed the registers of release 1.0 as listed below (interface
+specification, sections 8.1 and 10.1). No port, pin, timing budget or clock
+changes.
 
 ==============================  ==================  ==================================================
 Register                        Release 1.0         Release 1.1

@@ -264,10 +264,24 @@ The q sixteenths of all flows of an engine must not exceed 4,096. They are laid
 over the slots so that a slot holds at most two flows. Let G be the longest
 gap in core cycles between two frames of a flow. Each frame takes its held
 count four cycles before it issues and frees its units some cycles after, so
-a unit can wait G + L cycles, with L at most 15. The flow never exceeds eleven
-units when the rule below holds.
+a unit can wait G + L cycles, with L at most 15. A flow can stay within
+eleven units only when the rule below holds.
 
   (G + 15) x r <= 45,056
+
+The rule bounds what arrives in one gap, as if the next frame could take it
+all. A frame carries at most 184 bytes (5.73 units), and R is close to 184.0
+for every flow, so a flow keeps up with its rate only through the number of
+its frames, and the rule alone does not bound it. A flow of whole slots and a
+share has one frame fewer in each multiframe where bitrev4(mf) is at or above
+its share. Those multiframes can come close together (for share 11: 11, 13
+and 15, then 3 and 7), the shortfall of one carries into the next, and such a
+flow can reach twelve units and drop units while it sends below its rate.
+For example, a flow at r = 7 (q = 27) with one whole slot and 11 sixteenths
+of another slot meets the rule with G = 5,632 and drops units at 0.98 of
+its rate (specification, section 8.4). A provisioning rule that bounds such flows
+within 4,096 sixteenths for every mix is not part of this release (Section
+13).
 
 A flow at full lane rate (r = 1024) must be served in every slot time (G =
 22), and one foreign slot between two of its own breaks the rule. A flow with
@@ -325,9 +339,9 @@ Address     Name          Access  Reset        Description
 0x0008      IRQ_STATUS    RO      0            Bit e: engine e has an enabled event set
 ==========  ============  ======  ===========  ==========================================
 
-The ID is 0x494D5002 in release 1.1 and 0x494D5001 in release 1.0. Software
-reads it to tell the releases apart before it touches offset 0x044, which
-gives an ERROR response in release 1.0.
+The ID is 0x494D5002 in releases 1.1 and 1.2 and 0x494D5001 in release 1.0.
+Software reads it to tell release 1.0 apart before it touches offset 0x044,
+which gives an ERROR response in release 1.0.
 
 Engine e (0 to N-1) has its registers at 0x1000 x (e + 1) plus the offsets
 below. Reserved bits read 0 and ignore writes, and software writes 0 to them.
@@ -667,8 +681,11 @@ Frame built while the core side sees the otn hold   Dropped whole, EVENT[3] set,
 ==============
 
 An engine carries a full lane, one block per core cycle (100 Gb/s of client
-payload), when its flows are provisioned by Section 7. This holds for any
-traffic, including 64 flows in round robin and in phase and units that all
-fall in one bank. The workload figure ``client_gbps`` counts 64 bits for every
+payload), for any traffic, including 64 flows in round robin and in phase
+and units that all fall in one bank, when each flow's frames can carry what
+arrives between them. Flows that each own evenly spaced whole slots with
+frames to spare, as in the workload run, meet this. Section 7.1 gives a case that keeps its
+rule and still drops units, so a lane of unequal flows that hold whole slots
+and shares can lose units below its rates. The workload figure ``client_gbps`` counts 64 bits for every
 client block carried to a server slice over the measured window, and it must
 reach 100 per engine, which is 200 for the two engines built (400 at four).

@@ -368,8 +368,13 @@ pending switch waits for the first slot 0 after the engine is enabled.
 ===========
 
 Every engine has twelve macros, so the two engines built have 24 (48 at four
-engines). All are on the ungated core clock with their chip and write enables
-as the only enables, and none is reset. The table below lists their use,
+engines). The scheduler's calendar, rate table and egress contexts are on the
+ungated core clock, so that table accesses work while the engine is
+disabled. The slot files, unit banks and side words are on the engine's gated
+clock, because a macro drives its read word only until its next edge: on the
+free clock a disable between a read and the gated register that takes the
+word would clock the macro again and lose the word. Chip and write enables
+are the only enables, and no macro is reset. The table below lists their use,
 address and word.
 
 ===============  ==================  ===  ==============  =============  =====================================
@@ -415,14 +420,15 @@ Clock          Period       Uncertainty     Reaches
 Each domain root is the output of its ``imp_clock_mux``, which selects
 ``clk_scan`` when ``test_mode`` is 1. The clock gates are ``ICGx1_ASAP7_75t_R``
 behind ``imp_clock_gate``, with the test enable on ``scan_en``. There is one
-per engine, open while the engine is enabled or the core domain is in reset.
+per engine, open while the engine is enabled or the core domain is in reset,
+with its slot files, unit banks and side words behind it.
 Eight per engine clock the ingress rate copies (eight flows each, both
 banks), open for a rate write to their group or in reset. Sixteen per engine
 clock the FIFO words, open for a write to their word, and in reset only while
 the otn side holds too, so that a core reset alone leaves the stored frames in
 place. The engine's lane register, the scheduler's table port, bank flag and
-macro pins, and every macro run on the ungated clock, so table accesses and
-bank switch requests work while the engine is disabled.
+macro pins, and the scheduler's three macros run on the ungated clock, so
+table accesses and bank switch requests work while the engine is disabled.
 
 5.2 Reset
 ---------
@@ -438,6 +444,18 @@ domain is in reset, so that no flop behind a closed gate misses its reset.
 The FIFO words are the one exception, because their storage is not reset.
 Macros are never reset, because provisioning writes every table entry that a
 flow uses.
+
+The synchronizer's output rises at any time against the clock. Every flop
+that takes it as a synchronous reset is reset again on the next edges, so a
+flop that misses it at the first edge does no harm. A clock gate enable, and
+a register that keeps its value through its own domain's reset, must not see
+that rise, or the gate can pass a short pulse and the register's bits can
+part at one edge. Each engine therefore samples the core reset on a core edge
+and forms ``rst_core_steady``, the reset level and its sampled copy both
+high. The engine clock gate, the FIFO word gates and the FIFO write pointer's
+hold and clear take that level, and the FIFO's otn side forms
+``rst_otn_steady`` the same way for its read pointer. Both levels fall with
+the synchronizer's output, so release timing is unchanged.
 
 Where two domains depend on each other (core and fab, core and otn), each
 receives the other's synchronized reset level, and its handshake or hold
@@ -790,9 +808,12 @@ Base insertion                               350 ps
 ===========================================  ======
 
 The macro clock pins are taken off the clock before the tree is built and hung
-on their engine's tap afterwards, through one head buffer per engine and one
-leaf buffer per macro. They skip the tree's levels, so their offsets are early
-by construction. Late offsets were allowed on listed loop flops, and none is
+on their source afterwards, through one head buffer per engine and source and
+one leaf buffer per macro. The scheduler's macros hang on their engine's tap.
+The slot files, banks and side words hang on the output of their engine's
+clock gate, with the head and leaves placed at the gate, so that the gate
+drives no long wire and the gated tree keeps its pace. Either way the macros
+skip the tree's levels, so their offsets are early by construction. Late offsets were allowed on listed loop flops, and none is
 used. The committed offset table lists the groups below, each with its reason
 and hold cost, against the mean arrival at the core clock's registers.
 
@@ -803,7 +824,7 @@ Unit banks        -30 ps  Read data to the builder's unit registers, from the wr
 Side words        -30 ps  Read with their bank, so the parity and lap check sees both at once
 Calendars         -30 ps  Slot word to the share comparison and the issue decision
 Rate tables       -30 ps  Rate word to the sigma-delta adder
-Slot files        -50 ps  In the band beside the taps, early with no delay cell
+Slot files        -50 ps  In the band beside the engine gate, the earliest group
 Egress contexts   -30 ps  Context read to the data count and offset arithmetic
 ================  ======  ==================================================================
 
@@ -947,6 +968,21 @@ j           Longest missed run  Data in the gap   Units at R = 184
 4 to 7      3                   up to 1.75        up to 10.03
 8 to 15     1                   up to 1.875       up to 10.75
 ==========  ==================  ================  ==================
+
+The rule and the table bound what arrives in one gap, as if the next frame
+could take it all. They do not bound a flow that holds whole slots and a
+share. Its frames are nearly full, since R is close to 184.0, so it keeps up
+only through the number of its frames, and it has one frame fewer in each
+multiframe where bitrev4(mf) is at or above its share. Where such
+multiframes come close together the shortfall carries from one to the next.
+In the provision run (R21) a flow at r = 7 (q = 27) with one whole slot and
+11 sixteenths of a slot 128 slots later meets the rule ((G + 15) x r =
+39,529) and loses one unit 57.4 us after the enable, at 0.98 of its rate. A
+lane of 31 flows at r = 14 and 32 at r = 18, laid out in 4,038 of the 4,096
+sixteenths within the rule, loses 20 units of twelve r = 14 flows from
+28.7 us on. No rule of this section bounds such flows yet, so the buffer
+bound holds only for flows served by whole slots with frames to spare or by
+a share of one slot alone.
 
 8.5 Loss-free bank switch
 -------------------------

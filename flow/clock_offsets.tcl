@@ -24,7 +24,7 @@ set clock_offsets {
    {rate word read to the sigma-delta adder}
    {-20 um2}}
   {slot_files      {*.u_transcoder.g_slot*.u_macro}        -50
-   {in the band beside the taps, where the tap clocks them early with no delay cell; the payload read gains what the flow address from the fill count loop can spare}
+   {in the band beside the engine gate, the earliest group; the payload read gains what the flow address from the fill count loop can spare}
    {-280 um2}}
   {egress_contexts {*.u_context.u_macro}                   -30
    {context read to the data count and offset arithmetic, whose write back from the issue registers has the larger margin}

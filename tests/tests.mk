@@ -157,13 +157,8 @@ mutant-proof:
 # Bench checks seen failing on doctored input
 # ------------------------------------------------------------------------------
 
-.PHONY: bench-cases eco-bench-selftest
+.PHONY: bench-cases
 
-# The four doctored release 1.0 benches, each of which must fail
+# The five doctored benches, each of which must fail
 bench-cases:
 	SIM_BUILD="$(SCAN_BUILD)" tests/bench/run_cases.sh
-
-# The slot tick check of release 1.1 on the released RTL and on a counting
-# mutant, each of which must fail, and on the patched RTL, which must pass
-eco-bench-selftest:
-	tests/eco/bench_selftest.sh
