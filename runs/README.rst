@@ -37,6 +37,9 @@ R16    ECO 1 stage                routed ECO      +21.1       0        +10.3   n
 R17    ingress placement          measurement     n/a         n/a      n/a     n/a       n/a    n/a
 R18    ECO level sign-off checks  sign-off parts  +21.1       0        +10.3   n/a       n/a    n/a
 R19    release 1.1 sign-off       sign-off        +21.1       0        +10.3   n/a       0      18,172
+R20    release 1.2 layout         sign-off parts  +14.3       0        +12.4   1 (adj.)  0      18,325
+R21    provision run              bench           n/a         n/a      n/a     n/a       n/a    n/a
+R22    release 1.2 sign-off       sign-off        +14.3       0        +12.4   1 (adj.)  0      18,325
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
@@ -47,6 +50,9 @@ sign-off figures of that layout stand in its record.
 
 R19 signed off both levels in one release run; its row gives the ECO
 level's figures (release 1.0's are those of R15).
+
+R20 and R22 give the sign-off command's worst figures over both modes and
+the three corners on the same layout, and its routed cell area.
 
 R16's slack and hold are the sign-off command's on the ECO layout
 (``--only slack,electrical,routing``), and its area is the floorplan
