@@ -13,15 +13,17 @@ Huningue-IMP integration notes
 
 Huningue-IMP is one hard block, ``imp_top``, with no hierarchy of its own
 below the chip. It is built with ``NUM_ENGINES`` = 2 and carries 200 Gb/s on
-client lanes 0 and 1 and server slices 0 and 1. The die is 244.566 x
-244.620 um with 24 SRAM macros, 595 signal pins and one supply pair (run
-R09). The ports and their behaviour are specified in the Huningue-IMP
+client lanes 0 and 1 and server slices 0 and 1. The die of release 1.2 is
+244.620 um square with 24 SRAM macros, 595 signal pins and one supply pair
+(run R20; 244.566 x 244.620 um in releases 1.0 and 1.1). The ports and their behaviour are specified in the Huningue-IMP
 interface specification. The README states the block's sign-off status and
 the run that gave it.
 
 Figures below name the run that made them. Figures that the hand-off views
-give, such as arc values, come from the views built from the R09 layout,
-and the build times of section 2.2 from those built from the R07 layout.
+give, such as arc values, come from the views built from the R09 layout of
+release 1.0 unless a section names the release 1.2 layout (R20), and the
+build times of section 2.2 from those built from the R07 layout. Views of
+release 1.2 must be built from its own layout (section 2.6).
 Section 9 lists the figures that are estimates.
 
 2. Views
