@@ -214,6 +214,15 @@ for the slow corner, and the other corners read alike.
    note abstract/SS/clock: 12 arcs of the clock pins not compared (pulse width, period, tree insertion)
    abstract: 18 passed, 0 failed; 6465 arcs compared, worst 0.84 ps, tolerance 2.00 ps
 
+On the views of release 1.2 (R22) the check fails on two arcs, the setup
+arcs of ``server_ready[0]`` to ``clk_otn``, which stand 7.23 ps above the
+flat timing at SS and 3.01 ps at TT. In that layout 48 ``server_data``
+output nets of engine 0 also feed their registers' enable muxes, so that
+input's setup grows with the load on those outputs, and the abstract takes
+the outputs' largest table load. At the chip's 5 fF the flat figures
+apply: setup rise 254.7 ps and fall 212.4 ps at SS. Every other arc of the
+three corners lies within 2 ps.
+
 The ports without arcs are those that no path leaves in functional mode
 (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``, which the slave does
 not read, and ``scan_in``, ``scan_en`` and ``test_mode``, which the mode
