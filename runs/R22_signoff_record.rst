@@ -65,8 +65,16 @@ of engine 1.
 A trial ECO round gave each such port a buffer of its own at its pin. The
 routed layout kept its slack (setup 6.3 ps, hold 10.6 ps in the flow's
 timing) and no output net kept an inside load, but the abstract check then
-failed on 192 output arcs of the 48 ports, up to 66.27 ps at SS, whose
-cause was not found in the time of this run. The round was taken out, and
-the check stands in ``signoff/pending`` with the first figures. A layout
+failed on 192 output arcs of the 48 ports, up to 66.27 ps at SS. The round
+had moved each port to a new net and left the port's name on the old one,
+so the netlist that the views write renamed the old net and added an
+assign, and the SPEF, written from the database, named the nets the other
+way. The reference then read 48 nets without parasitics (``STA-3366``) and
+1,289 pin mismatches, and missed about 14 fF of wire on each old net. With
+the two names swapped in a scratch copy, the Liberty views came out the
+same byte for byte and every arc of the three corners lay within 1.00 ps.
+The round was taken out of this release for lack of time to run the
+layout and sign-off again, and the check stands in ``signoff/pending``
+with the first figures. A layout
 check that fails on an output net with inside loads was tried on the R20
 layout (48 of 335 output nets) and left out of the flow with the round.
