@@ -426,7 +426,9 @@ that covers it.
        4,096 sixteenths needs a new provisioning rule or scheduler, which
        this release does not have.
      - ``make provision-check`` (the provision run, both cases, run R21),
-       which fails and stands in ``signoff/pending``
+       which fails and stands in ``signoff/pending``. ``make frame-service``
+       (run R24) works both inputs from the rules at the ports alone and
+       drops the same 1 and 20 units.
 
 2. Bench runs
 =============

@@ -1,6 +1,6 @@
 # ==============================================================================
 # model.mk
-# Protocol and pipeline model checks
+# Protocol and pipeline model checks, and the frame service study
 # ==============================================================================
 
 MODEL_BUILD_DIR ?= build/model
@@ -39,3 +39,14 @@ $(MODEL_BUILD_DIR)/%.log: $(MODEL_BUILD_DIR)/%.verifier
 	@mv $@.run $@
 	@grep -E 'cover|states, [0-9]+ rules fired' $@
 	@echo "model $*: PASS"
+
+# ------------------------------------------------------------------------------
+# Frame service of the provision run's two inputs
+# ------------------------------------------------------------------------------
+
+# Units dropped and held under the rules at the ports alone; a study of
+# layouts and frame orders, which passes or fails nothing
+.PHONY: frame-service
+
+frame-service:
+	python3 model/frame_service.py

@@ -41,6 +41,7 @@ R20    release 1.2 layout         sign-off parts  +14.3       0        +12.4   1
 R21    provision run              bench           n/a         n/a      n/a     n/a       n/a    n/a
 R22    release 1.2 sign-off       sign-off        +14.3       0        +12.4   1 (adj.)  0      18,325
 R23    release 1.2 release run    sign-off        +14.3       0        +12.4   1 (adj.)  0      18,325
+R24    frame service model        model           n/a         n/a      n/a     n/a       n/a    n/a
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
