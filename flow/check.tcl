@@ -65,7 +65,7 @@ verdict routing/unrouted [expr {[llength $unrouted] == 0}] \
   "[llength $unrouted] of $signal_nets signal nets without wire[some $unrouted]"
 
 # The router's own count, which the route and ECO stages write under their
-# own names; the ECO level's final stage reads its ECO stage's count
+# own names; ROUTER_STAGE names the stage whose count to read
 set router_stage [expr {[info exists ::env(ROUTER_STAGE)] ? $::env(ROUTER_STAGE) : $stage}]
 set channel [open [file join $report_dir $router_stage.router.txt]]
 set violations [string trim [read $channel]]
@@ -121,6 +121,29 @@ foreach net {VDD VSS} {
   set grid_fine [expr {![catch {check_power_grid -net $net} message]}]
   verdict supply/$net $grid_fine [expr {$grid_fine ? "check_power_grid clean" : $message}]
 }
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# An output's net carries its driver and the port alone. A net that also
+# feeds logic inside the block loads the driver's arcs in the abstract with
+# the port's load and the internal wire at once, so the abstract's input arcs
+# to that logic no longer match flat timing.
+set shared_outputs {}
+set outputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  incr outputs
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    lappend shared_outputs [$bterm getName]
+  }
+}
+verdict ports/outputs_alone [expr {[llength $shared_outputs] == 0}] \
+  "[llength $shared_outputs] of $outputs output nets with other pins than one driver and the port[some $shared_outputs]"
 
 # ------------------------------------------------------------------------------
 # Constraints

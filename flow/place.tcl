@@ -59,6 +59,35 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# An output whose register also feeds logic inside the block gets a buffer at
+# its pin, so that the port's net holds the buffer and the port alone. The
+# block's abstract then times that register's internal paths without the
+# port's load. The port's net keeps the port's name, and the register's net
+# takes a name of its own, so that the netlist and the parasitics name the
+# port's net alike.
+set block  [ord::get_db_block]
+set master [[ord::get_db] findMaster $port_buffer_cell]
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set name [$net getName]
+  set base [string map {[ _ ] {}} $name]
+  $net rename ${base}_inner
+  set port_net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block $master port_buffer_$base]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  move_cell $buffer [port_location [$bterm getName] x] [port_location [$bterm getName] y]
+  set_dont_touch [get_cells [$buffer getName]]
+  incr output_buffers
+}
+global_connect
+puts "Output port buffers: $output_buffers"
+
 # ------------------------------------------------------------------------------
 # Legalize, then repair from legal places
 # ------------------------------------------------------------------------------
