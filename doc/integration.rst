@@ -214,21 +214,28 @@ for the slow corner, and the other corners read alike.
    note abstract/SS/clock: 12 arcs of the clock pins not compared (pulse width, period, tree insertion)
    abstract: 18 passed, 0 failed; 6465 arcs compared, worst 0.84 ps, tolerance 2.00 ps
 
-On the views of release 1.2 (R22) the check fails on two arcs, the setup
-arcs of ``server_ready[0]`` to ``clk_otn``, which stand 7.23 ps above the
-flat timing at SS and 3.01 ps at TT. In that layout 48 ``server_data``
-output nets of engine 0 also feed their registers' enable muxes, so that
-input's setup grows with the load on those outputs, and the abstract takes
-the outputs' largest table load. At the chip's 5 fF the flat figures
-apply: setup rise 254.7 ps and fall 212.4 ps at SS. Every other arc of the
-three corners lies within 2 ps.
+Each output net holds its driver and the port alone. An output whose
+register also feeds logic inside the block, such as the enable mux of a
+``server_data`` register, has a buffer of its own at its pin, put in at
+placement, and the flow's layout check fails an output net with any other
+pin (``ports/outputs_alone``). Otherwise the slew at that logic, and with
+it the setup arc of an input such as ``server_ready[0]``, would follow the
+load outside, and the abstract, which takes the outputs' largest table
+load, would overstate it. The reads of the SPEF for the views, the slack
+tables and the flat arcs stop where a driver with a load has no
+parasitics or a net is named apart from the netlist, since the chip's
+timer would time such a net without its wire.
 
 The ports without arcs are those that no path leaves in functional mode
 (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``, which the slave does
 not read, and ``scan_in``, ``scan_en`` and ``test_mode``, which the mode
 holds constant). ``make check-selftest`` moves the setup arc of
 ``client_valid[0]`` in a copy of the SS abstract by 25 ps and removes the
-hold arc of ``server_ready[1]`` in another, and the check fails on each. An
+hold arc of ``server_ready[1]`` in another, and the check fails on each.
+The flat arcs stop on a copy of the SS SPEF that names the net of
+``server_data[0]`` apart and on one without that net, and the layout check
+fails on a copy of the routed database with ``server_data[0]`` back on its
+register's net. An
 FF abstract written with the SS and FF libraries both loaded fails on its
 operating point (0.70 V, 25 C), although its port arcs equal the correct
 view's. Its ``clk_core`` minimum period (617 ps, the SS value, against

@@ -7,7 +7,7 @@ VIEWS_DIR     = $(BUILD_DIR)/views
 ABSTRACT_DIR  = $(BUILD_DIR)/abstract
 VIEW_CORNERS  = SS TT FF
 VIEW_MODES    = $(basename $(notdir $(SDC_FILES)))
-VIEW_SCRIPTS  = flow/views.tcl flow/corners.tcl flow/config.tcl tools/tools.mk
+VIEW_SCRIPTS  = flow/views.tcl flow/corners.tcl flow/parasitics.tcl flow/config.tcl tools/tools.mk
 VIEW_LAYOUT   = $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds $(BUILD_DIR)/6_final.odb
 
 # Threads of each views and check session; empty takes the flow's count
@@ -36,7 +36,7 @@ views: $(VIEW_FILES)
 # ------------------------------------------------------------------------------
 
 # The views take the final layout as it stands and never build it, so that
-# the ECO level's layout, made by its own stage, serves as well
+# a layout made by a stage of its own serves as well
 $(VIEWS_DIR)/layout.stamp: FORCE
 	@for file in $(VIEW_LAYOUT); do test -f $$file || { echo "views: no $$file, build the final layout first"; exit 1; }; done
 	$(call content_stamp,$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds $(VIEW_SCRIPTS),$(TOOL_VERSIONS))
@@ -94,7 +94,7 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_DIR)/timing.stamp $(VIEW_SPEF)
 # ------------------------------------------------------------------------------
 
 $(ABSTRACT_DIR)/%.reference.tsv: $(VIEWS_DIR)/timing.stamp $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_%.spef \
-    scripts/abstract_timing.tcl | $(ABSTRACT_SDC)
+    scripts/abstract_timing.tcl flow/parasitics.tcl | $(ABSTRACT_SDC)
 	@mkdir -p $(LOG_DIR)
 	CORNER=$* NETLIST=$(VIEWS_DIR)/$(DESIGN).v SPEF_FILE=$(VIEWS_DIR)/$(DESIGN)_$*.spef SDC=$(ABSTRACT_SDC) REFERENCE=$@ \
 	  $(LAYOUT) scripts/abstract_timing.tcl > $(LOG_DIR)/abstract_timing_$*.log 2>&1
@@ -109,13 +109,13 @@ check-abstract: $(VIEW_LIBERTY) $(REFERENCES)
 
 # Port slacks of each mode and corner, under the committed constraints and
 # under the SDC view; the stem is CORNER.MODE
-$(ABSTRACT_DIR)/%.committed.tsv: $(VIEWS_DIR)/timing.stamp $(VIEWS_DIR)/$(DESIGN).v $(VIEW_SPEF) scripts/check_views_slack.tcl
+$(ABSTRACT_DIR)/%.committed.tsv: $(VIEWS_DIR)/timing.stamp $(VIEWS_DIR)/$(DESIGN).v $(VIEW_SPEF) scripts/check_views_slack.tcl flow/parasitics.tcl
 	@mkdir -p $(LOG_DIR)
 	CORNER=$(basename $*) NETLIST=$(VIEWS_DIR)/$(DESIGN).v SPEF_FILE=$(VIEWS_DIR)/$(DESIGN)_$(basename $*).spef \
 	  SDC=$(filter %/$(subst .,,$(suffix $*)).sdc,$(SDC_FILES)) SLACK_TABLE=$@ \
 	  $(LAYOUT) scripts/check_views_slack.tcl > $(LOG_DIR)/views_slack_$*.committed.log 2>&1
 
-$(ABSTRACT_DIR)/%.view.tsv: $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN).v $(VIEW_SPEF) scripts/check_views_slack.tcl
+$(ABSTRACT_DIR)/%.view.tsv: $(VIEWS_DIR)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN).v $(VIEW_SPEF) scripts/check_views_slack.tcl flow/parasitics.tcl
 	@mkdir -p $(LOG_DIR)
 	CORNER=$(basename $*) NETLIST=$(VIEWS_DIR)/$(DESIGN).v SPEF_FILE=$(VIEWS_DIR)/$(DESIGN)_$(basename $*).spef \
 	  SDC=$< SLACK_TABLE=$@ \

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # VIEW_THREADS caps this session below the flow's count where views run side by side
 if {[info exists ::env(VIEW_THREADS)] && $::env(VIEW_THREADS) ne ""} {
@@ -62,10 +63,10 @@ set sdc_file  $::env(SDC)
 # load of a port is timed only once the parasitics are read after it.
 proc read_timing {mode} {
   global spef_file sdc_file
-  read_spef $spef_file
+  read_annotated_spef $spef_file
   set ::clock_tree_built 1
   read_sdc -mode $mode $sdc_file
-  read_spef $spef_file
+  read_annotated_spef $spef_file
   set_propagated_clock [all_clocks]
 }
 

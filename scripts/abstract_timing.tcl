@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] .. flow config.tcl]
 source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] .. flow parasitics.tcl]
 
 if {[info exists ::env(VIEW_THREADS)] && $::env(VIEW_THREADS) ne ""} {
   set_thread_count $::env(VIEW_THREADS)
@@ -44,10 +45,10 @@ link_design $design
 
 # The same order as the views: the loads of the constraints are timed once
 # the parasitics are read after them
-read_spef $::env(SPEF_FILE)
+read_annotated_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(SPEF_FILE)
+read_annotated_spef $::env(SPEF_FILE)
 set_propagated_clock [all_clocks]
 
 # The abstract leaves out exceptions that name a -to or -through point, so

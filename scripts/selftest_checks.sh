@@ -425,6 +425,79 @@ else
 fi
 
 # ------------------------------------------------------------------------------
+# Parasitics that miss the netlist
+# ------------------------------------------------------------------------------
+
+# The slow corner's SPEF of the views is doctored twice: the name map gives
+# the net of server_data[0] another name, as when the port's name stays on
+# another net, and the net's D_NET goes. The flat arcs of the abstract check
+# must stop on both.
+good_spef=$views_dir/${DESIGN}_SS.spef
+if [ -z "${LAYOUT:-}" ]; then
+  echo "FAIL selftest/spef_named_apart: not run, no layout tool command in LAYOUT (make check-selftest)"
+  echo "FAIL selftest/spef_net_lost: not run, no layout tool command in LAYOUT (make check-selftest)"
+  misses=$((misses + 2))
+elif [ ! -f "$views_dir/$DESIGN.v" ] || [ ! -f "$good_spef" ] || [ ! -f "$abstract_sdc" ]; then
+  echo "FAIL selftest/spef_named_apart: not run, no views of SS in $BUILD_DIR (make check-abstract)"
+  echo "FAIL selftest/spef_net_lost: not run, no views of SS in $BUILD_DIR (make check-abstract)"
+  misses=$((misses + 2))
+else
+  index=$(grep -m 1 -E '^\*[0-9]+ server_data\[0\]$' "$good_spef" | cut -d ' ' -f 1)
+  awk -v net="$index" '$1 == net && $2 == "server_data[0]" { $2 = "server_data_0_outer" } { print }' \
+    "$good_spef" > "$scratch/named_apart.spef"
+  awk -v net="$index" '$1 == "*D_NET" && $2 == net { skip = 1 } !skip { print } skip && $1 == "*END" { skip = 0 }' \
+    "$good_spef" > "$scratch/net_lost.spef"
+  if [ -z "$index" ] || cmp -s "$good_spef" "$scratch/named_apart.spef" || cmp -s "$good_spef" "$scratch/net_lost.spef"; then
+    echo "FAIL selftest/spef_named_apart: doctoring $good_spef failed"
+    echo "FAIL selftest/spef_net_lost: doctoring $good_spef failed"
+    misses=$((misses + 2))
+  else
+    for case in named_apart net_lost; do
+      case $case in
+        named_apart) verdict="apart from the netlist" ;;
+        net_lost)    verdict="loaded drivers without parasitics" ;;
+      esac
+      VIEW_THREADS=${VIEW_THREADS:-4} CORNER=SS NETLIST=$views_dir/$DESIGN.v SPEF_FILE=$scratch/$case.spef \
+        SDC=$abstract_sdc REFERENCE=$scratch/$case.tsv \
+        expect_verdict spef_$case "$verdict" $LAYOUT scripts/abstract_timing.tcl
+    done
+  fi
+fi
+
+# ------------------------------------------------------------------------------
+# Output port whose net also feeds logic inside the block
+# ------------------------------------------------------------------------------
+
+# The routed database is doctored: server_data[0] goes back onto the net of
+# its register, which also feeds that register's enable mux, and the flow's
+# layout checks run on the copy.
+routed=$BUILD_DIR/5_3_eco.odb
+if [ -z "${LAYOUT:-}" ]; then
+  echo "FAIL selftest/outputs_shared: not run, no layout tool command in LAYOUT (make check-selftest)"
+  misses=$((misses + 1))
+elif [ ! -f "$routed" ] || [ ! -f "$BUILD_DIR/reports/5_3_eco.router.txt" ]; then
+  echo "FAIL selftest/outputs_shared: not run, no routed database in $BUILD_DIR (make eco)"
+  misses=$((misses + 1))
+else
+  mkdir -p "$scratch/routed/reports"
+  cp "$BUILD_DIR/reports/5_3_eco.router.txt" "$scratch/routed/reports/"
+  printf '%s\n' \
+    'read_db $::env(ROUTED)' \
+    'set bterm [[ord::get_db_block] findBTerm {server_data[0]}]' \
+    'set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]' \
+    '$bterm connect [[$buffer findITerm A] getNet]' \
+    'write_db $::env(DOCTORED)' > "$scratch/outputs_shared.tcl"
+  if ! ROUTED=$routed DOCTORED=$scratch/routed/5_3_eco.odb $LAYOUT "$scratch/outputs_shared.tcl" > "$scratch/outputs_shared_edit.log" 2>&1; then
+    echo "FAIL selftest/outputs_shared: doctoring $routed failed"
+    tail -n 5 "$scratch/outputs_shared_edit.log"
+    misses=$((misses + 1))
+  else
+    BUILD_DIR=$scratch/routed STAGE=5_3_eco ROUTER_STAGE=5_3_eco PENDING_FILE=signoff/pending \
+      expect_failure outputs_shared "ports/outputs_alone" "output nets with other pins" $LAYOUT flow/check.tcl
+  fi
+fi
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 
