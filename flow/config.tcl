@@ -246,13 +246,17 @@ set eco_offset_tolerance 8.0
 set eco_offset_rounds    6
 
 # Delay steps of the offset tuning on the routed clock, with the delay that
-# each adds ahead of a macro leaf buffer at the slow corner, in ps
+# each adds ahead of a macro leaf buffer at the slow corner, in ps. The
+# three flavours of the smallest buffer give the fine steps, about 5 ps
+# apart where the routed wire is added.
 set offset_steps {
   HB4xp67_ASAP7_75t_L  62
-  HB3xp67_ASAP7_75t_L  47
-  HB2xp67_ASAP7_75t_L  33
-  HB1xp67_ASAP7_75t_L  20
-  BUFx2_ASAP7_75t_L     8
+  HB3xp67_ASAP7_75t_L  55
+  HB2xp67_ASAP7_75t_L  45
+  HB1xp67_ASAP7_75t_L  35
+  BUFx2_ASAP7_75t_R    30
+  BUFx2_ASAP7_75t_L    24
+  BUFx2_ASAP7_75t_SL   19
 }
 set eco_setup_margin     10
 

@@ -129,19 +129,25 @@ close $channel
 # ------------------------------------------------------------------------------
 
 # Each round moves every macro that misses its plan by more than the
-# tolerance: the largest delay step that overshoots the gap by at most half
-# the tolerance goes in ahead of its leaf buffer, or the last step comes out or gives way to a
-# smaller one. The delay of each kind of step starts from the table and
-# follows what the rounds measure, since the routed wires change it.
+# tolerance: a delay step goes in ahead of its leaf buffer where the macro is
+# early, and its last step comes out or gives way to another where it is
+# late. Of these edits the one whose expected error is least is made, and
+# only where that error is below the macro's error now by a quarter of the
+# tolerance, so that a step of about twice the gap does not swing a macro
+# from one side of its plan to the other round after round. The delay of each kind of step starts from
+# the table and follows what the rounds measure, since the routed wires
+# change it.
 set step_delays [dict create {*}$offset_steps]
 
-proc largest_step {step_delays limit} {
+# The step whose delay lies nearest the target, or nothing
+proc nearest_step {step_delays target} {
   set best ""
-  set best_delay 0.0
+  set best_error 0.0
   dict for {cell delay} $step_delays {
-    if {$delay <= $limit && $delay > $best_delay} {
+    set error [expr {abs($target - $delay)}]
+    if {$best eq "" || $error < $best_error} {
       set best $cell
-      set best_delay $delay
+      set best_error $error
     }
   }
   return $best
@@ -202,19 +208,27 @@ proc tune_routed_offsets {pass} {
       puts [format "ECO round %s.%d: %-64s %7.1f ps from plan" $pass $round $name [expr {-$gap}]]
       set last [last_step $iterms]
       if {$gap > $eco_offset_tolerance} {
-        set cell [largest_step $step_delays [expr {$gap + $eco_offset_tolerance / 2.0}]]
-        if {$cell ne ""} {
+        set cell [nearest_step $step_delays $gap]
+        if {$cell ne "" && abs($gap - [dict get $step_delays $cell]) < abs($gap) - $eco_offset_tolerance / 4.0} {
           lappend edits [list insert $iterms $cell]
           dict set pending $name [list $cell 0.0 $offset]
         }
       } elseif {$gap < -$eco_offset_tolerance && $last ne ""} {
+        # The delay wanted in place of the last step: none, or another step
         set last_delay [dict get $step_delays [[$last getMaster] getName]]
-        lappend edits [list remove [$last getName]]
-        set cell [largest_step $step_delays [expr {$last_delay + $gap}]]
-        if {$cell ne ""} {
-          lappend edits [list insert $iterms $cell]
+        set wanted [expr {$last_delay + $gap}]
+        set cell [nearest_step $step_delays $wanted]
+        if {$cell ne "" && abs($wanted - [dict get $step_delays $cell]) >= abs($wanted)} {
+          set cell ""
         }
-        dict set pending $name [list $cell $last_delay $offset]
+        set expected [expr {$cell eq "" ? abs($wanted) : abs($wanted - [dict get $step_delays $cell])}]
+        if {$expected < abs($gap) - $eco_offset_tolerance / 4.0} {
+          lappend edits [list remove [$last getName]]
+          if {$cell ne ""} {
+            lappend edits [list insert $iterms $cell]
+          }
+          dict set pending $name [list $cell $last_delay $offset]
+        }
       }
     }
     if {[llength $edits] == 0} {
