@@ -42,6 +42,7 @@ R21    provision run              bench           n/a         n/a      n/a     n
 R22    release 1.2 sign-off       sign-off        +14.3       0        +12.4   1 (adj.)  0      18,325
 R23    release 1.2 release run    sign-off        +14.3       0        +12.4   1 (adj.)  0      18,325
 R24    frame service model        model           n/a         n/a      n/a     n/a       n/a    n/a
+R25    output port buffers        sign-off        +13.2       0        +12.4   1 (adj.)  0      18,262
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
@@ -53,8 +54,8 @@ sign-off figures of that layout stand in its record.
 R19 signed off both levels in one release run; its row gives the ECO
 level's figures (release 1.0's are those of R15).
 
-R20 and R22 give the sign-off command's worst figures over both modes and
-the three corners on the same layout, and its routed cell area.
+R20, R22 and R25 give the sign-off command's worst figures over both modes
+and the three corners, and its routed cell area.
 
 R16's slack and hold are the sign-off command's on the ECO layout
 (``--only slack,electrical,routing``), and its area is the floorplan
