@@ -15,13 +15,13 @@ Huningue-IMP is one hard block, ``imp_top``, with no hierarchy of its own
 below the chip. It is built with ``NUM_ENGINES`` = 2 and carries 200 Gb/s on
 client lanes 0 and 1 and server slices 0 and 1. The die of release 1.2 is
 244.620 um square with 24 SRAM macros, 595 signal pins and one supply pair
-(run R20; 244.566 x 244.620 um in releases 1.0 and 1.1). The ports and their behaviour are specified in the Huningue-IMP
+(runs R20 and R25; 244.566 x 244.620 um in releases 1.0 and 1.1). The ports and their behaviour are specified in the Huningue-IMP
 interface specification. The README states the block's sign-off status and
 the run that gave it.
 
 Figures below name the run that made them. Figures that the hand-off views
 give, such as arc values, come from the views built from the R09 layout of
-release 1.0 unless a section names the release 1.2 layout (R20), and the
+release 1.0 unless a section names a release 1.2 layout (R20 or R25), and the
 build times of section 2.2 from those built from the R07 layout. Views of
 release 1.2 must be built from its own layout (section 2.6).
 Section 9 lists the figures that are estimates.
@@ -224,7 +224,9 @@ load outside, and the abstract, which takes the outputs' largest table
 load, would overstate it. The reads of the SPEF for the views, the slack
 tables and the flat arcs stop where a driver with a load has no
 parasitics or a net is named apart from the netlist, since the chip's
-timer would time such a net without its wire.
+timer would time such a net without its wire. On the views of the release
+1.2 layout of R25 every arc lies within 0.94 ps at SS, 0.74 ps at TT and
+0.59 ps at FF.
 
 The ports without arcs are those that no path leaves in functional mode
 (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``, which the slave does
