@@ -43,6 +43,7 @@ R22    release 1.2 sign-off       sign-off        +14.3       0        +12.4   1
 R23    release 1.2 release run    sign-off        +14.3       0        +12.4   1 (adj.)  0      18,325
 R24    frame service model        model           n/a         n/a      n/a     n/a       n/a    n/a
 R25    output port buffers        sign-off        +13.2       0        +12.4   1 (adj.)  0      18,262
+R26    R25 layout release run     sign-off        +13.2       0        +12.4   1 (adj.)  0      18,262
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
