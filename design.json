@@ -10,6 +10,7 @@
     "rtl/imp_ingress.sv",
     "rtl/imp_transcoder.sv",
     "rtl/imp_flow_buffer.sv",
+    "rtl/imp_pool.sv",
     "rtl/imp_scheduler.sv",
     "rtl/imp_frame_builder.sv",
     "rtl/imp_server_fifo.sv",

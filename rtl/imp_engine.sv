@@ -139,7 +139,8 @@ module imp_engine #(
   logic         rate_wr_valid;
   logic         rate_wr_bank;
   logic [5:0]   rate_wr_flow;
-  logic [11:0]  rate_wr_value;
+  logic [12:0]  rate_wr_value;
+  logic [1:0][63:0][12:0] rate_copies;
 
   // Kept blocks
   logic         blk_valid;
@@ -251,7 +252,8 @@ module imp_engine #(
     .blk_flow      (blk_flow),
     .blk_data      (blk_data),
     .event_block   (event_block),
-    .event_idle    (event_idle)
+    .event_idle    (event_idle),
+    .rate_copies   (rate_copies)
   );
 
   imp_transcoder u_transcoder (
@@ -310,6 +312,7 @@ module imp_engine #(
     .rate_wr_bank      (rate_wr_bank),
     .rate_wr_flow      (rate_wr_flow),
     .rate_wr_value     (rate_wr_value),
+    .rate_copies       (rate_copies),
     .look_flow         (look_flow),
     .look_head         (look_head),
     .look_held         (look_held),

@@ -21,13 +21,16 @@ module imp_ingress (
   input  logic        rate_wr_valid,
   input  logic        rate_wr_bank,
   input  logic [5:0]  rate_wr_flow,
-  input  logic [11:0] rate_wr_value,
+  input  logic [12:0] rate_wr_value,
 
   output logic        blk_valid,
   output logic [5:0]  blk_flow,
   output logic [65:0] blk_data,
   output logic        event_block,
-  output logic        event_idle
+  output logic        event_idle,
+
+  // Rate copies of both banks, pool bit above the rate, for the pool
+  output logic [1:0][63:0][12:0] rate_copies
 );
 
   // Tokens in 1/16 block, from -1024 to +256
@@ -41,11 +44,12 @@ module imp_ingress (
   // ==========================================================================
 
   // Rate writes arrive on the free-running clock and are registered there,
-  // so each group's gate enable comes from a local flop.
+  // so each group's gate enable comes from a local flop. Each copy holds the
+  // pool bit above the ingress rate; the ingress itself reads the rate alone.
   logic        rate_write;
   logic        rate_bank;
   logic [5:0]  rate_flow;
-  logic [11:0] rate_value;
+  logic [12:0] rate_value;
 
   always_ff @(posedge clk_free) begin
     if (rst) begin
@@ -62,11 +66,11 @@ module imp_ingress (
     rate_value <= rate_wr_value;
   end
 
-  logic [11:0] rate_copy [2][64];
+  logic [12:0] rate_copy [2][64];
   logic [7:0]  group_clock;
 
   for (genvar g = 0; g < 8; g++) begin : g_rate_group
-    logic [11:0] group_rate [2][8];
+    logic [12:0] group_rate [2][8];
 
     imp_clock_gate u_gate (
       .clk         (clk_free),
@@ -79,7 +83,7 @@ module imp_ingress (
       for (int b = 0; b < 2; b++) begin
         for (int i = 0; i < 8; i++) begin
           if (rst) begin
-            group_rate[b][i] <= 12'd0;
+            group_rate[b][i] <= 13'd0;
           end
           else if (rate_write && rate_bank == 1'(b) && rate_flow[2:0] == 3'(i)) begin
             group_rate[b][i] <= rate_value;
@@ -90,7 +94,8 @@ module imp_ingress (
 
     for (genvar b = 0; b < 2; b++) begin : g_bank
       for (genvar i = 0; i < 8; i++) begin : g_flow
-        assign rate_copy[b][8 * g + i] = group_rate[b][i];
+        assign rate_copy[b][8 * g + i]   = group_rate[b][i];
+        assign rate_copies[b][8 * g + i] = group_rate[b][i];
       end
     end
   end
@@ -136,7 +141,7 @@ module imp_ingress (
     decode_tokens      <= tokens[lane_flow];
     decode_refill_flow <= refill_flow;
     refill_tokens      <= tokens[refill_flow];
-    refill_rate        <= rate_copy[active_bank][refill_flow];
+    refill_rate        <= rate_copy[active_bank][refill_flow][11:0];
   end
 
   // ==========================================================================

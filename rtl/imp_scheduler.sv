@@ -1,6 +1,6 @@
 // ============================================================================
 // imp_scheduler.sv
-// Calendar walk, sigma-delta data counts, table access
+// Calendar walk, pool slots, sigma-delta data counts, table access
 // ============================================================================
 
 module imp_scheduler (
@@ -25,7 +25,8 @@ module imp_scheduler (
   output logic        rate_wr_valid,
   output logic        rate_wr_bank,
   output logic [5:0]  rate_wr_flow,
-  output logic [11:0] rate_wr_value,
+  output logic [12:0] rate_wr_value,
+  input  logic [1:0][63:0][12:0] rate_copies,
 
   output logic [5:0]  look_flow,
   input  logic [4:0]  look_head,
@@ -109,7 +110,16 @@ module imp_scheduler (
   // Flow choice
   logic [15:0] half;
   logic [3:0]  multiframe_reversed;
+  logic [5:0]  calendar_flow;
   logic [5:0]  slot_flow;
+
+  // Pool
+  logic        pool_step;
+  logic        pool_take;
+  logic        pool_slot;
+  logic        pool_taken;
+  logic [63:0] pool_members;
+  logic [5:0]  pool_winner;
 
   // Sigma-delta
   logic [17:0] capped_rate;
@@ -328,15 +338,39 @@ module imp_scheduler (
 
   assign half                = slot_bank ? calendar_word[31:16] : calendar_word[15:0];
   assign multiframe_reversed = {multiframe[0], multiframe[1], multiframe[2], multiframe[3]};
+  assign calendar_flow       = (multiframe_reversed < half[15:12]) ? half[5:0] : half[11:6];
+
+  // A slot whose calendar flow is a pool member is a pool slot, and its frame
+  // goes to the member furthest behind its rate. The lags step as the slot's
+  // calendar word is read, with the bank that the slot uses, and the largest
+  // is ready three cycles later, when the flow is chosen. The chosen member
+  // pays for its frame a cycle later, which keeps the calendar decode out of
+  // the lag registers' path.
+  assign pool_step = (phase == PHASE_CALENDAR);
+  assign pool_slot = pool_members[calendar_flow];
+  assign pool_take = (phase == PHASE_RATE) & pool_taken;
 
   always_ff @(posedge clk) begin
     if (phase == PHASE_FLOW) begin
-      if (multiframe_reversed < half[15:12]) begin
-        slot_flow <= half[5:0];
-      end
-      else begin
-        slot_flow <= half[11:6];
-      end
+      pool_taken <= pool_slot;
+    end
+  end
+
+  imp_pool u_pool (
+    .clk         (clk),
+    .rst         (rst),
+    .rate_copies (rate_copies),
+    .step        (pool_step),
+    .step_bank   (active_bank ^ flip_now),
+    .take        (pool_take),
+    .take_flow   (slot_flow),
+    .members     (pool_members),
+    .winner      (pool_winner)
+  );
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_FLOW) begin
+      slot_flow <= pool_slot ? pool_winner : calendar_flow;
     end
   end
 
@@ -535,7 +569,7 @@ module imp_scheduler (
     if (table_rate_write) begin
       rate_wr_bank  <= table_index[6];
       rate_wr_flow  <= table_index[5:0];
-      rate_wr_value <= table_data[27:16];
+      rate_wr_value <= table_data[28:16];
     end
   end
 
