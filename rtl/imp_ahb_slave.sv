@@ -38,7 +38,7 @@ module imp_ahb_slave #(
   input  logic                   core_in_reset
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h494D_5002;
+  localparam logic [31:0] BLOCK_ID = 32'h494D_5003;
 
   typedef enum logic [1:0] {
     SLAVE_READY,

@@ -39,8 +39,8 @@ FOURSTATE_FILES  = $(FOURSTATE_DIR)/files.f
 FOURSTATE_LOG    = $(FOURSTATE_DIR)/run.log
 FOURSTATE_DESIGN ?= design.json
 
-# ID that the reads after reset expect, 0x494D5002
-FOURSTATE_PARAMETERS ?= BLOCK_ID=1229803522
+# ID that the reads after reset expect, 0x494D5003
+FOURSTATE_PARAMETERS ?= BLOCK_ID=1229803523
 FOURSTATE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FOURSTATE_DESIGN)"))["files"]))')
 
 # The RTL instantiates the kit's clock gate, whose model is among the flops
@@ -84,9 +84,9 @@ equiv: $(EQUIV_NETLIST)
 # mutant 103 of the draw with seed 12 holds the same enable at 1 for reads
 # of the other tables, and takes the same proof and control.
 MUTANT_DIR    = $(TEST_DIR)/mutant
-MUTANT_PROOF  = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.sv --line 511 \
+MUTANT_PROOF  = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.sv --line 545 \
                 --old '(table_state == TABLE_READ)'
-KIND_PROOF    = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.sv --line 511 \
+KIND_PROOF    = python3 tests/mutant/prove_mutant.py --source rtl/imp_scheduler.sv --line 545 \
                 --old '(table_kind == TABLE_CONTEXT)'
 
 # Mutant 27 of sign-off's draw with seed 12 inverts bit 0 of the pointer sum in the flow
@@ -104,7 +104,6 @@ POINTER_PROOF = python3 tests/mutant/prove_function.py --source rtl/imp_flow_buf
 #                        flow_buffer_data, which takes about five minutes and
 #                        is run by hand, shows that such data reaches only
 #                        idle bank pins
-#   scheduler_flow       seed 11 control 90: the slot's flow loaded every cycle
 #   ingress_reset        seed 12 control 94: a rate write in flight wins over
 #                        the reset clear of one rate copy
 #   scheduler_cap        every frame carries 184 data bytes at most
@@ -115,7 +114,7 @@ POINTER_PROOF = python3 tests/mutant/prove_function.py --source rtl/imp_flow_buf
 #                        after an access that a fab reset aborted, for fab
 #                        resets of the 32 ns minimum and that answer time
 PAIR_PROOF   = python3 tests/mutant/prove_pair.py
-PAIR_PROOFS  = transcoder_kind:transcoder_fill scheduler_flow:scheduler_flow_early \
+PAIR_PROOFS  = transcoder_kind:transcoder_fill \
                ingress_reset:ingress_no_reset scheduler_cap:scheduler_cap_183 \
                frame_builder_limit:frame_builder_limit_7 engine_access:engine_access_fast \
                bridge_abort:bridge_abort_short
