@@ -22,7 +22,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 MACROS = ROOT / "tests" / "mutant" / "abstract_macros.v"
-LIBRARY_RTL = ["rtl/imp_sram_1rw.sv", "rtl/imp_sram_2p.sv"]
+LIBRARY_RTL = ["rtl/imp_sram_1rw.sv", "rtl/imp_sram_2p.sv", "rtl/imp_pool.sv"]
 TOP = "imp_scheduler"
 
 # Macro inputs that the copies share: the word at the address read, and the

@@ -25,7 +25,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 MACROS = ROOT / "tests" / "mutant" / "abstract_macros.v"
-LIBRARY_RTL = ["rtl/imp_sram_1rw.sv", "rtl/imp_sram_2p.sv", "rtl/imp_clock_gate.sv", "rtl/imp_sync.sv"]
+LIBRARY_RTL = ["rtl/imp_sram_1rw.sv", "rtl/imp_sram_2p.sv", "rtl/imp_clock_gate.sv", "rtl/imp_sync.sv", "rtl/imp_pool.sv"]
 TIME_LIMIT_S = 900
 
 # Every input pin of the macros is compared, so a macro's output, with or
@@ -175,6 +175,7 @@ INGRESS_RESET = {
     "assumptions": ["reset_edges != 2'd3", implies("reset_edges == 2'd1", escape("rst"))],
     "loose": lambda ports: {
         "g_rate_group[2].group_rate[0]": [implies("reset_edges != 2'd1", equal("g_rate_group[2].group_rate[0]"))],
+        "rate_copies": [implies("reset_edges != 2'd1", equal("rate_copies"))],
         "refill_rate": [implies(G("refill_valid"), equal("refill_rate"))],
         "last_refill_tokens": [implies(G("last_refill_valid"), equal("last_refill_tokens"))],
     },
@@ -364,22 +365,22 @@ PROOFS = {
     # inputs hold from the flow phase to the next calendar phase, and it is
     # used only from the rate phase on.
     "scheduler_flow": dict(SCHEDULER_FLOW, edits=[
-        ("rtl/imp_scheduler.sv", 333, "if (phase == PHASE_FLOW) begin", "if (1'b1) begin"),
+        ("rtl/imp_scheduler.sv", 362, "if (phase == PHASE_FLOW) begin", "if (1'b1) begin"),
     ]),
     # Control: the slot's flow loaded a phase early, before the calendar word
     "scheduler_flow_early": dict(SCHEDULER_FLOW, edits=[
-        ("rtl/imp_scheduler.sv", 333, "phase == PHASE_FLOW", "phase == PHASE_CALENDAR_DATA"),
+        ("rtl/imp_scheduler.sv", 362, "phase == PHASE_FLOW", "phase == PHASE_CALENDAR_DATA"),
     ]),
     # Seed 12 control mutant 94 lets a rate write in flight at reset win
     # over the reset clear of one rate copy. The write is cleared on the
     # first reset edge, and the copy on the second.
     "ingress_reset": dict(INGRESS_RESET, edits=[
-        ("rtl/imp_ingress.sv", 81, "if (rst) begin",
+        ("rtl/imp_ingress.sv", 85, "if (rst) begin",
          f"if (rst && !({INGRESS_ENTRY} && rate_write && rate_bank == 1'(b) && rate_flow[2:0] == 3'(i))) begin"),
     ]),
     # Control: the reset leaves that copy as it is
     "ingress_no_reset": dict(INGRESS_RESET, edits=[
-        ("rtl/imp_ingress.sv", 81, "if (rst) begin", f"if (rst && !({INGRESS_ENTRY})) begin"),
+        ("rtl/imp_ingress.sv", 85, "if (rst) begin", f"if (rst && !({INGRESS_ENTRY})) begin"),
     ]),
     # A frame carries 184 data bytes at most
     "scheduler_cap": scheduler_cap(184),
