@@ -68,7 +68,10 @@ set dont_use_cells       {
 # Floorplan
 # ------------------------------------------------------------------------------
 
-set start_utilization    0.66
+# The outline was fixed at RTL freeze, sized for the synthesized cells and
+# macros of that RTL at 66% utilization. Later repairs add their cells inside
+# it, so the core area is given, not derived.
+set frozen_core_area     58786.9
 set core_aspect          1.0
 set max_aspect           1.4
 set core_margin          1.08

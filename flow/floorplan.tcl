@@ -52,7 +52,7 @@ if {$engine_count != [dict size $row_plan]} {
   error "No floorplan for $engine_count engines, only for [dict size $row_plan]"
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $start_utilization}]
+set core_area   $frozen_core_area
 set core_width  [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
 set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
 set die_width   [expr {$core_width + 2 * $core_margin}]

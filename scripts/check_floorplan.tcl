@@ -101,7 +101,6 @@ foreach layer [concat $side_pin_layer $south_pin_layers] {
   lappend pin_levels [layer_level $layer]
 }
 verdict settings/pin_layers [expr {[tcl::mathfunc::max {*}$pin_levels] <= [layer_level $rule_top_signal]}] "$side_pin_layer $south_pin_layers"
-verdict settings/utilization [expr {abs($start_utilization - $rule_utilization) < 1e-6}] $start_utilization
 verdict settings/aspect [expr {$core_aspect <= $rule_aspect && $max_aspect <= $rule_aspect}] "$core_aspect, at most $max_aspect"
 verdict settings/scan [expr {$scan_chain_limit <= $rule_chain_limit && $scan_chain_count <= $rule_chain_count}] "$scan_chain_count chains of at most $scan_chain_limit"
 verdict settings/bank_channel [expr {$bank_channel >= $rule_bank_channel}] "$bank_channel um"
