@@ -41,12 +41,14 @@ $(MODEL_BUILD_DIR)/%.log: $(MODEL_BUILD_DIR)/%.verifier
 	@echo "model $*: PASS"
 
 # ------------------------------------------------------------------------------
-# Frame service of the provision run's two inputs
+# Frame service under the provisioning rule
 # ------------------------------------------------------------------------------
 
-# Units dropped and held under the rules at the ports alone; a study of
-# layouts and frame orders, which passes or fails nothing
+# Units held and dropped under the rules at the ports alone: the provision
+# run's two inputs outside the pool and pooled, then random lanes and bank
+# switches laid by the rule at the full rate of every flow, which must keep
+# every flow within eleven units
 .PHONY: frame-service
 
 frame-service:
-	python3 model/frame_service.py
+	python3 model/frame_service.py --threads $(MODEL_THREADS)
