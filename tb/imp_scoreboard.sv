@@ -23,6 +23,52 @@ package imp_scoreboard_pkg;
     realtime at;
   } frame_record_t;
 
+  // Pool lags, in 1/1024 frame
+  localparam int LAG_MAX   = 2047;
+  localparam int LAG_FLOOR = -1024;
+  localparam int FRAME_LAG = 1024;
+
+  // Lags of every flow under one hypothesis of the bank in use. A loose set has lost track of
+  // the lags, so any member of its bank may take a pool slot.
+  class imp_pool_lags;
+    int bank;
+    bit loose;
+    bit zero;
+    int lag [FLOWS];
+
+    function new(int bank_index);
+      bank  = bank_index;
+      loose = 1'b0;
+      zero  = 1'b1;
+      foreach (lag[flow]) begin
+        lag[flow] = 0;
+      end
+    endfunction
+
+    function imp_pool_lags copy(int bank_index);
+      imp_pool_lags other;
+      other       = new(bank_index);
+      other.loose = loose;
+      other.zero  = zero;
+      foreach (lag[flow]) begin
+        other.lag[flow] = lag[flow];
+      end
+      return other;
+    endfunction
+
+    function bit same(imp_pool_lags other);
+      if (other.bank != bank || other.loose != loose) begin
+        return 1'b0;
+      end
+      foreach (lag[flow]) begin
+        if (other.lag[flow] != lag[flow]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+  endclass
+
   class imp_lane_scoreboard;
     int             lane;
     imp_lane_model  model;
@@ -32,6 +78,9 @@ package imp_scoreboard_pkg;
     bit             calendar_known [2][CALENDAR_SLOTS];
     int             frame_rate [2][FLOWS];
     bit             rate_known [2][FLOWS];
+    int             ingress_rate [2][FLOWS];
+    bit             pool_member [2][FLOWS];
+    int             pool_members [2];
 
     // Calendar walk
     bit             running;
@@ -41,6 +90,11 @@ package imp_scoreboard_pkg;
     switch_state_t  switch_state;
     int             switch_from;
     bit             walk_search;
+
+    // Pool lags, one set for each bank hypothesis of the walk
+    imp_pool_lags   pools [$];
+    bit             slots_live;
+    int             loose_windows;
 
     // Frame assembly
     bit             in_frame;
@@ -86,6 +140,9 @@ package imp_scoreboard_pkg;
     longint         units;
     longint         stalls;
     longint         partial_frames_cut;
+    longint         pool_slots;
+    longint         pool_floors;
+    longint         pool_saturations;
 
     function new(int lane_index, imp_lane_model lane_model);
       lane  = lane_index;
@@ -96,9 +153,12 @@ package imp_scoreboard_pkg;
           calendar_known[bank][index] = 1'b0;
         end
         for (int flow = 0; flow < FLOWS; flow++) begin
-          frame_rate[bank][flow] = 0;
-          rate_known[bank][flow] = 1'b0;
+          frame_rate[bank][flow]   = 0;
+          rate_known[bank][flow]   = 1'b0;
+          ingress_rate[bank][flow] = 0;
+          pool_member[bank][flow]  = 1'b0;
         end
+        pool_members[bank] = 0;
       end
       trace              = 1'b0;
       log_on             = 1'b0;
@@ -111,6 +171,9 @@ package imp_scoreboard_pkg;
       units              = 0;
       stalls             = 0;
       partial_frames_cut = 0;
+      pool_slots         = 0;
+      pool_floors        = 0;
+      pool_saturations   = 0;
       in_frame           = 1'b0;
       beats              = 0;
       previous_valid     = 1'b0;
@@ -124,11 +187,25 @@ package imp_scoreboard_pkg;
       offering           = 1'b0;
       offer_time         = 0.0;
       running            = 1'b0;
+      loose_windows      = 0;
       restart();
     endfunction
 
-    // Engine state after a core reset and a provisioning with zeroed contexts
+    // Engine state after a core reset and a provisioning with zeroed contexts. The reset clears
+    // the ingress rate copies, which hold the pool bits, but not the rate table.
     function void restart();
+      if (core_down) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int flow = 0; flow < FLOWS; flow++) begin
+            ingress_rate[bank][flow] = 0;
+            pool_member[bank][flow]  = 1'b0;
+          end
+          pool_members[bank] = 0;
+        end
+      end
+      pools.delete();
+      pools.push_back(new(0));
+      slots_live   = 1'b0;
       slot         = 0;
       multiframe   = 0;
       banks        = 2'b01;
@@ -158,9 +235,29 @@ package imp_scoreboard_pkg;
       calendar_known[bank][index] = 1'b1;
     endfunction
 
-    function void set_rate(int bank, int flow, int rate);
-      frame_rate[bank][flow] = rate;
-      rate_known[bank][flow] = 1'b1;
+    // A write that changes the pool of a bank in use cannot be placed against the slots that the
+    // engine has passed and the scoreboard has not seen yet, so that bank's lags go loose. One that
+    // removes the bank's last member is taken at once, and the bench makes none while slots run.
+    function void set_rate(int bank, int flow, int rate, int ingress = 0, bit member = 1'b0);
+      bit changed;
+      changed = member != pool_member[bank][flow] || (member && ingress != ingress_rate[bank][flow]);
+      pool_members[bank] += int'(member) - int'(pool_member[bank][flow]);
+      frame_rate[bank][flow]   = rate;
+      rate_known[bank][flow]   = 1'b1;
+      ingress_rate[bank][flow] = ingress;
+      pool_member[bank][flow]  = member;
+      if (slots_live && changed) begin
+        foreach (pools[index]) begin
+          if (pools[index].bank == bank) begin
+            lags_lost(pools[index], $sformatf("a write of flow %0d's rate word", flow));
+          end
+        end
+      end
+    endfunction
+
+    function void start();
+      running    = 1'b1;
+      slots_live = 1'b1;
     endfunction
 
     function void switch_begin(int from_bank);
@@ -215,7 +312,7 @@ package imp_scoreboard_pkg;
       end
     endfunction
 
-    function automatic int slot_flow(int bank, int index, int frame_multiframe);
+    function automatic int calendar_flow(int bank, int index, int frame_multiframe);
       bit [15:0] half;
       half = calendar[bank][index];
       if (bitrev4(4'(frame_multiframe)) < half[15:12]) begin
@@ -224,8 +321,102 @@ package imp_scoreboard_pkg;
       return int'(half[11:6]);
     endfunction
 
-    function automatic bit slot_matches(int bank, int index, int frame_multiframe, int flow);
-      return !calendar_known[bank][index] || slot_flow(bank, index, frame_multiframe) == flow;
+    function automatic bit pool_slot(int bank, int index, int frame_multiframe);
+      return calendar_known[bank][index] && pool_member[bank][calendar_flow(bank, index, frame_multiframe)];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Pool
+    // ------------------------------------------------------------------------
+
+    function automatic bit pool_used(int bank);
+      return pool_members[bank] > 0;
+    endfunction
+
+    // Only a bank with members needs its lags
+    function void lags_lost(imp_pool_lags lags, string cause);
+      if (!lags.loose && pool_used(lags.bank)) begin
+        loose_windows++;
+        $display("note: lane %0d: pool lags of bank %0d unknown after %s, any member may take a pool slot %s",
+                 lane, lags.bank, cause, "until a slot without members or a core reset");
+      end
+      lags.loose = 1'b1;
+    endfunction
+
+    // Step of every slot, before its flow is chosen; a bank without members makes every lag 0.
+    // Returns the lags held at the limit.
+    function automatic int pool_step(imp_pool_lags lags);
+      int saturated;
+      saturated = 0;
+      if (!pool_used(lags.bank)) begin
+        lags.loose = 1'b0;
+        if (lags.zero) begin
+          return 0;
+        end
+      end
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        if (pool_member[lags.bank][flow]) begin
+          lags.lag[flow] = lags.lag[flow] + ingress_rate[lags.bank][flow];
+          if (lags.lag[flow] > LAG_MAX) begin
+            lags.lag[flow] = LAG_MAX;
+            saturated++;
+          end
+        end else begin
+          lags.lag[flow] = 0;
+        end
+      end
+      lags.zero = !pool_used(lags.bank);
+      return saturated;
+    endfunction
+
+    // Largest lag, lowest flow number among equal lags
+    function automatic int pool_winner(imp_pool_lags lags);
+      int best;
+      best = -1;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        if (pool_member[lags.bank][flow] && (best < 0 || lags.lag[flow] > lags.lag[best])) begin
+          best = flow;
+        end
+      end
+      return best;
+    endfunction
+
+    function void pool_take(imp_pool_lags lags, int flow);
+      lags.lag[flow] = (lags.lag[flow] < 0) ? LAG_FLOOR : lags.lag[flow] - FRAME_LAG;
+      lags.zero      = 1'b0;
+    endfunction
+
+    // Flow of a slot under one hypothesis, after the slot's step; -1 stands for any member of a
+    // pool slot whose lags are loose
+    function automatic int slot_flow(imp_pool_lags lags, int index, int frame_multiframe);
+      int flow;
+      flow = calendar_flow(lags.bank, index, frame_multiframe);
+      if (!pool_member[lags.bank][flow]) begin
+        return flow;
+      end
+      if (lags.loose) begin
+        return -1;
+      end
+      return pool_winner(lags);
+    endfunction
+
+    function automatic bit slot_matches(imp_pool_lags lags, int index, int frame_multiframe, int flow);
+      int wanted;
+      if (!calendar_known[lags.bank][index]) begin
+        return 1'b1;
+      end
+      wanted = slot_flow(lags, index, frame_multiframe);
+      return wanted == flow || (wanted < 0 && pool_member[lags.bank][flow]);
+    endfunction
+
+    // Same match without lags, for a search that cannot follow them
+    function automatic bit slot_may_match(int bank, int index, int frame_multiframe, int flow);
+      int wanted;
+      if (!calendar_known[bank][index]) begin
+        return 1'b1;
+      end
+      wanted = calendar_flow(bank, index, frame_multiframe);
+      return wanted == flow || (pool_member[bank][wanted] && pool_member[bank][flow]);
     endfunction
 
     function void advance_slot();
@@ -234,6 +425,42 @@ package imp_scoreboard_pkg;
         slot       = 0;
         multiframe = (multiframe + 1) % 16;
       end
+    endfunction
+
+    // One set of lags for each possible bank, duplicates removed
+    function void pool_prune();
+      imp_pool_lags kept [$];
+      foreach (pools[index]) begin
+        bit twin;
+        if (!banks[pools[index].bank]) begin
+          continue;
+        end
+        twin = 1'b0;
+        foreach (kept[other]) begin
+          if (kept[other].same(pools[index])) begin
+            twin = 1'b1;
+          end
+        end
+        if (!twin) begin
+          kept.push_back(pools[index]);
+        end
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        bit found;
+        found = 1'b0;
+        foreach (kept[index]) begin
+          if (kept[index].bank == bank) begin
+            found = 1'b1;
+          end
+        end
+        if (banks[bank] && !found) begin
+          imp_pool_lags lags;
+          lags = new(bank);
+          kept.push_back(lags);
+          lags_lost(lags, "a bank without a hypothesis");
+        end
+      end
+      pools = kept;
     endfunction
 
     // A bank that becomes possible at a slot 0 shares the accumulators' history so far
@@ -250,9 +477,11 @@ package imp_scoreboard_pkg;
     // calendar gives this flow
     // After an otn reset every slot passed over lost its frame. With one bank and a known calendar
     // the search stops where the slots passed over for this flow equal its sequence gap, and the
-    // other flows' gaps are then known exactly.
+    // other flows' gaps are then known exactly. The pool lags step over the slots passed, so they
+    // stay exact where the search is; where it is not, or finds no position, they go loose.
     function bit [1:0] walk(int flow, int gap);
       bit [1:0] possible;
+      bit       pool_flow;
 
       if (walk_search) begin
         int skipped;
@@ -262,9 +491,12 @@ package imp_scoreboard_pkg;
         bit found;
         int start_slot;
         int start_multiframe;
+        imp_pool_lags lags;
+        imp_pool_lags saved;
 
         bank  = banks[0] ? 0 : 1;
-        exact = banks != 2'b11 && switch_state == SWITCH_NONE;
+        exact = banks != 2'b11 && switch_state == SWITCH_NONE && pools.size() == 1 &&
+                (!pools[0].loose || !pool_used(bank));
         for (int index = 0; index < CALENDAR_SLOTS; index++) begin
           if (!calendar_known[bank][index]) begin
             exact = 1'b0;
@@ -274,16 +506,27 @@ package imp_scoreboard_pkg;
         start_multiframe = multiframe;
         found            = 1'b0;
         if (exact) begin
+          lags  = pools[0];
+          saved = lags.copy(bank);
           foreach (passed[index]) begin
             passed[index] = 0;
           end
           skipped = 0;
           while (skipped < 2 * CALENDAR_SLOTS) begin
-            if (slot_matches(bank, slot, multiframe, flow) && frames_lost[flow] + passed[flow] == gap) begin
+            imp_pool_lags trial;
+            int           wanted;
+            trial = lags.copy(bank);
+            void'(pool_step(trial));
+            wanted = slot_flow(trial, slot, multiframe);
+            if (wanted == flow && frames_lost[flow] + passed[flow] == gap) begin
               found = 1'b1;
               break;
             end
-            passed[slot_flow(bank, slot, multiframe)]++;
+            passed[wanted]++;
+            if (pool_slot(bank, slot, multiframe)) begin
+              pool_take(trial, wanted);
+            end
+            lags = trial;
             advance_slot();
             skipped++;
           end
@@ -291,19 +534,24 @@ package imp_scoreboard_pkg;
             foreach (passed[index]) begin
               frames_lost[index] += passed[index];
             end
+            pools[0] = lags;
           end else begin
             bench_error($sformatf("lane %0d flow %0d: no calendar position after the otn reset gives a gap of %0d",
                                   lane, flow, gap));
+            pools[0]   = saved;
             slot       = start_slot;
             multiframe = start_multiframe;
           end
         end
         lost_known = found;
         if (!found) begin
+          foreach (pools[index]) begin
+            lags_lost(pools[index], "an otn reset whose lost slots are not known");
+          end
           skipped = 0;
           while (skipped < CALENDAR_SLOTS) begin
-            if ((banks[0] && slot_matches(0, slot, multiframe, flow)) ||
-                (banks[1] && slot_matches(1, slot, multiframe, flow))) begin
+            if ((banks[0] && slot_may_match(0, slot, multiframe, flow)) ||
+                (banks[1] && slot_may_match(1, slot, multiframe, flow))) begin
               break;
             end
             advance_slot();
@@ -313,28 +561,80 @@ package imp_scoreboard_pkg;
         walk_search = 1'b0;
       end
 
+      // The new bank's lags start from the old bank's at every slot 0 where the switch may
+      // take place
       if (slot == 0 && switch_state != SWITCH_NONE) begin
         if (banks[switch_from]) begin
+          imp_pool_lags switched [$];
           open_bank(1 - switch_from);
+          foreach (pools[index]) begin
+            if (pools[index].bank == switch_from) begin
+              switched.push_back(pools[index].copy(1 - switch_from));
+            end
+          end
+          foreach (switched[index]) begin
+            pools.push_back(switched[index]);
+          end
         end
         if (switch_state == SWITCH_CLOSING) begin
           banks[switch_from] = 1'b0;
           switch_state       = SWITCH_NONE;
         end
+        pool_prune();
       end
 
+      // Step, choice and the winner's charge under each hypothesis that gives this flow
       possible = 2'b00;
-      for (int bank = 0; bank < 2; bank++) begin
-        if (banks[bank] && slot_matches(bank, slot, multiframe, flow)) begin
-          possible[bank] = 1'b1;
+      foreach (pools[index]) begin
+        int saturated;
+        saturated = pool_step(pools[index]);
+        if (index == 0 && !pools[index].loose) begin
+          pool_saturations += saturated;
+        end
+        if (banks[pools[index].bank] && slot_matches(pools[index], slot, multiframe, flow)) begin
+          possible[pools[index].bank] = 1'b1;
         end
       end
       if (possible == 2'b00) begin
-        int wanted;
-        wanted = slot_flow(banks[0] ? 0 : 1, slot, multiframe);
-        bench_error($sformatf("lane %0d: frame for flow %0d at slot %0d multiframe %0d, calendar gives flow %0d",
-                              lane, flow, slot, multiframe, wanted));
+        string wanted;
+        wanted = "";
+        foreach (pools[index]) begin
+          int choice;
+          choice = slot_flow(pools[index], slot, multiframe);
+          wanted = {wanted, (wanted == "") ? "" : " or ", pool_slot(pools[index].bank, slot, multiframe) ?
+                    ((choice < 0) ? "the pool gives any member" : $sformatf("the pool gives flow %0d", choice)) :
+                    $sformatf("the calendar gives flow %0d", choice)};
+        end
+        bench_error($sformatf("lane %0d: frame for flow %0d at slot %0d multiframe %0d, %s", lane, flow, slot,
+                              multiframe, wanted));
         possible = banks;
+        foreach (pools[index]) begin
+          lags_lost(pools[index], "a frame that no hypothesis gives");
+        end
+      end else begin
+        imp_pool_lags kept [$];
+        foreach (pools[index]) begin
+          if (banks[pools[index].bank] && slot_matches(pools[index], slot, multiframe, flow)) begin
+            kept.push_back(pools[index]);
+          end
+        end
+        pools = kept;
+      end
+      foreach (pools[index]) begin
+        pool_flow = pool_member[pools[index].bank][flow];
+        if (!calendar_known[pools[index].bank][slot]) begin
+          if (pool_used(pools[index].bank)) begin
+            lags_lost(pools[index], "a slot of an unknown calendar word");
+          end
+        end else if (pool_slot(pools[index].bank, slot, multiframe) && pool_flow) begin
+          if (index == 0) begin
+            pool_slots++;
+            if (!pools[index].loose && pools[index].lag[flow] < 0) begin
+              pool_floors++;
+            end
+          end
+          pool_take(pools[index], flow);
+        end
       end
       advance_slot();
       return possible;
@@ -563,6 +863,7 @@ package imp_scoreboard_pkg;
                               limit));
       end else begin
         banks = allowed;
+        pool_prune();
       end
 
       if (count > 0) begin

@@ -601,6 +601,7 @@ module imp_tb;
   bit        plan_calendar_valid [ENGINES][2];
   int        plan_ingress [ENGINES][2][FLOWS];
   int        plan_frame_rate [ENGINES][2][FLOWS];
+  bit        plan_pool [ENGINES][2][FLOWS];
   bit [63:0] plan_enable [ENGINES];
   bit [15:0] plan_sequence [ENGINES][FLOWS];
 
@@ -620,6 +621,7 @@ module imp_tb;
       for (int flow = 0; flow < FLOWS; flow++) begin
         plan_ingress[engine][bank][flow]    = 0;
         plan_frame_rate[engine][bank][flow] = 0;
+        plan_pool[engine][bank][flow]       = 1'b0;
       end
     end
     plan_enable[engine] = '0;
@@ -654,12 +656,14 @@ module imp_tb;
     return total;
   endfunction
 
-  // Ingress rate r for a flow, and its frame rate from the sixteenths the calendar gives it
+  // Ingress rate r for a flow outside the pool, and its frame rate from the sixteenths the
+  // calendar gives it
   function automatic void plan_rate(int engine, int bank, int flow, int rate);
     int q;
     longint frame_rate;
     q = sixteenths(engine, bank, flow);
     plan_ingress[engine][bank][flow] = rate;
+    plan_pool[engine][bank][flow]    = 1'b0;
     if (q == 0) begin
       frame_rate = 0;
     end else begin
@@ -669,6 +673,20 @@ module imp_tb;
       frame_rate = 65535;
     end
     plan_frame_rate[engine][bank][flow] = int'(frame_rate);
+  endfunction
+
+  // q = ceil(r x 706.75 / 184), where 706.75 / 184 = 2827 / 736
+  function automatic int rate_sixteenths(int rate);
+    return (rate * 2827 + 735) / 736;
+  endfunction
+
+  // A pool member's frame rate comes from its q, since the pool and not the calendar serves it
+  function automatic void plan_pooled(int engine, int bank, int flow, int rate);
+    int q;
+    q = rate_sixteenths(rate);
+    plan_ingress[engine][bank][flow]    = rate;
+    plan_pool[engine][bank][flow]       = 1'b1;
+    plan_frame_rate[engine][bank][flow] = (q == 0) ? 0 : int'((longint'(RATE_SCALE) * rate + q - 1) / q);
   endfunction
 
   function automatic bit [63:0] calendar_flows(int engine, int bank);
@@ -712,10 +730,12 @@ module imp_tb;
 
   task automatic write_rate(int engine, int bank, int flow);
     bit [63:0] word;
-    word = {36'h0, 12'(plan_ingress[engine][bank][flow]), 16'(plan_frame_rate[engine][bank][flow])};
+    word = {35'h0, plan_pool[engine][bank][flow], 12'(plan_ingress[engine][bank][flow]),
+            16'(plan_frame_rate[engine][bank][flow])};
     table_write(engine, TABLE_RATE, (bank << 6) | flow, word);
     models[engine].set_rate(bank, flow, plan_ingress[engine][bank][flow]);
-    boards[engine].set_rate(bank, flow, plan_frame_rate[engine][bank][flow]);
+    boards[engine].set_rate(bank, flow, plan_frame_rate[engine][bank][flow], plan_ingress[engine][bank][flow],
+                            plan_pool[engine][bank][flow]);
   endtask
 
   // Bring-up of the interface specification, first part: contexts, rate rows of both banks and the
@@ -752,7 +772,7 @@ module imp_tb;
   task automatic provision_start(int engine);
     longint start_cycle;
     engine_write(engine, REG_EVENT_EN, 32'hF);
-    boards[engine].running = 1'b1;
+    boards[engine].start();
     start_cycle = core_cycle;
     engine_write(engine, REG_CTRL, 32'h1);
     models[engine].enable(start_cycle, core_cycle);
@@ -963,6 +983,11 @@ module imp_tb;
                lane, traffic[lane].blocks_sent, boards[lane].frames, boards[lane].data_frames,
                boards[lane].data_bytes, boards[lane].partial_frames_cut, boards[lane].units,
                $sformatf("%0d stalls, %0d hypotheses", boards[lane].stalls, $countones(models[lane].live)));
+      if (boards[lane].pool_slots > 0 || boards[lane].loose_windows > 0) begin
+        $display("lane %0d pool: %0d pool slots, %0d taken below 0, %0d lag steps held at %0d, %0d loose windows",
+                 lane, boards[lane].pool_slots, boards[lane].pool_floors, boards[lane].pool_saturations, LAG_MAX,
+                 boards[lane].loose_windows);
+      end
     end
     $display("run %s: %0d frames, %0d units, %0d non-idle blocks matched, %0d AHB transfers, most engine waits %0d",
              test_name, frames, units, matched, ahb_transfers, ahb_engine_waits);
@@ -1180,7 +1205,8 @@ module imp_tb;
     plan_enable[engine] = '1;
   endfunction
 
-  // Sixteen flows, sixteen slots each, one block in 16 cycles each
+  // Sixteen flows, sixteen slots each, one block in 16 cycles each. They are pooled, and equal
+  // lags from 0 give them the calendar's own order, which a reset that leaves the lags would break.
   function automatic void plan_sixteen(int engine);
     int flows [$];
     plan_clear(engine);
@@ -1189,8 +1215,8 @@ module imp_tb;
     end
     plan_slots(engine, 0, flows);
     for (int flow = 0; flow < 16; flow++) begin
-      plan_rate(engine, 0, flow, 64);
-      plan_rate(engine, 1, flow, 64);
+      plan_pooled(engine, 0, flow, 64);
+      plan_pooled(engine, 1, flow, 64);
     end
     plan_enable[engine] = 64'h0000_0000_0000_FFFF;
   endfunction
@@ -1465,12 +1491,19 @@ module imp_tb;
     plan_enable[engine] = 64'h0000_0000_00F0_0000;
   endfunction
 
-  // Bank switch with a rate increase and a decrease, and a standby rewrite during traffic
+  // Bank switch with a rate increase and a decrease, and a standby rewrite during traffic. Flows 2
+  // to 9 share a pool at unequal rates, two pairs of them at equal ones. In bank 0 every pool slot
+  // names flow 2, and the pool has 40% of its slots to spare, so that winners often stand below
+  // 0. In bank 1 flow 9 holds whole slots and flow 10 joins the pool, which then has 9% to spare,
+  // and in the rewritten bank 0 flows 2 to 10 are pooled.
+  localparam int SWITCH_POOLED [9] = '{40, 40, 24, 56, 32, 32, 48, 41, 41};
+
   task automatic test_switch();
     int flows [$];
     int weights [$];
     int other_old;
     int other_new;
+    int pooled_total;
 
     plan_clear(0);
     other_old = 0;
@@ -1482,8 +1515,7 @@ module imp_tb;
       end else if (slot % 4 == 1) begin
         flow = 1;
       end else begin
-        flow      = 2 + other_old % 8;
-        other_old = other_old + 1;
+        flow = 2;
       end
       plan_calendar[0][0][slot] = half_word(flow, flow, 0);
       if (slot % 2 == 0) begin
@@ -1503,10 +1535,11 @@ module imp_tb;
     plan_rate(0, 1, 0, 460);
     plan_rate(0, 1, 1, 102);
     for (int flow = 2; flow < 10; flow++) begin
-      plan_rate(0, 0, flow, 41);
-      plan_rate(0, 1, flow, 41);
+      plan_pooled(0, 0, flow, SWITCH_POOLED[flow - 2]);
+      plan_pooled(0, 1, flow, SWITCH_POOLED[flow - 2]);
     end
-    plan_rate(0, 1, 10, 41);
+    plan_rate(0, 1, 9, SWITCH_POOLED[7]);
+    plan_pooled(0, 1, 10, SWITCH_POOLED[8]);
     plan_enable[0] = 64'h3FF;
     plan_calendar_valid[0][1] = 1'b0;
     plan_shares(1);
@@ -1518,14 +1551,21 @@ module imp_tb;
     traffic[1].weighted(flows, weights);
     traffic[1].set_mix(5, 2, 10);
 
+    // Lane 0 in 1/1024 of the lane, each flow at its rate
+    pooled_total = 0;
+    for (int flow = 2; flow < 10; flow++) begin
+      pooled_total += SWITCH_POOLED[flow - 2];
+    end
     flows   = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, -1};
-    weights = '{20, 20, 4, 4, 4, 4, 4, 4, 4, 4, 28};
+    weights = '{205, 205, SWITCH_POOLED[0], SWITCH_POOLED[1], SWITCH_POOLED[2], SWITCH_POOLED[3],
+                SWITCH_POOLED[4], SWITCH_POOLED[5], SWITCH_POOLED[6], SWITCH_POOLED[7], 614 - pooled_total};
     traffic[0].weighted(flows, weights);
     traffic[0].set_mix(5, 3, 5);
     repeat (2000) @(posedge clk_core);
 
     // Decrease before the switch: flow 1 down to 10%; new flow 10 gets its context and rate row
-    weights = '{20, 10, 4, 4, 4, 4, 4, 4, 4, 4, 38};
+    weights[1]  = 102;
+    weights[10] = 717 - pooled_total;
     traffic[0].weighted(flows, weights);
     traffic[0].set_mix(5, 3, 5);
     table_write(0, TABLE_CONTEXT, 10, {22'h0, plan_sequence[0][10], 17'h0, 9'h0});
@@ -1540,7 +1580,9 @@ module imp_tb;
     engine_write(0, REG_FLOW_EN_LO, plan_enable[0][31:0]);
     models[0].flow_enable = plan_enable[0];
     flows   = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, -1};
-    weights = '{45, 10, 4, 4, 4, 4, 4, 4, 4, 4, 4, 9};
+    weights = '{460, 102, SWITCH_POOLED[0], SWITCH_POOLED[1], SWITCH_POOLED[2], SWITCH_POOLED[3],
+                SWITCH_POOLED[4], SWITCH_POOLED[5], SWITCH_POOLED[6], SWITCH_POOLED[7], SWITCH_POOLED[8],
+                462 - pooled_total - SWITCH_POOLED[8]};
     traffic[0].weighted(flows, weights);
     traffic[0].set_mix(5, 3, 5);
     repeat (1000) @(posedge clk_core);
@@ -1565,7 +1607,7 @@ module imp_tb;
     plan_rate(0, 0, 0, 460);
     plan_rate(0, 0, 1, 102);
     for (int flow = 2; flow < 11; flow++) begin
-      plan_rate(0, 0, flow, 41);
+      plan_pooled(0, 0, flow, SWITCH_POOLED[flow - 2]);
     end
     for (int flow = 0; flow < 11; flow++) begin
       write_rate(0, 0, flow);
@@ -1579,13 +1621,34 @@ module imp_tb;
     check_counters(0, 0, 4'b0100, 4'b0100, 3);
     check_counters(1, 0, 4'b0000, 4'b0000, 3);
     check_irq_quiet();
+
+    // The pool reached its floor and its limit, with its lags known throughout
+    if (boards[0].pool_floors == 0 || boards[0].pool_saturations == 0 || boards[0].loose_windows != 0) begin
+      bench_error($sformatf("switch: %0d pool slots taken below 0, %0d lag steps at the limit, %0d loose windows",
+                            boards[0].pool_floors, boards[0].pool_saturations, boards[0].loose_windows));
+    end
   endtask
 
   // Flow 11 holds ten units without a slot, then a switch gives it every slot at 184.0 bytes
   // while server_ready is low long enough for a tick to be held, so its second frame issues as
   // the first one is done and must see the first one's units freed. Then flow 12 holds five
-  // units (160 bytes and 5 bits) when a switch gives it every slot: its frame is capped at the
-  // complete bytes held. A last switch serves every flow again for the drain.
+  // units (160 bytes and 5 bits) when a switch gives it slots 0 to 20 and the even slots after:
+  // its frame is capped at the complete bytes held. A last switch serves every flow again for the
+  // drain.
+  //
+  // The held bank has no pool slot, so the lags of its members, flows 5, 8, 9 and 10, rise to the
+  // 2,047 limit, and those of flows 2, 3, 4, 6 and 7, outside its pool, become 0. In the capped
+  // bank the odd slots from 21 to 253 are pool slots. Flow 2 joins the pool at r = 93, so it stands
+  // at 2,046 at slot 21, one below the saturated lags, and the rates there are chosen so that a
+  // limit or a floor one away from its value changes a winner within the first multiframe. Flow 12
+  // holds slot 255 outside the pool and joins the pool of the last bank, so its lag starts there
+  // from 0 and not from a charge for that slot.
+  localparam int SWITCH_CAPPED [9] = '{93, 32, 16, 32, 64, 48, 64, 0, 48};
+
+  // Pool members of the last bank in the other groups of 16 flows, without traffic, so that the
+  // largest lag is also found across those groups
+  localparam int SWITCH_DISTANT [3] = '{17, 38, 59};
+
   task automatic switch_held_tick_and_cap();
     bit [15:0] layout [CALENDAR_SLOTS];
     int        expected [$];
@@ -1612,6 +1675,14 @@ module imp_tb;
       plan_calendar[0][standby][slot] = half_word(11, 11, 0);
     end
     write_calendar(0, standby);
+    for (int flow = 2; flow < 11; flow++) begin
+      if (flow == 5 || flow >= 8) begin
+        plan_pooled(0, standby, flow, 30 + 8 * flow);
+      end else begin
+        plan_rate(0, standby, flow, 41);
+      end
+      write_rate(0, standby, flow);
+    end
     data_blocks(0, 11, 40);
     boards[0].log.delete();
     boards[0].log_on = 1'b1;
@@ -1638,9 +1709,14 @@ module imp_tb;
     // Held-bytes cap after the next switch
     standby = 1 - models[0].active_bank;
     for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
-      plan_calendar[0][standby][slot] = half_word(12, 12, 0);
+      plan_calendar[0][standby][slot] = (slot >= 21 && slot < 255 && slot % 2 == 1) ? half_word(2, 2, 0) :
+                                                                                     half_word(12, 12, 0);
     end
     write_calendar(0, standby);
+    for (int flow = 2; flow < 11; flow++) begin
+      plan_pooled(0, standby, flow, SWITCH_CAPPED[flow - 2]);
+      write_rate(0, standby, flow);
+    end
     data_blocks(0, 12, 20);
     boards[0].log.delete();
     bank_switch(0);
@@ -1662,7 +1738,21 @@ module imp_tb;
       end
     end
     for (int flow = 0; flow < 13; flow++) begin
-      plan_rate(0, standby, flow, (flow == 0) ? 460 : ((flow == 1) ? 102 : 41));
+      if (flow >= 2 && flow < 11) begin
+        plan_pooled(0, standby, flow, SWITCH_POOLED[flow - 2]);
+      end else if (flow == 12) begin
+        plan_pooled(0, standby, flow, 41);
+      end else begin
+        plan_rate(0, standby, flow, (flow == 0) ? 460 : ((flow == 1) ? 102 : 41));
+      end
+      write_rate(0, standby, flow);
+    end
+    foreach (SWITCH_DISTANT[index]) begin
+      int flow;
+      flow = SWITCH_DISTANT[index];
+      table_write(0, TABLE_CONTEXT, flow, {22'h0, plan_sequence[0][flow], 17'h0, 9'h0});
+      boards[0].next_sequence[flow] = int'(plan_sequence[0][flow]);
+      plan_pooled(0, standby, flow, 9 + index);
       write_rate(0, standby, flow);
     end
     write_calendar(0, standby);
@@ -2685,13 +2775,15 @@ module imp_tb;
     longint    frames_before;
     int        waited;
 
-    // Two flows in alternate slots, so that a skipped or repeated slot breaks the calendar order
+    // Two flows in alternate slots, so that a skipped or repeated slot breaks the calendar order.
+    // They are pooled at equal rates, whose lags give the same order unless a stop repeats or
+    // skips a step or a charge of the pool.
     plan_clear(engine);
     pair = '{7, 40};
     plan_slots(engine, 0, pair);
     foreach (pair[index]) begin
-      plan_rate(engine, 0, pair[index], 512);
-      plan_rate(engine, 1, pair[index], 512);
+      plan_pooled(engine, 0, pair[index], 512);
+      plan_pooled(engine, 1, pair[index], 512);
     end
     plan_enable[engine] = (64'h1 << 7) | (64'h1 << 40);
     provision(engine);
@@ -3215,18 +3307,22 @@ module imp_tb;
   endtask
 
   // ==========================================================================
-  // Provisioning by whole slots and a share
+  // Provisioning by the rule of the interface specification
   // ==========================================================================
 
-  // Gap rule (G + L) x r <= 45,056 with L at its bound
-  localparam int GAP_BOUND        = 45056;
-  localparam int GAP_LATENCY      = 15;
-  localparam int SIXTEENTHS_TOTAL = 16 * CALENDAR_SLOTS;
+  // Held-count check of a whole-slot flow in 1/32768 byte, where b = 257 r / 32768 bytes a cycle:
+  // one unit and the 19 cycles from the held count to the free on top of the bytes carried
+  localparam longint HELD_LIMIT     = 64'd11579392;
+  localparam longint HELD_UNIT      = 64'd1052672;
+  localparam longint HELD_FRAME     = 64'd6029312;
+  localparam longint HELD_SCALE     = 64'd32768;
+  localparam int     HELD_LEAD      = 19;
+  localparam int     POOL_RATE_MOST = 128;
+  localparam int     LANE_RATE      = 1024;
 
   // Window from the enable that passes every multiframe pattern at least once
   localparam int PROVISION_WINDOW = 28 * MULTIFRAME;
   localparam int PROVISION_POLL   = 1024;
-  localparam int PROVISION_LOAD   = 98;
 
   // Input 1: one whole slot and 11 sixteenths of a slot 128 slots later
   localparam int SINGLE_FLOW   = 3;
@@ -3245,24 +3341,26 @@ module imp_tb;
   localparam int MIX_SHARE       = 6;
   localparam int MIX_FILLER      = 63;
 
+  // Input 3: a full lane of unequal flows laid by the rule, three in whole slots and 24 pooled at
+  // r = 3 + 7k mod 25 for the k-th, 1,004 in all. The held-count check gives flows 8 and 16 one
+  // slot more than ceil(q / 16). Input 4 is input 3 at the full rate of every flow.
+  localparam int LANE_WHOLE_FLOWS [3] = '{8, 16, 30};
+  localparam int LANE_WHOLE_RATES [3] = '{290, 212, 148};
+  localparam int LANE_POOLED          = 24;
+
   int provision_rates [ENGINES][FLOWS];
 
-  // q = ceil(r x 706.75 / 184), where 706.75 / 184 = 2827 / 736
-  function automatic int provision_sixteenths(int rate);
-    return (rate * 2827 + 735) / 736;
-  endfunction
-
-  // Ingress rate and R from r alone, in both banks
-  function automatic void provision_rate(int engine, int flow, int rate);
-    int q;
-    q = provision_sixteenths(rate);
+  // Ingress rate, R from r alone and the pool bit, in both banks
+  function automatic void provision_rate(int engine, int flow, int rate, bit pooled);
     provision_rates[engine][flow] = rate;
     for (int bank = 0; bank < 2; bank++) begin
-      plan_ingress[engine][bank][flow]    = rate;
-      plan_frame_rate[engine][bank][flow] = (q == 0) ? 0 : int'((longint'(RATE_SCALE) * rate + q - 1) / q);
+      plan_pooled(engine, bank, flow, rate);
+      plan_pool[engine][bank][flow] = pooled;
     end
   endfunction
 
+  // Inputs 1 and 2 name each flow in whole slots and shares. Every flow of theirs is pooled, so
+  // every slot is a pool slot.
   function automatic void plan_single(int engine);
     plan_clear(engine);
     for (int flow = 0; flow < FLOWS; flow++) begin
@@ -3274,8 +3372,8 @@ module imp_tb;
     plan_calendar[engine][0][SINGLE_WHOLE]  = half_word(SINGLE_FLOW, SINGLE_FLOW, 0);
     plan_calendar[engine][0][SINGLE_SHARED] = half_word(SINGLE_FLOW, SINGLE_FILLER, SINGLE_SHARE);
     plan_calendar_valid[engine][0]          = 1'b1;
-    provision_rate(engine, SINGLE_FLOW, SINGLE_RATE);
-    provision_rate(engine, SINGLE_FILLER, 0);
+    provision_rate(engine, SINGLE_FLOW, SINGLE_RATE, 1'b1);
+    provision_rate(engine, SINGLE_FILLER, 0, 1'b1);
     plan_enable[engine] = (64'd1 << SINGLE_FLOW) | (64'd1 << SINGLE_FILLER);
   endfunction
 
@@ -3324,123 +3422,287 @@ module imp_tb;
 
     for (int flow = 0; flow < FLOWS; flow++) begin
       provision_rate(engine, flow, (flow < MIX_LOW_FLOWS) ? MIX_LOW_RATE :
-                                   (flow < MIX_FILLER) ? MIX_HIGH_RATE : 0);
+                                   (flow < MIX_FILLER) ? MIX_HIGH_RATE : 0, 1'b1);
     end
     plan_enable[engine] = '1;
   endfunction
 
-  // Rules of the provisioning on bank 0's calendar, and the layout printed
-  function automatic void check_layout(int engine, int input_number);
-    int frames [FLOWS][$];
-    int total;
-    int given_total;
-    int most_flows;
-    int worst;
+  // One pass over the slots: every counter rises by its weight, the largest takes the slot and
+  // falls by 256. Ties go to the lowest flow number, and the pool, owner -1, comes last.
+  function automatic void lay_slots(int counts [FLOWS], output int owners [CALENDAR_SLOTS]);
+    int counter [FLOWS];
+    int pool_counter;
+    int pool_weight;
 
-    for (int multiframe = 0; multiframe < 16; multiframe++) begin
-      for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
-        bit [15:0] half;
-        half = plan_calendar[engine][0][slot];
-        if (bitrev4(4'(multiframe)) < half[15:12]) begin
-          frames[half[5:0]].push_back(CALENDAR_SLOTS * multiframe + slot);
-        end else begin
-          frames[half[11:6]].push_back(CALENDAR_SLOTS * multiframe + slot);
-        end
-      end
+    pool_weight = CALENDAR_SLOTS;
+    foreach (counts[flow]) begin
+      counter[flow] = 0;
+      pool_weight  -= counts[flow];
     end
-
-    // Flows that take a frame of the slot over the 16 multiframes
-    most_flows = 0;
+    pool_counter = 0;
     for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
-      bit [FLOWS-1:0] served;
-      bit [15:0]      half;
-      served = '0;
-      half   = plan_calendar[engine][0][slot];
-      for (int multiframe = 0; multiframe < 16; multiframe++) begin
-        served[(bitrev4(4'(multiframe)) < half[15:12]) ? half[5:0] : half[11:6]] = 1'b1;
-      end
-      if ($countones(served) > most_flows) begin
-        most_flows = $countones(served);
-      end
-    end
-
-    total       = 0;
-    given_total = 0;
-    worst       = 0;
-    for (int flow = 0; flow < FLOWS; flow++) begin
-      int    rate;
-      int    q;
-      int    gap;
-      int    product;
-      int    slots;
-      string whole;
-      string shared;
-
-      if (frames[flow].size() == 0) begin
-        continue;
-      end
-      rate = provision_rates[engine][flow];
-      q    = provision_sixteenths(rate);
-      gap  = frames[flow][0] + 16 * CALENDAR_SLOTS - frames[flow][frames[flow].size() - 1];
-      for (int index = 1; index < frames[flow].size(); index++) begin
-        if (frames[flow][index] - frames[flow][index - 1] > gap) begin
-          gap = frames[flow][index] - frames[flow][index - 1];
-        end
-      end
-      gap     = gap * SLOT_CYCLES;
-      product = (gap + GAP_LATENCY) * rate;
-      whole   = "";
-      shared  = "";
-      slots   = 0;
-      for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
-        bit [15:0] half;
-        half = plan_calendar[engine][0][slot];
-        if (half[5:0] == half[11:6]) begin
-          if (int'(half[5:0]) == flow) begin
-            whole = {whole, $sformatf(" %0d", slot)};
-            slots++;
+      int owner;
+      int best;
+      owner = -2;
+      best  = 0;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        if (counts[flow] > 0) begin
+          counter[flow] += counts[flow];
+          if (owner == -2 || counter[flow] > best) begin
+            owner = flow;
+            best  = counter[flow];
           end
-        end else if (int'(half[5:0]) == flow) begin
-          shared = {shared, $sformatf(" %0d of slot %0d", half[15:12], slot)};
-        end else if (int'(half[11:6]) == flow) begin
-          shared = {shared, $sformatf(" %0d of slot %0d", 16 - int'(half[15:12]), slot)};
         end
       end
-      if (slots > 8) begin
-        whole = $sformatf(" %0d in all", slots);
+      if (pool_weight > 0) begin
+        pool_counter += pool_weight;
+        if (owner == -2 || pool_counter > best) begin
+          owner = -1;
+        end
       end
-      $display("provision layout engine %0d flow %0d: r %0d, q %0d, given %0d, R %0d, whole slots%s, share%s, %s",
-               engine, flow, rate, q, frames[flow].size(), plan_frame_rate[engine][0][flow], whole,
-               (shared == "") ? " none" : shared, $sformatf("G %0d, (G + 15) x r %0d", gap, product));
-
-      if (rate == 0) begin
-        continue;
+      if (owner == -1) begin
+        pool_counter -= CALENDAR_SLOTS;
+      end else begin
+        counter[owner] -= CALENDAR_SLOTS;
       end
-      total       += q;
-      given_total += frames[flow].size();
-      if (product > worst) begin
-        worst = product;
-      end
-      if (frames[flow].size() < q) begin
-        bench_error($sformatf("provision input %0d: flow %0d given %0d sixteenths, under its q of %0d", input_number,
-                              flow, frames[flow].size(), q));
-      end
-      if (product > GAP_BOUND) begin
-        bench_error($sformatf("provision input %0d: flow %0d breaks the gap rule, (%0d + %0d) x %0d = %0d",
-                              input_number, flow, gap, GAP_LATENCY, rate, product));
-      end
+      owners[slot] = owner;
     end
-    if (total > SIXTEENTHS_TOTAL || most_flows > 2) begin
-      bench_error($sformatf("provision input %0d: sum of q %0d, up to %0d flows a slot", input_number, total,
-                            most_flows));
-    end
-    $display("provision layout engine %0d: sum of q %0d of %0d, %0d sixteenths to flows with traffic, %s %0d of %0d",
-             engine, total, SIXTEENTHS_TOTAL, given_total,
-             $sformatf("at most %0d flows a slot, largest (G + 15) x r", most_flows), worst, GAP_BOUND);
   endfunction
 
-  // Data blocks only, each flow at 0.98 of its rate, evenly spread
-  function automatic void provision_traffic(int engine);
+  // Most bytes held by a whole-slot flow over two turns of its slots, in 1/32768 byte
+  function automatic longint held_most(int rate, int owners [CALENDAR_SLOTS], int flow);
+    int     slots [$];
+    longint carried;
+    longint most;
+
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      if (owners[slot] == flow) begin
+        slots.push_back(slot);
+      end
+    end
+    carried = 0;
+    most    = 0;
+    for (int turn = 0; turn < 2; turn++) begin
+      foreach (slots[index]) begin
+        longint gap;
+        longint held;
+        gap = (slots[index] - slots[(index + slots.size() - 1) % slots.size()] + CALENDAR_SLOTS) % CALENDAR_SLOTS;
+        if (gap == 0) begin
+          gap = CALENDAR_SLOTS;
+        end
+        gap  = gap * SLOT_CYCLES;
+        held = carried + longint'(rate) * 257 * (gap + HELD_LEAD) + HELD_UNIT;
+        if (held > most) begin
+          most = held;
+        end
+        carried = carried + longint'(rate) * 257 * gap - HELD_FRAME;
+        if (carried < 0) begin
+          carried = 0;
+        end
+      end
+    end
+    return most;
+  endfunction
+
+  // Input 3 laid by the rule: W = ceil(q / 16) whole slots for a flow above r = 128, all 256 at
+  // 1,024, the rest to the pool, and one slot more to each flow that fails the held-count check
+  function automatic void plan_lane(int engine);
+    int rates [FLOWS];
+    int counts [FLOWS];
+    int owners [CALENDAR_SLOTS];
+    int pooled_total;
+    int pool_slots;
+    int first_member;
+    int pooled;
+    bit laid;
+
+    plan_clear(engine);
+    foreach (rates[flow]) begin
+      rates[flow]                   = 0;
+      provision_rates[engine][flow] = 0;
+    end
+    foreach (LANE_WHOLE_FLOWS[index]) begin
+      rates[LANE_WHOLE_FLOWS[index]] = LANE_WHOLE_RATES[index];
+    end
+    pooled = 0;
+    for (int flow = 0; flow < FLOWS && pooled < LANE_POOLED; flow++) begin
+      if (rates[flow] == 0) begin
+        rates[flow] = 3 + (7 * pooled) % 25;
+        pooled++;
+      end
+    end
+
+    pooled_total = 0;
+    first_member = -1;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      counts[flow] = 0;
+      if (rates[flow] > POOL_RATE_MOST) begin
+        counts[flow] = (rates[flow] >= LANE_RATE) ? CALENDAR_SLOTS : (rate_sixteenths(rates[flow]) + 15) / 16;
+      end else if (rates[flow] > 0) begin
+        pooled_total += rates[flow];
+        if (first_member < 0) begin
+          first_member = flow;
+        end
+      end
+    end
+    pool_slots = (4 * pooled_total + 15) / 16;
+
+    laid = 1'b0;
+    while (!laid) begin
+      int whole;
+      whole = 0;
+      foreach (counts[flow]) begin
+        whole += counts[flow];
+      end
+      if (whole + pool_slots > CALENDAR_SLOTS) begin
+        bench_error($sformatf("provision: no layout, %0d whole slots and %0d pool slots", whole, pool_slots));
+        return;
+      end
+      lay_slots(counts, owners);
+      laid = 1'b1;
+      for (int flow = 0; flow < FLOWS; flow++) begin
+        if (counts[flow] > 0 && held_most(rates[flow], owners, flow) > HELD_LIMIT) begin
+          counts[flow]++;
+          laid = 1'b0;
+        end
+      end
+    end
+
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      int owner;
+      owner = (owners[slot] < 0) ? first_member : owners[slot];
+      plan_calendar[engine][0][slot] = half_word(owner, owner, 0);
+    end
+    plan_calendar_valid[engine][0] = 1'b1;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (rates[flow] > 0) begin
+        provision_rate(engine, flow, rates[flow], rates[flow] <= POOL_RATE_MOST);
+        plan_enable[engine][flow] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Rules of the provisioning on bank 0, and the layout printed. A slot that names a member names
+  // members alone, so that it is a pool slot in every multiframe; any other slot is a whole slot.
+  function automatic void check_layout(int engine, int input_number);
+    int     counts [FLOWS];
+    int     owners [CALENDAR_SLOTS];
+    int     expected [CALENDAR_SLOTS];
+    bit     named [FLOWS];
+    int     pool_slots;
+    int     pooled_total;
+    int     members;
+    int     whole_flows;
+    int     whole_slots;
+    int     order_errors;
+    longint held_worst;
+
+    foreach (counts[flow]) begin
+      counts[flow] = 0;
+      named[flow]  = 1'b0;
+    end
+    pool_slots = 0;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      bit [15:0] half;
+      int        flow_a;
+      int        flow_b;
+      half   = plan_calendar[engine][0][slot];
+      flow_a = int'(half[5:0]);
+      flow_b = int'(half[11:6]);
+      named[flow_a] = 1'b1;
+      named[flow_b] = 1'b1;
+      owners[slot]  = flow_a;
+      if (plan_pool[engine][0][flow_a] && plan_pool[engine][0][flow_b]) begin
+        owners[slot] = -1;
+        pool_slots++;
+      end else if (!plan_pool[engine][0][flow_a] && !plan_pool[engine][0][flow_b] && flow_a == flow_b) begin
+        counts[flow_a]++;
+      end else begin
+        bench_error($sformatf("provision input %0d: slot %0d names flows %0d and %0d, not a whole slot or a pool slot",
+                              input_number, slot, flow_a, flow_b));
+      end
+    end
+
+    pooled_total = 0;
+    members      = 0;
+    whole_flows  = 0;
+    whole_slots  = 0;
+    held_worst   = 0;
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      int rate;
+      int q;
+
+      rate = provision_rates[engine][flow];
+      q    = rate_sixteenths(rate);
+      if (rate == 0 && !named[flow] && !plan_pool[engine][0][flow]) begin
+        continue;
+      end
+      if (plan_pool[engine][0][flow] != plan_pool[engine][1][flow]) begin
+        bench_error($sformatf("provision input %0d: flow %0d has pool bits %0d and %0d in banks 0 and 1",
+                              input_number, flow, plan_pool[engine][0][flow], plan_pool[engine][1][flow]));
+      end
+
+      if (plan_pool[engine][0][flow]) begin
+        members++;
+        pooled_total += rate;
+        $display("provision layout input %0d flow %0d: r %0d, q %0d, R %0d, pooled", input_number, flow, rate, q,
+                 plan_frame_rate[engine][0][flow]);
+        if (rate > POOL_RATE_MOST) begin
+          bench_error($sformatf("provision input %0d: flow %0d at r = %0d is pooled, above %0d", input_number, flow,
+                                rate, POOL_RATE_MOST));
+        end
+      end else begin
+        int     least;
+        longint held;
+        least = (rate >= LANE_RATE) ? CALENDAR_SLOTS : (q + 15) / 16;
+        held  = held_most(rate, owners, flow);
+        whole_flows++;
+        whole_slots += counts[flow];
+        if (held > held_worst) begin
+          held_worst = held;
+        end
+        $display("provision layout input %0d flow %0d: r %0d, q %0d, R %0d, W %0d of at least %0d, %s %0.3f of %0.3f",
+                 input_number, flow, rate, q, plan_frame_rate[engine][0][flow], counts[flow], least,
+                 "most bytes held", real'(held) / real'(HELD_SCALE), real'(HELD_LIMIT) / real'(HELD_SCALE));
+        if (rate > 0 && rate <= POOL_RATE_MOST) begin
+          bench_error($sformatf("provision input %0d: flow %0d at r = %0d holds whole slots, not the pool",
+                                input_number, flow, rate));
+        end
+        if (counts[flow] < least) begin
+          bench_error($sformatf("provision input %0d: flow %0d holds %0d whole slots, under ceil(q / 16) = %0d",
+                                input_number, flow, counts[flow], least));
+        end
+        if (counts[flow] > 0 && held > HELD_LIMIT) begin
+          bench_error($sformatf("provision input %0d: flow %0d holds up to %0.3f bytes, above %0.3f", input_number,
+                                flow, real'(held) / real'(HELD_SCALE), real'(HELD_LIMIT) / real'(HELD_SCALE)));
+        end
+      end
+    end
+
+    // Pool size, and the order of the slots by one pass from the whole-slot counts
+    if (16 * pool_slots < 4 * pooled_total) begin
+      bench_error($sformatf("provision input %0d: %0d pool slots, 16 P = %0d under 4 x %0d", input_number,
+                            pool_slots, 16 * pool_slots, pooled_total));
+    end
+    lay_slots(counts, expected);
+    order_errors = 0;
+    for (int slot = 0; slot < CALENDAR_SLOTS; slot++) begin
+      if (owners[slot] != expected[slot]) begin
+        order_errors++;
+      end
+    end
+    if (order_errors > 0) begin
+      bench_error($sformatf("provision input %0d: %0d slots out of the layout order", input_number, order_errors));
+    end
+    $display("provision layout input %0d: %0d pooled flows in %0d pool slots, 16 P = %0d of at least 4 x %0d = %0d, %s",
+             input_number, members, pool_slots, 16 * pool_slots, pooled_total, 4 * pooled_total,
+             $sformatf("%0d whole-slot flows in %0d slots, most bytes held %0.3f of %0.3f, %0d slots out of order",
+                       whole_flows, whole_slots, real'(held_worst) / real'(HELD_SCALE),
+                       real'(HELD_LIMIT) / real'(HELD_SCALE), order_errors));
+  endfunction
+
+  // Data blocks only, each flow at `load` percent of its rate, evenly spread
+  function automatic void provision_traffic(int engine, int load);
     int flows [$];
     int weights [$];
     int total;
@@ -3448,18 +3710,18 @@ module imp_tb;
     for (int flow = 0; flow < FLOWS; flow++) begin
       if (provision_rates[engine][flow] > 0) begin
         flows.push_back(flow);
-        weights.push_back(PROVISION_LOAD * provision_rates[engine][flow]);
-        total += PROVISION_LOAD * provision_rates[engine][flow];
+        weights.push_back(load * provision_rates[engine][flow]);
+        total += load * provision_rates[engine][flow];
       end
     end
     flows.push_back(-1);
-    weights.push_back(100 * 1024 - total);
+    weights.push_back(100 * LANE_RATE - total);
     traffic[engine].weighted(flows, weights);
     traffic[engine].set_mix(0, 0, 0);
   endfunction
 
-  // Two lawful provisionings, one per engine, must drop no unit
-  task automatic test_provision();
+  // Two inputs at once, one per engine, each of which must drop no unit
+  task automatic provision_inputs(int numbers [2], int loads [2], string names [2]);
     realtime   enable_time [2];
     longint    enable_cycle [2];
     realtime   poll_time [2];
@@ -3470,10 +3732,17 @@ module imp_tb;
     bit [31:0] events [2];
     bit [31:0] value;
 
-    plan_single(0);
-    plan_mix(1);
-    check_layout(0, 1);
-    check_layout(1, 2);
+    for (int engine = 0; engine < 2; engine++) begin
+      $display("provision input %0d: engine %0d, %s, data blocks at %0d%% of every rate", numbers[engine], engine,
+               names[engine], loads[engine]);
+      check_layout(engine, numbers[engine]);
+      models[engine].missing_blocks      = 0;
+      models[engine].first_missing_cycle = -1;
+      models[engine].first_missing_flow  = -1;
+      foreach (models[engine].missing_flow_blocks[flow]) begin
+        models[engine].missing_flow_blocks[flow] = 0;
+      end
+    end
 
     provision_tables(0);
     provision_tables(1);
@@ -3481,7 +3750,7 @@ module imp_tb;
       enable_time[engine]  = $realtime;
       enable_cycle[engine] = core_cycle;
       provision_start(engine);
-      provision_traffic(engine);
+      provision_traffic(engine, loads[engine]);
       poll_time[engine]    = enable_time[engine];
       drop_after[engine]   = -1.0;
       drop_before[engine]  = -1.0;
@@ -3526,10 +3795,10 @@ module imp_tb;
 
       if (drops[engine] != 0) begin
         bench_error($sformatf("provision input %0d: engine %0d CNT_DROPS %0d (%0d in the window), 0 expected",
-                              engine + 1, engine, drops[engine], window_drops[engine]));
+                              numbers[engine], engine, drops[engine], window_drops[engine]));
       end
       if (events[engine][0]) begin
-        bench_error($sformatf("provision input %0d: EVENT[0] set at the end of the window", engine + 1));
+        bench_error($sformatf("provision input %0d: EVENT[0] set at the end of the window", numbers[engine]));
       end
 
       first_drop    = "none";
@@ -3554,11 +3823,41 @@ module imp_tb;
         end
       end
       $display("provision input %0d: engine %0d, CNT_DROPS %0d (%0d in the window), EVENT[0] %0d, first drop %s",
-               engine + 1, engine, drops[engine], window_drops[engine], events[engine][0], first_drop);
+               numbers[engine], engine, drops[engine], window_drops[engine], events[engine][0], first_drop);
       $display("provision input %0d: first missing block %s, blocks missing %0d, flows with missing blocks %0d%s",
-               engine + 1, first_missing, models[engine].missing_blocks, missing_flows,
+               numbers[engine], first_missing, models[engine].missing_blocks, missing_flows,
                (missing_flows == 0) ? "" : {":", missing, (missing_flows > 8) ? " ..." : ""});
+      $display("provision input %0d: %0d pool slots, %0d taken below 0, %0d lag steps held at %0d", numbers[engine],
+               boards[engine].pool_slots, boards[engine].pool_floors, boards[engine].pool_saturations, LAG_MAX);
     end
+  endtask
+
+  // Inputs 1 and 2, then after a core reset input 3 at 0.98 of every rate and, as input 4, at the
+  // full rate, each on its own engine
+  task automatic test_provision();
+    int    numbers [2];
+    int    loads [2];
+    string names [2];
+
+    plan_single(0);
+    plan_mix(1);
+    numbers = '{1, 2};
+    loads   = '{98, 98};
+    names   = '{"one flow in a whole slot and a share", "63 flows in whole slots and shares"};
+    provision_inputs(numbers, loads, names);
+
+    core_reset_pulse();
+    repeat (16) @(posedge clk_fab);
+    for (int engine = 0; engine < 2; engine++) begin
+      boards[engine].pool_slots       = 0;
+      boards[engine].pool_floors      = 0;
+      boards[engine].pool_saturations = 0;
+      plan_lane(engine);
+    end
+    numbers = '{3, 4};
+    loads   = '{98, 100};
+    names   = '{"a full lane laid by the rule", "input 3"};
+    provision_inputs(numbers, loads, names);
   endtask
 
   `include "imp_tick_checks.svh"
@@ -3567,7 +3866,8 @@ module imp_tb;
   // Sequence: each run in its own process, started by its name
   // ==========================================================================
 
-  // The provision run stays out of the design's bench list while its drops are an open defect
+  // The provision run takes 56 multiframes of traffic, so it runs on its own, outside the design's
+  // bench list
   localparam string TEST_NAMES [13] = '{"workload", "groups", "idles", "switch", "reset_core", "reset_otn",
                                         "reset_fab", "ahb", "backpressure", "ppm", "samebank", "overflow",
                                         "provision"};
@@ -3664,9 +3964,9 @@ module imp_tb;
       otn_ppm = 400.0;
     end
 
-    // Provisioning of two engines over AHB, then 28 multiframes of traffic
+    // Two provisionings of two engines over AHB, each with 28 multiframes of traffic
     if (test_name == "provision") begin
-      watchdog_us = 400.0;
+      watchdog_us = 800.0;
     end
     otn_period = OTN_NOMINAL * (1.0 + otn_ppm * 1.0e-6);
 

@@ -47,7 +47,7 @@ package imp_tb_pkg;
   localparam bit [11:0] REG_CNT_FRAMES   = 12'h03C;
   localparam bit [11:0] REG_CNT_DROPS    = 12'h040;
   localparam bit [11:0] REG_CNT_LOST     = 12'h044;
-  localparam bit [31:0] ID_VALUE         = 32'h494D_5002;
+  localparam bit [31:0] ID_VALUE         = 32'h494D_5003;
 
   localparam int TABLE_CALENDAR = 0;
   localparam int TABLE_RATE     = 1;

@@ -11,7 +11,7 @@ PROVISION_DIR = $(BUILD_DIR)/tests/provision
 
 .PHONY: provision-check
 
-# A whole slot and a share, and a full lane of such flows, each within the
-# gap rule of the interface specification, section 7.1
+# Four inputs provisioned by the rule of the interface specification,
+# section 7.1, each of which must drop no unit
 provision-check:
 	SIM_BUILD="$(SCAN_BUILD)" WORK_DIR=$(PROVISION_DIR) tests/provision/run_provision.sh

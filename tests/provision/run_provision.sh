@@ -47,7 +47,7 @@ timeout "$limit" "$work/obj/bench" +test=provision +period_ns="$period" +error_l
   > "$work/run.log" 2>&1 || status=$?
 
 # Layout and drop summaries, the run's own verdicts and the first stream errors
-grep -E '^provision (input|layout engine [0-9]+:)' "$work/run.log"
+grep -E '^provision (input|layout input [0-9]+:)' "$work/run.log"
 grep '^BENCH FAIL at .*provision input' "$work/run.log"
 grep '^BENCH FAIL at' "$work/run.log" | grep -v 'provision input' | head -10
 last=$(grep -v '^- ' "$work/run.log" | grep -v '^\s*$' | tail -1)
@@ -69,4 +69,4 @@ if [ "$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$work/run.log"; then
   echo "FAIL provision: the run failed, see $work/run.log"
   exit 1
 fi
-echo "PASS provision: both lawful provisionings drop no unit"
+echo "PASS provision: every lawful provisioning drops no unit"
