@@ -194,6 +194,7 @@ package imp_scoreboard_pkg;
     // Engine state after a core reset and a provisioning with zeroed contexts. The reset clears
     // the ingress rate copies, which hold the pool bits, but not the rate table.
     function void restart();
+      imp_pool_lags first_lags;
       if (core_down) begin
         for (int bank = 0; bank < 2; bank++) begin
           for (int flow = 0; flow < FLOWS; flow++) begin
@@ -204,7 +205,8 @@ package imp_scoreboard_pkg;
         end
       end
       pools.delete();
-      pools.push_back(new(0));
+      first_lags = new(0);
+      pools.push_back(first_lags);
       slots_live   = 1'b0;
       slot         = 0;
       multiframe   = 0;
