@@ -239,14 +239,38 @@ mf rises each time slot 255 is followed by slot 0, and it is 0 after a core
 reset.
 
 The half-word of a slot in the active bank holds flow_a in bits 5:0, flow_b in
-bits 11:6 and share in bits 15:12. The slot's frame is for flow_a when
-bitrev4(mf) < share, and for flow_b otherwise, where bitrev4 reverses the four
+bits 11:6 and share in bits 15:12. The slot's calendar flow is flow_a when
+bitrev4(mf) < share, and flow_b otherwise, where bitrev4 reverses the four
 bits of mf (bitrev4(1) = 8, bitrev4(2) = 4). Setting flow_a = flow_b gives the
-whole slot to one flow. A slot is sent even when its flow is disabled, with
-data while the flow holds units and stuff after that. Clearing CTRL[0] stops
-the slots and holds the engine's state, and setting it again resumes from the
-next slot. A frame that has issued leaves whole, before the engine stops or
-after it is enabled again.
+whole slot to one flow. The slot's frame is for its calendar flow, unless that
+flow is a pool member, as described below. A slot is sent even when its flow
+is disabled, with data while the flow holds units and stuff after that.
+Clearing CTRL[0] stops the slots and holds the engine's state, and setting it
+again resumes from the next slot. A frame that has issued leaves whole, before
+the engine stops or after it is enabled again.
+
+Bit 28 of a flow's rate word (Section 8.3) makes the flow a member of the
+engine's pool in that bank. A slot whose calendar flow is a member of the
+bank that the slot uses is a pool slot, and its frame is for the member that
+is furthest behind its rate. For this the engine keeps a signed lag for each
+flow, which is 0 after a core reset. At every slot, before the slot's frame
+is chosen, the following takes place, with the rates and pool bits of the
+bank that the slot uses.
+
+* Each member adds its ingress rate r (bits 27:16 of its rate word) to its
+  lag. The lag saturates at 2,047.
+* The lag of every flow that is not a member becomes 0.
+* In a pool slot, the frame is for the member with the largest lag, and for
+  the lowest flow number among equal lags. That member's lag then falls by
+  1,024, and a lag that was negative becomes -1,024.
+
+A lag of 1,024 is one frame. Members therefore share the pool slots in
+proportion to their rates, each frame close to the time at which its flow
+has earned it. Nothing of the pool advances while CTRL[0] is clear. A rate
+write takes effect at the next slot that uses its bank. A core reset clears
+the lags and the pool bits with the ingress rate copies, while a read of the
+rate table still returns the word written, so software writes the rate rows
+again after a core reset (Section 7.2).
 
 7. Provisioning
 ===============
@@ -260,37 +284,48 @@ slot and a frame rate R, as follows.
 * q = ceil(r x 706.75 / 184), about 3.841 r.
 * R = ceil(256 x 706.75 x r / q), in 8.8 fixed point.
 
-The q sixteenths of all flows of an engine must not exceed 4,096. They are laid
-over the slots so that a slot holds at most two flows. Let G be the longest
-gap in core cycles between two frames of a flow. Each frame takes its held
-count four cycles before it issues and frees its units some cycles after, so
-a unit can wait G + L cycles, with L at most 15. A flow can stay within
-eleven units only when the rule below holds.
+A flow of r at most 128 is pooled. Its rate words set bit 28, and it holds no
+slot of its own. A flow above 128 holds whole slots (flow_a = flow_b), W =
+ceil(q / 16) of them or more, and a flow at r = 1,024 holds all 256. Every
+other slot is a pool slot, whose half-word names pooled flows only, usually
+one pooled flow as both flow_a and flow_b. The pool needs P slots, with 16 P at least 4 times the sum of the
+pooled flows' rates. A lane whose rates sum to at most 1,024 therefore needs
+at most 4,096 sixteenths.
 
-  (G + 15) x r <= 45,056
+The slots of a calendar are laid in one pass over slots 0 to 255. Each
+whole-slot flow has a counter, and so has the pool, with W or P as its
+weight. At each slot every counter rises by its weight, the largest counter
+takes the slot, and it then falls by 256. Among equal counters the lowest
+flow number wins, and the pool comes last. Each whole-slot flow is then held
+to the check below. Where a flow fails it, it is given one slot more and the
+pass is repeated, while slots remain.
 
-The rule bounds what arrives in one gap, as if the next frame could take it
-all. A frame carries at most 184 bytes (5.73 units), and R is close to 184.0
-for every flow, so a flow keeps up with its rate only through the number of
-its frames, and the rule alone does not bound it. A flow of whole slots and a
-share has one frame fewer in each multiframe where bitrev4(mf) is at or above
-its share. Those multiframes can come close together (for share 11: 11, 13
-and 15, then 3 and 7), the shortfall of one carries into the next, and such a
-flow can reach twelve units and drop units while it sends below its rate.
-For example, a flow at r = 7 (q = 27) with one whole slot and 11 sixteenths
-of another slot meets the rule with G = 5,632 and drops units at 0.98 of
-its rate (specification, section 8.4). A provisioning rule that bounds such flows
-within 4,096 sixteenths for every mix is not part of this release (Section
-13).
+For a whole-slot flow, let b = 257 r / 32,768, the bytes that arrive per core
+cycle, and G the core cycles from its previous frame to each frame. Over two
+turns of its 256 slots, starting with c = 0, each frame must meet the rule
+below, after which c becomes max(0, c + b G - 184).
 
-A flow at full lane rate (r = 1024) must be served in every slot time (G =
-22), and one foreign slot between two of its own breaks the rule. A flow with
-j sixteenths of its only slot meets the rule for every j, thanks to the
-bit-reversed order. The rule counts kept blocks at the rate r. Data blocks are
-never deleted, so a flow whose client sends data faster than r keeps to the
-rule only where its slots serve it faster than r, which the rounding up of q
-and R gives as slack. Elsewhere its traffic must hold idle blocks for the
-ingress to delete.
+  c + b x (G + 19) + 32.125 <= 353.375
+
+The check bounds the bytes that a flow holds when a frame takes at most 184
+of them, with the 4 cycles from the held count to the issue, the 15 from the
+issue to the free, and one partly sent unit. 353.375 bytes are eleven units.
+
+A flow provisioned by these rules stays within eleven units when it sends
+data at its rate. For the pool this rests on the frame service model of
+the project, and not on a proof: 400 random lanes of 4 to 64 flows, each at
+most 256, with rates summing to 1,024, were all laid by these rules, and at
+the full rate of every flow none dropped a unit or held more than eleven
+(run R27). The model takes the 15 cycles from issue to free at their bound.
+A lane with a flow above 256 can be laid where the check passes in the slots
+that are left. Above about 370, a flow can need more slots than the lane
+leaves, and such a lane cannot be provisioned (R27).
+
+The rules count kept blocks at the rate r. Data blocks are never deleted, so
+a flow whose client sends data faster than r keeps within eleven units only
+where its frames serve it faster than r, which the rounding of q, R and the
+pool's share give as slack. Elsewhere its traffic must hold idle blocks for
+the ingress to delete.
 
 7.2 Bringing up an engine
 -------------------------
@@ -316,11 +351,16 @@ SWITCH[0] then reads 0 and EVENT[2] is set. New flows are enabled after the
 switch, and a removed flow is disabled early enough for the old calendar to
 drain it.
 
-A switch loses no block, duplicates none and reorders none when every flow's
-gap G from its last frame under the old tables to its first under the new
-meets (G + 15) x r <= 45,056, with r the larger of its two rates. A flow at
-full lane rate therefore keeps a slot in every slot time across the switch. A longer gap costs idle
-blocks at the high mark before it costs data.
+A switch duplicates no block and reorders none. A flow that is pooled in both
+banks keeps its lag across the switch, and a flow that joins the pool starts
+from 0. When both banks are laid by Section 7.1, the switch also loses no
+block of a flow whose client moves to its new rate at the switch. This rests
+on the frame service model (run R27), which switched 140 random lanes to
+lanes of the same flows at rates up to half as high or half as low again,
+with flows moving between whole slots and the pool, and found none above
+eleven units. A flow at full lane rate keeps a slot in every slot time across
+the switch. A flow that is served late loses idle blocks at the high mark
+before it loses data.
 
 8. Registers
 ============
@@ -334,12 +374,13 @@ registers are listed below.
 ==========  ============  ======  ===========  ==========================================
 Address     Name          Access  Reset        Description
 ==========  ============  ======  ===========  ==========================================
-0x0000      ID            RO      0x494D5002   Block identifier and release
+0x0000      ID            RO      0x494D5003   Block identifier and release
 0x0004      CONFIG        RO      N            Engine count in bits 2:0
 0x0008      IRQ_STATUS    RO      0            Bit e: engine e has an enabled event set
 ==========  ============  ======  ===========  ==========================================
 
-The ID is 0x494D5002 in releases 1.1 and 1.2 and 0x494D5001 in release 1.0.
+The ID is 0x494D5003 in release 1.2, 0x494D5002 in release 1.1 and 0x494D5001
+in release 1.0.
 Software reads it to tell release 1.0 apart before it touches offset 0x044,
 which gives an ERROR response in release 1.0.
 
@@ -401,8 +442,9 @@ and 8.4) and then read as 0, and a calendar read returns 0 in bits 63:16.
 -------------
 
 The rate word holds R in bits 15:0 (bytes per frame, 8.8 fixed point, values
-above 184.0 act as 184.0) and the ingress rate in bits 27:16 (1/1024 block per
-cycle). Bits 63:28 are written as 0.
+above 184.0 act as 184.0), the ingress rate in bits 27:16 (1/1024 block per
+cycle) and the pool bit in bit 28 (Section 6). Bits 63:29 are written as 0.
+Releases 1.0 and 1.1 ignore bit 28, and their ID tells them apart.
 
 8.4 Context word
 ----------------
@@ -682,10 +724,9 @@ Frame built while the core side sees the otn hold   Dropped whole, EVENT[3] set,
 
 An engine carries a full lane, one block per core cycle (100 Gb/s of client
 payload), for any traffic, including 64 flows in round robin and in phase
-and units that all fall in one bank, when each flow's frames can carry what
-arrives between them. Flows that each own evenly spaced whole slots with
-frames to spare, as in the workload run, meet this. Section 7.1 gives a case that keeps its
-rule and still drops units, so a lane of unequal flows that hold whole slots
-and shares can lose units below its rates. The workload figure ``client_gbps`` counts 64 bits for every
+and units that all fall in one bank, when its flows are provisioned by
+Section 7.1. Flows that each own evenly spaced whole slots with frames to
+spare, as in the workload run, and a full lane of unequal pooled and
+whole-slot flows, as in the provision run, meet this. The workload figure ``client_gbps`` counts 64 bits for every
 client block carried to a server slice over the measured window, and it must
 reach 100 per engine, which is 200 for the two engines built (400 at four).

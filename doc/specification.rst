@@ -256,8 +256,26 @@ or as soon as the previous frame is done when that comes later. The frame
 issues on the tick, or at once when the tick is already held. A tick that
 comes while a slot waits is held, and at most one tick is held. The slot
 counter advances only when its frame issues, so no slot is skipped. The
-calendar alone chooses the flow. A slot that names a disabled flow still sends
-a frame, with data while that flow holds units and stuff once it is empty.
+calendar and the pool choose the flow. A slot that names a disabled flow still
+sends a frame, with data while that flow holds units and stuff once it is
+empty.
+
+The pool (``imp_pool``, inside the scheduler) keeps a 12-bit signed lag for
+each flow, in 1/1024 frame. Bit 28 of a rate word marks the flow as a pool
+member of that bank, and the ingress keeps it beside the rate in its rate
+copies, which the pool reads for both banks. In the calendar phase of every
+slot each member of the slot's bank adds its ingress rate to its lag, up to
+2,047, and every other lag is cleared. A tree of comparators finds the member
+of the largest lag, the lowest flow number on a tie, two levels in each
+cycle: two registered stages take the 64 lags to 4, and the last two levels
+settle in the flow phase, three cycles after the step. When the calendar's flow is a member the slot's flow is that answer,
+and its lag falls by 1,024, or becomes -1,024 if it was negative. Every slot
+thus gives each member r / 1,024 of a frame, and a pool slot goes to the
+member that has earned the most. The floor keeps a member that the pool
+serves ahead of its rate from banking credit, and the saturation only acts
+on a pool given more rate than slots. The pools took the synthesized block
+from 93,635 to 114,618 cells, and its cell area with scan twins from 16,486
+to 19,316 um2 (R28), most of it in the 64 lags, their adders and the tree.
 
 The sample point matters to the buffer bound of Section 8.4. A unit written
 just after the sample waits for the next frame of its flow, so the held count
@@ -281,8 +299,8 @@ the interval. Frames dropped at an otn reset have issued and count as frames.
 
 The rate table has 128 words of 64 bits at address {bank, flow}. Bits 15:0 are
 the frame rate R in bytes per frame, 8.8 fixed point. Values above 184.0 act as
-184.0. Bits 27:16 are the ingress rate, which is copied to the ingress rate
-copy of that bank and flow on every write.
+184.0. Bits 27:16 are the ingress rate and bit 28 the pool bit, which are
+copied to the ingress rate copy of that bank and flow on every write.
 
 The egress context of each flow is one 64-bit word. Bits 8:0 are the stream
 offset s (0 to 256) in the head unit, bits 25:9 the accumulator A (9.8 fixed
@@ -636,13 +654,15 @@ full chain loads in 5 us.
 7.1 Outline
 -----------
 
-The core area is the synthesized cell area, with every flop counted as its
-scan twin, plus the macro area, divided by the starting utilization of 0.66.
-The floorplan script takes the outline from the synthesized netlist, so the
-figure follows the measured cell area. At two engines the core is square, and
-run R02 gave a die of 244.6 x 244.6 um at 0.660 starting utilization. The
-plan's 214 um square rested on a cell estimate that the first synthesis
-exceeded (run R01).
+The core area was set at RTL freeze as the synthesized cell area, with every
+flop counted as its scan twin, plus the macro area, divided by the starting
+utilization of 0.66. At two engines the core is square, and run R02 gave a
+die of 244.6 x 244.6 um (core 58,786.9 um2) at 0.660 starting utilization.
+The plan's 214 um square rested on a cell estimate that the first synthesis
+exceeded (run R01). The outline stays fixed since then, and the floorplan
+script takes the frozen core area. The pool of release 1.2 (Section 3.5)
+adds its cells inside it, which raises the starting utilization to 0.708
+(R28).
 
 7.2 Macro rows
 --------------
@@ -909,13 +929,8 @@ which Section 8.1 allows only near the end of a burst of 64 flows in phase,
 in which each flow has a single unit. A flow whose excess over its service is
 idle blocks therefore settles at the high mark and never loses data.
 
-8.4 Calendar shares and service gaps
-------------------------------------
-
-Whole slots give a granularity of 408.4 Mb/s, and rounding each of 64 unequal
-flows up to whole slots can cost up to 64 slots, far more than the 10.2 spare.
-The half-word share gives sixteenths of a slot (25.5 Mb/s), and rounding then
-costs at most 4 slots for 64 flows.
+8.4 Calendar, pool and service gaps
+-----------------------------------
 
 A flow with ingress rate value r (in 1/1024 block per cycle) is given q
 sixteenths and frame rate R as follows.
@@ -924,80 +939,82 @@ sixteenths and frame rate R as follows.
 * R = ceil(256 x 706.75 x r / q) in 8.8 fixed point, at most 184.0.
 
 One block per cycle (r = 1024) gives q = 3,934 sixteenths (245.9 slots) and
-R = 183.96 bytes. Software lays the flows' sixteenths over the slots so that a
-slot holds at most two flows, and the sum over an engine must not exceed 4,096.
+R = 183.96 bytes. A frame carries at most 184 bytes (5.73 units), and R is
+close to 184.0 for every flow, so a flow keeps up with its rate only through
+the number of its frames. Its buffer of twelve units holds about two frames.
+A unit written just after a frame's sample waits for the next frame of its
+flow and then for that frame's free, 4 cycles from sample to issue and up to
+15 from issue to free (L = 19 in all).
 
-The buffer bound is set by the time a unit can wait. A unit written just after
-a frame's sample waits for the next frame of its flow to issue and then for
-that frame's free. Let G be the longest gap in core cycles between two frames
-of a flow, and L the sample-to-issue time (4 cycles) plus the issue-to-free
-time, which the groups run measured at 10 to 15 cycles in all. Eleven units of
-room, one being kept for the partly sent head unit, require the rule below.
+Whole slots give a granularity of 408.4 Mb/s, and rounding 64 unequal flows
+up to whole slots can cost up to 64 slots, far more than the 10.2 spare.
+Release 1.0 therefore gave flows sixteenths through the half-word share. A
+flow of whole slots and a share gets one frame fewer in each multiframe where
+bitrev4(mf) is at or above its share, and where such multiframes come close
+together the shortfall carries from one to the next. In the provision run
+(R21) a flow at r = 7 with one whole slot and 11 sixteenths of another lost
+one unit at 0.98 of its rate, and a lane of 31 flows at r = 14 and 32 at
+r = 18 lost 20 units. The gap rule (G + 15) x r <= 45,056 of release 1.0
+bounds only what arrives in one gap, as if the next frame could take it all.
 
-  (G + L) x r <= 45,056
+Release 1.2 serves such flows from the pool (Section 3.5). Every slot adds
+r / 1,024 of a frame to each member's lag, and a pool slot goes to the member
+that has earned the most, so a member is served close to the times at which
+its rate earns its frames, across multiframes, and no shortfall builds up.
+Each member earns r / 4 frames in 256 slots, so a pool of P slots serves
+members whose rates sum to at most 4 P. As 4 r >= q, the pool gives each
+member at least its q sixteenths, with 4% to spare at high rates.
 
-A flow that owns every slot (G = 22) at r = 1024 meets the rule for any L up
-to 22 cycles, and the groups run saw its peak at 11 of 12 units, a margin of
-one unit. A foreign slot between two of its own (G = 44) breaks the rule at
-that rate. Before the sample was
-moved to tick count 18, the held count was taken two cycles after the free,
-L reached a whole slot more, and the same flow dropped units (design review,
-case R2-6).
+Flows above 128 hold whole slots, W = ceil(q / 16) of them, since such a flow
+needs frames at a steady spacing that a shared pool gives less evenly. In the
+frame service model (R27), one pooled flow at r = 190 beside whole-slot
+flows reached twelve units in 400 lanes, where the pool took flows up to
+192, and none did with the limit at 128. Rounding such a flow up to
+whole slots costs at most 15 sixteenths, less than the 4 r - q >= 0.159 r that
+the pool would take, so a lane whose rates sum to 1,024 always fits in 4,096
+sixteenths.
 
-The rule counts kept blocks at the rate r. Data blocks are never deleted, so
-a flow that sends data faster than r stays within eleven units only where the
-calendar serves it faster than r, which the rounding of q and R up gives as
-slack. A flow served without such slack needs idle blocks in its traffic for
-the ingress to delete.
+A whole-slot flow keeps up only where its frames take what arrives. When a
+gap brings more than 184 bytes the excess is carried to the next frame, so
+its held bytes are bounded by the recursion of the interface specification,
+section 7.1: with b bytes per cycle and c the bytes carried, each frame sees
+c + b (G + 19) + 32.125, one partly sent unit included, and c becomes
+max(0, c + b G - 184). Eleven units are 353.375 bytes. The release 1.0 rule
+left out c. At r = 512, 123 evenly spread slots meet that rule (G = 66) but
+reach twelve units at the full rate in the model, which the check refuses.
+Software lays the whole-slot flows and the pool in one pass, each taking
+slots by the largest counter, which spreads every flow's slots evenly, and
+gives a flow that fails the check one slot more.
 
-A flow with j sixteenths of one shared slot (j from 1 to 15) is served in the
-multiframes where bitrev4(mf) is below j, or for flow_b at or above 16 - j.
-The bit-reversed order spreads these evenly, and the longest run of missed
-multiframes is 16 / 2^floor(log2 j) - 1, as listed below. Over its longest gap
-plus L the flow receives about j x (missed + 1) / 16 frames' worth of data at
-R, since L adds less than a hundredth of a unit. At R = 184 bytes the worst
-case (j = 15) is 1.875 frames, 345 bytes or 10.75 units, within eleven. A
-plain counter order would give flow_a with j = 8 a gap of 8 multiframes and 4
-frames of data, which overflows.
+The rules count kept blocks at the rate r. Data blocks are never deleted, so
+a flow that sends data faster than r stays within eleven units only where its
+frames serve it faster than r, which the rounding of q and R and the pool's
+share give as slack. A flow served without such slack needs idle blocks in
+its traffic for the ingress to delete.
 
-==========  ==================  ================  ==================
-j           Longest missed run  Data in the gap   Units at R = 184
-==========  ==================  ================  ==================
-1           15                  1.00 frame        5.73
-2, 3        7                   up to 1.50        up to 8.60
-4 to 7      3                   up to 1.75        up to 10.03
-8 to 15     1                   up to 1.875       up to 10.75
-==========  ==================  ================  ==================
-
-The rule and the table bound what arrives in one gap, as if the next frame
-could take it all. They do not bound a flow that holds whole slots and a
-share. Its frames are nearly full, since R is close to 184.0, so it keeps up
-only through the number of its frames, and it has one frame fewer in each
-multiframe where bitrev4(mf) is at or above its share. Where such
-multiframes come close together the shortfall carries from one to the next.
-In the provision run (R21) a flow at r = 7 (q = 27) with one whole slot and
-11 sixteenths of a slot 128 slots later meets the rule ((G + 15) x r =
-39,529) and loses one unit 57.4 us after the enable, at 0.98 of its rate. A
-lane of 31 flows at r = 14 and 32 at r = 18, laid out in 4,038 of the 4,096
-sixteenths within the rule, loses 20 units of twelve r = 14 flows from
-28.7 us on. No rule of this section bounds such flows yet, so the buffer
-bound holds only for flows served by whole slots with frames to spare or by
-a share of one slot alone.
+The bound for the pool rests on the frame service model, not on a proof.
+``make frame-service`` lays 400 random lanes of 4 to 64 flows of unequal
+rates, each at most 256, summing to 1,024, and runs each at the full rate of
+every flow over 32 multiframes. Run R27 laid all of them and found no drop and
+at most eleven units held. It takes the issue-to-free time at its bound of 15
+cycles, so at high rates it reads up to one unit more than the design holds
+(R24). The provision run (R28) checks the design itself on the two inputs of
+R21, pooled, and on a full lane of pooled and whole-slot flows.
 
 8.5 Loss-free bank switch
 -------------------------
 
-A switch is loss-free for a flow when the gap G from its last frame under the
-old tables to its first frame under the new ones also meets
-(G + L) x r <= 45,056, with r the larger of the two rates and L as in Section
-8.4. Software places each flow's first slot in the new calendar early enough
-for this, counting the multiframe counter, which runs on across the switch,
-and the 15 cycles of L. A flow at full lane rate must therefore keep a slot in
-every slot time across the switch. A flow whose gap is longer loses idle
-blocks first, at the high mark, and loses data only when its data alone
-exceeds twelve units. After a rate increase the held-bytes cap keeps the first
-frames within what the flow holds, and the shortfall stays in the
-accumulator.
+A member that is pooled in both banks keeps its lag across a switch, and a
+flow that joins the pool starts at 0. When both banks are laid by the rules
+of Section 8.4 and a flow's client moves to its new rate at the switch, the
+frame service model finds no flow above eleven units: run R27 switched 140
+random lanes to lanes of the same flows at rates from half to one and a half
+times the old, with flows moving between whole slots and the pool. A flow at
+full lane rate keeps a slot in every slot time across the switch. A flow
+whose service falls behind loses idle blocks first, at the high mark, and
+loses data only when its data alone exceeds twelve units. After a rate
+increase the held-bytes cap keeps the first frames within what the flow
+holds, and the shortfall stays in the accumulator.
 
 8.6 Beyond the bounds
 ---------------------
@@ -1018,8 +1035,8 @@ ticks, and such drops look like a client above its rate. Release 1.1 counts
 every lost tick (Section 3.5) in CNT_TICKS_LOST at engine offset 0x044, a
 32-bit read-only counter that wraps, and sets EVENT[4], which is cleared by
 writing 1 and raises the interrupt when EVENT_EN[4] is set. Offsets from
-0x048 up give an ERROR response. The ID register reads 0x494D5002 in release
-1.1 and 0x494D5001 in release 1.0, so software can tell the releases apart
+0x048 up give an ERROR response. The ID register reads 0x494D5003 in release
+1.2, 0x494D5002 in release 1.1 and 0x494D5001 in release 1.0, so software can tell the releases apart
 before it reads offset 0x044, which gives an ERROR response in release 1.0.
 Software writes 0 to the reserved bits of EVENT_EN. A driver that sets them
 on release 1.0 would enable the EVENT[4] interrupt on release 1.1 and never
