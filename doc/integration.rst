@@ -15,13 +15,13 @@ Huningue-IMP is one hard block, ``imp_top``, with no hierarchy of its own
 below the chip. It is built with ``NUM_ENGINES`` = 2 and carries 200 Gb/s on
 client lanes 0 and 1 and server slices 0 and 1. The die of release 1.2 is
 244.620 um square with 24 SRAM macros, 595 signal pins and one supply pair
-(runs R20 and R25; 244.566 x 244.620 um in releases 1.0 and 1.1). The ports and their behaviour are specified in the Huningue-IMP
+(runs R20, R25 and R28; 244.566 x 244.620 um in releases 1.0 and 1.1). The ports and their behaviour are specified in the Huningue-IMP
 interface specification. The README states the block's sign-off status and
 the run that gave it.
 
 Figures below name the run that made them. Figures that the hand-off views
 give, such as arc values, come from the views built from the R09 layout of
-release 1.0 unless a section names a release 1.2 layout (R20 or R25), and the
+release 1.0 unless a section names a release 1.2 layout (R20, R25 or R28), and the
 build times of section 2.2 from those built from the R07 layout. Views of
 release 1.2 must be built from its own layout (section 2.6).
 Section 9 lists the figures that are estimates.
@@ -274,30 +274,32 @@ paths.
 ------------------------
 
 Release 1.2 is a new layout of the same outline and pins, built from the RTL
-that carries release 1.1's function and two repairs (README, section 1).
+that carries release 1.1's function and three repairs (README, section 1).
 The unit banks, side words and slot files now run on each engine's gated
-clock, and every cell is placed and routed anew, so integration must take
+clock, each scheduler has a pool, and every cell is placed and routed anew
+(run R28), so integration must take
 again every view of section 2.1 and the offset table ``doc/clock_offsets.csv``.
 ``make views``, ``make check-views`` and ``make check-abstract`` build and
 check them in ``make signoff`` as for the earlier releases. The views of
 release 1.1 came from its ECO layout and are rebuilt only from its release
 commit.
 
-Release 1.2 keeps the registers of release 1.1, and the ID stays
-0x494D5002, since the repairs change no register or port. Release 1.1
-changed the registers of release 1.0 as listed below (interface
-specification, sections 8.1 and 10.1). No port, pin, timing budget or clock
-changes.
+The registers of the releases differ as listed below (interface
+specification, sections 6, 8.1, 8.3 and 10.1). Release 1.2 adds the pool
+bit of the rate word and a new ID, so that software can tell whether the
+pool is there before it provisions by the rule of interface section 7.1. No
+port, pin, timing budget or clock changes.
 
-==============================  ==================  ==================================================
-Register                        Release 1.0         Release 1.1
-==============================  ==================  ==================================================
-ID, global 0x0000               0x494D5001          0x494D5002
-EVENT, engine 0x024             bits 3:0            bit 4 added: slot tick lost, RW1C
-EVENT_EN, engine 0x028          bits 3:0            bit 4 added; software writes 0 to reserved bits
-CNT_TICKS_LOST, engine 0x044    ERROR response      lost slot ticks, RO, 32 bits, wraps
-Engine offsets 0x048 and up     ERROR response      ERROR response
-==============================  ==================  ==================================================
+==============================  ===============  ================================================  ====================================
+Register                        Release 1.0      Release 1.1                                       Release 1.2
+==============================  ===============  ================================================  ====================================
+ID, global 0x0000               0x494D5001       0x494D5002                                        0x494D5003
+EVENT, engine 0x024             bits 3:0         bit 4 added: slot tick lost, RW1C                 as release 1.1
+EVENT_EN, engine 0x028          bits 3:0         bit 4 added; software writes 0 to reserved bits   as release 1.1
+CNT_TICKS_LOST, engine 0x044    ERROR response   lost slot ticks, RO, 32 bits, wraps               as release 1.1
+Rate word bit 28, table 1       written as 0     written as 0                                      pool member in that bank
+Engine offsets 0x048 and up     ERROR response   ERROR response                                    ERROR response
+==============================  ===============  ================================================  ====================================
 
 3. Pins
 =======
