@@ -255,6 +255,7 @@ signoff:
 	$(MAKE) fifo-tear-selftest || status=1; \
 	$(MAKE) bench-cases || status=1; \
 	$(MAKE) provision-check || status=1; \
+	$(MAKE) frame-service || status=1; \
 	exit $$status
 
 # The sign-off command and the own checks of one level's final layout
