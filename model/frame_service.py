@@ -46,7 +46,9 @@ LAG_FLOOR = -1024
 FRAME_LAG = 1024
 
 # Provisioning of section 7.1
-POOL_RATE_LIMIT = 128
+POOL_RATE_LIMIT = 96
+POOL_SHARE_FLOOR = 64
+POOL_SHARE = 0.35
 HELD_CHECK_BYTES = 353.375
 UNIT_BYTES = 32.125
 
@@ -141,6 +143,20 @@ def lay_lane(rates, pool_limit=POOL_RATE_LIMIT):
     pooled = sorted(flow for flow, rate in rates.items() if 0 < rate <= pool_limit)
     counts = {flow: CALENDAR_SLOTS if rate >= LANE_RATE else -(-sixteenths(rate) // 16)
               for flow, rate in whole.items()}
+
+    # A pooled flow above 64 takes at most 35% of the rate that the slots
+    # left give the pool; the largest that takes more holds whole slots
+    while True:
+        left = CALENDAR_SLOTS - sum(counts.values())
+        large = [flow for flow in pooled
+                 if rates[flow] > POOL_SHARE_FLOOR and rates[flow] > POOL_SHARE * 4 * left]
+        if not large:
+            break
+        flow = max(large, key=lambda flow: (rates[flow], -flow))
+        pooled.remove(flow)
+        whole[flow] = rates[flow]
+        counts[flow] = -(-sixteenths(rates[flow]) // 16)
+
     pool_slots = -(-4 * sum(rates[flow] for flow in pooled) // 16)
     while True:
         if sum(counts.values()) + pool_slots > CALENDAR_SLOTS:
@@ -149,16 +165,29 @@ def lay_lane(rates, pool_limit=POOL_RATE_LIMIT):
         if sum(counts.values()) < CALENDAR_SLOTS:
             entries[None] = CALENDAR_SLOTS - sum(counts.values())
         owners = spread(entries)
-        failing = [flow for flow in counts
-                   if held_check(whole[flow], [slot for slot, owner in enumerate(owners) if owner == flow])
+        failing = [flow for flow in counts if counts[flow] < CALENDAR_SLOTS
+                   and held_check(whole[flow], [slot for slot, owner in enumerate(owners) if owner == flow])
                    > HELD_CHECK_BYTES]
         if not failing:
             break
         for flow in failing:
             counts[flow] += 1
-    member = pooled[0] if pooled else None
+    member = pooled[0] if pooled else min(counts)
     calendar = [half_word(member, member, 0) if owner is None else half_word(owner, owner, 0) for owner in owners]
     return calendar, set(pooled)
+
+
+# Lanes of the design review of the pool (cases R6-1 to R6-3): a large pooled
+# flow beside whole-slot flows, a lane of modest flows, and one flow at the
+# full lane rate
+CROWDED_SEEDS = 1000000
+REVIEW_LANES = [
+    {0: 120, 7: 4, 1: 150, 2: 150, 3: 150, 4: 150, 5: 150, 6: 150},
+    {0: 179, 1: 179, 2: 179, 3: 179, 4: 179, 5: 122, 6: 7},
+    {0: 150, 1: 150, 2: 150, 3: 150, 4: 150, 5: 150, 6: 118, 7: 4, 8: 1, 9: 1},
+    {0: 275, 1: 188, 2: 156, 3: 140, 4: 135, 5: 68, 6: 62},
+    {0: 1024},
+]
 
 
 def random_lane(seed, rate_limit=LANE_RATE // 4):
@@ -188,6 +217,20 @@ def random_lane(seed, rate_limit=LANE_RATE // 4):
         if rates[index] < rate_limit:
             rates[index] += 1
     return dict(enumerate(rates))
+
+
+def crowded_lane(seed):
+    """Three to eight equal whole-slot flows beside one large pooled flow and a few small ones."""
+    generator = random.Random(seed + 2000003)
+    large = generator.randint(42, POOL_RATE_LIMIT)
+    small = [generator.randint(1, 10) for _ in range(generator.randint(1, 4))]
+    count = generator.randint(3, 8)
+    rest = LANE_RATE - large - sum(small)
+    rates = {flow: rest // count + (1 if flow < rest % count else 0) for flow in range(count)}
+    rates[10] = large
+    for index, rate in enumerate(small):
+        rates[11 + index] = rate
+    return rates
 
 
 def switched_lane(seed, rates, rate_limit=LANE_RATE // 4):
@@ -312,7 +355,12 @@ def summary(flows):
 
 def lane_result(arguments):
     seed, multiframes, load, pool_limit, rate_limit, switch = arguments
-    rates = random_lane(seed, rate_limit)
+    if seed < 0:
+        rates = REVIEW_LANES[-1 - seed]
+    elif seed >= CROWDED_SEEDS:
+        rates = crowded_lane(seed - CROWDED_SEEDS)
+    else:
+        rates = random_lane(seed, rate_limit)
     laid = lay_lane(rates, pool_limit)
     if switch:
         new_rates = switched_lane(seed, rates, rate_limit)
@@ -330,9 +378,15 @@ def lane_result(arguments):
 
 def sweep(workers, label, count, arguments, switch):
     """Lanes laid by the rule, each run at the lane load; the failures listed."""
+    if label == "lanes":
+        seeds = range(-len(REVIEW_LANES), count)
+    elif label == "crowded pools":
+        seeds = range(CROWDED_SEEDS, CROWDED_SEEDS + count)
+    else:
+        seeds = range(count)
     results = workers.map(lane_result, [(seed, arguments.lane_multiframes, arguments.lane_load,
                                          arguments.pool_limit, arguments.rate_limit, switch)
-                                        for seed in range(count)])
+                                        for seed in seeds])
     laid = [result for result in results if result[2] is not None]
     failing = [result for result in laid if result[2][0] or result[2][1] > HELD_LIMIT]
     held = {}
@@ -355,6 +409,7 @@ def main():
     parser.add_argument("--load", type=float, default=0.98, help="data rate of the provision inputs")
     parser.add_argument("--lanes", type=int, default=400)
     parser.add_argument("--switches", type=int, default=140)
+    parser.add_argument("--crowded", type=int, default=200)
     parser.add_argument("--lane-multiframes", type=int, default=32, help="multiframes of a lane, and of each bank")
     parser.add_argument("--lane-load", type=float, default=1.0)
     parser.add_argument("--pool-limit", type=int, default=POOL_RATE_LIMIT)
@@ -370,6 +425,7 @@ def main():
 
     with multiprocessing.Pool(arguments.threads) as workers:
         passed = sweep(workers, "lanes", arguments.lanes, arguments, False)
+        passed &= sweep(workers, "crowded pools", arguments.crowded, arguments, False)
         passed &= sweep(workers, "switches", arguments.switches, arguments, True)
     print(f"frame service: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1

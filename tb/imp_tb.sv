@@ -3317,7 +3317,7 @@ module imp_tb;
   localparam longint HELD_FRAME     = 64'd6029312;
   localparam longint HELD_SCALE     = 64'd32768;
   localparam int     HELD_LEAD      = 19;
-  localparam int     POOL_RATE_MOST = 128;
+  localparam int     POOL_RATE_MOST = 96;
   localparam int     LANE_RATE      = 1024;
 
   // Window from the enable that passes every multiframe pattern at least once
