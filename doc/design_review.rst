@@ -23,7 +23,8 @@ changed the bench, the checks and the flow, not the RTL. Cases ECO1-1
 to ECO1-4 come from a review of the plan of release 1.1 (ECO 1), and
 cases R4-1 to R4-5 from a review of release 1.0 made with it. Cases R5-1
 to R5-3 are defects of release 1.1 found in legal use, each with its
-input; R5-1 and R5-2 are mended in release 1.2, and R5-3 is open. The
+input, and all three are mended in release 1.2. Cases R6-1 to R6-8
+come from a review of the pool and the provisioning rule that mend R5-3. The
 table lists each failing case, its severity, the fix and the run or model
 that covers it.
 
@@ -421,14 +422,78 @@ that covers it.
        number of its frames, and the multiframes that lack the share's frame
        can come close together.
      - Serious
-     - None yet. The interface and the specification (sections 7.1, 13
-       and 8.4) state where the bound holds. A bound for such flows within
-       4,096 sixteenths needs a new provisioning rule or scheduler, which
-       this release does not have.
-     - ``make provision-check`` (the provision run, both cases, run R21),
-       which fails and stands in ``signoff/pending``. ``make frame-service``
-       (run R24) works both inputs from the rules at the ports alone and
-       drops the same 1 and 20 units.
+     - A pool in each engine's scheduler (specification, section 3.5): every
+       slot adds each member's rate to its lag, and a pool slot goes to the
+       member of the largest lag. The provisioning rule (interface
+       specification, section 7.1) pools every flow of r <= 128 and holds
+       flows above it in whole slots to a held-count check, which also
+       replaces the gap rule that left out the bytes a full frame cannot
+       take.
+     - ``make provision-check`` (the provision run, run R28): both inputs
+       pooled and a full lane of pooled and whole-slot flows drop nothing;
+       on the release 1.1 scheduler the pooled inputs drop units.
+       ``make frame-service`` (run R27): the rule on 400 random full lanes,
+       200 crowded pools and 140 bank switches at the full rate of every
+       flow, none above eleven units. The switch run checks the pool's frame
+       order.
+   * - R6-1
+     - Flow 0 at r = 120 and flow 7 at r = 4 pooled beside six flows at
+       r = 150 in whole slots: flow 0 takes nearly every pool slot, its lag
+       sits at the floor, flow 7 wins a slot, and flow 0 waits 20 slots and
+       drops units (12 units, 62 dropped in 64 multiframes).
+     - Serious
+     - Flows pool up to r = 96 only, and a pooled flow above 64 takes at most
+       35% of the pool's rate, or holds whole slots.
+     - ``make frame-service`` (R27): this lane and two more of the kind, and
+       200 crowded pools.
+   * - R6-2
+     - The lane {275, 188, 156, 140, 135, 68, 62} was refused: the counter
+       pass left flow 0 six-slot gaps, and one slot more did not close them.
+     - Minor
+     - Laid under the final rule (flow 68 holds whole slots there).
+     - ``make frame-service`` (R27), review lanes.
+   * - R6-3
+     - A flow at r = 1,024 in all 256 slots fails the held-count check
+       (361.4 bytes against 353.375), so the full lane could not be
+       provisioned.
+     - Serious
+     - A flow that holds every slot takes no check.
+     - ``make frame-service`` (R27), review lanes; groups run (the flow at
+       r = 1,024 holds at most eleven units).
+   * - R6-4
+     - Two flows at r = 512 sending alternate runs of 48 blocks, exactly their
+       rate over 96 cycles, drop units: the rule has no burst term.
+     - Serious
+     - None; not new in release 1.2. The interface (section 7.1) states that
+       the rule covers blocks evenly spread at the rate.
+     - Not covered.
+   * - R6-5
+     - A flow at r = 260 in whole slots in both banks meets the check in each
+       but sees a seven-slot gap at the switch and holds twelve units.
+     - Minor
+     - None; the interface (section 7.3) and the specification (section 8.5)
+       state that the switch gap of a whole-slot flow is not checked.
+     - Not covered.
+   * - R6-6
+     - Release 1.2 read the ID of release 1.1, which ignores bit 28, so a
+       driver for the pool could not tell that the pool was missing.
+     - Serious
+     - ID 0x494D5003.
+     - four-state run and bench (ID read).
+   * - R6-7
+     - The pool raises the starting utilization above the requirements' 66%.
+     - Minor
+     - None: the outline is held at its frozen area, which the locked die
+       limit fixes, and the utilization (0.708) is stated (specification,
+       section 7.1).
+     - Floorplan check (utilization within 0.655 to 0.80).
+   * - R6-8
+     - Flows of r up to 6 have q = 4 r and R = 176.69, so the pool gives them
+       no slack, against the text that R is close to 184.0 for every flow.
+     - Minor
+     - The interface (section 7.1) and the specification (section 8.4) state
+       it.
+     - Not covered.
 
 2. Bench runs
 =============

@@ -262,11 +262,15 @@ bank that the slot uses.
 * The lag of every flow that is not a member becomes 0.
 * In a pool slot, the frame is for the member with the largest lag, and for
   the lowest flow number among equal lags. That member's lag then falls by
-  1,024, and a lag that was negative becomes -1,024.
+  1,024, and a lag that is negative at that point, after the step above,
+  becomes -1,024.
 
 A lag of 1,024 is one frame. Members therefore share the pool slots in
 proportion to their rates, each frame close to the time at which its flow
-has earned it. Nothing of the pool advances while CTRL[0] is clear. A rate
+has earned it. A member of rate 0 may stand in the pool and takes a pool slot
+only where no member's lag is above its own. Nothing of the pool advances
+while CTRL[0] is clear, and a slot whose frame was chosen before CTRL[0] was
+cleared keeps that choice. A rate
 write takes effect at the next slot that uses its bank. A core reset clears
 the lags and the pool bits with the ingress rate copies, while a read of the
 rate table still returns the word written, so software writes the rate rows
@@ -284,20 +288,25 @@ slot and a frame rate R, as follows.
 * q = ceil(r x 706.75 / 184), about 3.841 r.
 * R = ceil(256 x 706.75 x r / q), in 8.8 fixed point.
 
-A flow of r at most 128 is pooled. Its rate words set bit 28, and it holds no
-slot of its own. A flow above 128 holds whole slots (flow_a = flow_b), W =
-ceil(q / 16) of them or more, and a flow at r = 1,024 holds all 256. Every
-other slot is a pool slot, whose half-word names pooled flows only, usually
-one pooled flow as both flow_a and flow_b. The pool needs P slots, with 16 P at least 4 times the sum of the
-pooled flows' rates. A lane whose rates sum to at most 1,024 therefore needs
-at most 4,096 sixteenths.
+A flow of r at most 96 is pooled. Its rate words set bit 28, and it holds no
+slot of its own. A flow above 96 holds whole slots (flow_a = flow_b), W =
+ceil(q / 16) of them at first, and a flow at r = 1,024 holds all 256. All
+other slots are pool slots, whose half-words name pooled flows only, usually
+one pooled flow as both flow_a and flow_b. A lane without a pooled flow gives
+them to one of its whole-slot flows. The pool needs P slots, with 16 P at
+least 4 times the sum of the pooled flows' rates. A pooled flow above 64 may
+take at most 35% of the rate that the pool's slots give (4 P, with P the
+slots that the whole-slot flows leave). Where a flow takes more, the largest
+such flow holds whole slots instead, and the test is repeated. A lane whose
+rates sum to at most 1,024 needs at most 4,096 sixteenths in this way.
 
 The slots of a calendar are laid in one pass over slots 0 to 255. Each
-whole-slot flow has a counter, and so has the pool, with W or P as its
-weight. At each slot every counter rises by its weight, the largest counter
-takes the slot, and it then falls by 256. Among equal counters the lowest
-flow number wins, and the pool comes last. Each whole-slot flow is then held
-to the check below. Where a flow fails it, it is given one slot more and the
+whole-slot flow has a counter, with W as its weight, and so has the pool,
+with all the slots that are left as its weight. At each slot every counter
+rises by its weight, the largest counter takes the slot, and it then falls
+by 256. Among equal counters the lowest flow number wins, and the pool comes
+last. Each whole-slot flow that does not hold all 256 slots is then held to
+the check below. Every flow that fails it is given one slot more, and the
 pass is repeated, while slots remain.
 
 For a whole-slot flow, let b = 257 r / 32,768, the bytes that arrive per core
@@ -312,20 +321,24 @@ of them, with the 4 cycles from the held count to the issue, the 15 from the
 issue to the free, and one partly sent unit. 353.375 bytes are eleven units.
 
 A flow provisioned by these rules stays within eleven units when it sends
-data at its rate. For the pool this rests on the frame service model of
-the project, and not on a proof: 400 random lanes of 4 to 64 flows, each at
-most 256, with rates summing to 1,024, were all laid by these rules, and at
-the full rate of every flow none dropped a unit or held more than eleven
-(run R27). The model takes the 15 cycles from issue to free at their bound.
+data blocks evenly at its rate. This rests on the frame service model of the
+project, and not on a proof (run R27). 400 random lanes of 4 to 64 flows, each
+at most 256, with rates summing to 1,024, 200 lanes of one large pooled flow
+and a few small ones beside three to eight equal flows, 140 bank switches and
+the lanes of the design review's cases R6-1 to R6-3 were all laid by these
+rules, and at the full rate of every flow none dropped a unit or held more
+than eleven. The model takes the 15 cycles from issue to free at their bound.
 A lane with a flow above 256 can be laid where the check passes in the slots
 that are left. Above about 370, a flow can need more slots than the lane
 leaves, and such a lane cannot be provisioned (R27).
 
-The rules count kept blocks at the rate r. Data blocks are never deleted, so
-a flow whose client sends data faster than r keeps within eleven units only
-where its frames serve it faster than r, which the rounding of q, R and the
-pool's share give as slack. Elsewhere its traffic must hold idle blocks for
-the ingress to delete.
+The rules count kept blocks at the rate r, evenly spread. Data blocks are
+never deleted, so a flow whose client sends data faster than r, or in bursts
+of more than a few blocks above that pace, keeps within eleven units only
+where its frames serve it faster than r, which the rounding of q and R and
+the pool's share give as slack. Flows of r up to 6 have q = 4 r exactly and
+R = 176.69, so the pool gives them no slack at all. Elsewhere the traffic
+must hold idle blocks for the ingress to delete.
 
 7.2 Bringing up an engine
 -------------------------
@@ -358,7 +371,10 @@ block of a flow whose client moves to its new rate at the switch. This rests
 on the frame service model (run R27), which switched 140 random lanes to
 lanes of the same flows at rates up to half as high or half as low again,
 with flows moving between whole slots and the pool, and found none above
-eleven units. A flow at full lane rate keeps a slot in every slot time across
+eleven units. The rules do not check the gap that a whole-slot flow sees
+from its last slot of the old calendar to its first of the new one, and a
+flow can hold twelve units at such a switch (design review, case R6-5). A
+flow at full lane rate keeps a slot in every slot time across
 the switch. A flow that is served late loses idle blocks at the high mark
 before it loses data.
 

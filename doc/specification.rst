@@ -940,8 +940,8 @@ sixteenths and frame rate R as follows.
 
 One block per cycle (r = 1024) gives q = 3,934 sixteenths (245.9 slots) and
 R = 183.96 bytes. A frame carries at most 184 bytes (5.73 units), and R is
-close to 184.0 for every flow, so a flow keeps up with its rate only through
-the number of its frames. Its buffer of twelve units holds about two frames.
+close to 184.0 for flows above r = 6 (176.69 up to it), so a flow keeps up
+with its rate only through the number of its frames. Its buffer of twelve units holds about two frames.
 A unit written just after a frame's sample waits for the next frame of its
 flow and then for that frame's free, 4 cycles from sample to issue and up to
 15 from issue to free (L = 19 in all).
@@ -965,14 +965,18 @@ Each member earns r / 4 frames in 256 slots, so a pool of P slots serves
 members whose rates sum to at most 4 P. As 4 r >= q, the pool gives each
 member at least its q sixteenths, with 4% to spare at high rates.
 
-Flows above 128 hold whole slots, W = ceil(q / 16) of them, since such a flow
-needs frames at a steady spacing that a shared pool gives less evenly. In the
-frame service model (R27), one pooled flow at r = 190 beside whole-slot
-flows reached twelve units in 400 lanes, where the pool took flows up to
-192, and none did with the limit at 128. Rounding such a flow up to
-whole slots costs at most 15 sixteenths, less than the 4 r - q >= 0.159 r that
-the pool would take, so a lane whose rates sum to 1,024 always fits in 4,096
-sixteenths.
+Flows above 96 hold whole slots, W = ceil(q / 16) of them at first, since
+such a flow needs frames at a steady spacing that a shared pool gives less
+evenly. The max-lag choice keeps each member within about one frame of its
+earned count, and the gap that this leaves grows with the member's share of
+the pool. In the frame service model (R27) a pool of about nine flows near
+r = 100 to 115 held twelve units where the limit was 128, and a large pooled
+flow beside whole-slot flows that left a small pool reached twelve and
+dropped units (design review, case R6-1). The rule therefore pools flows up
+to 96 only, and a pooled flow above 64 may take at most 35% of the pool's
+rate. Rounding a flow up to whole slots costs at most 15 sixteenths, no more
+than the 4 r - q >= 0.159 r that the pool would take from r = 95 on, so a
+lane whose rates sum to 1,024 still fits in 4,096 sixteenths.
 
 A whole-slot flow keeps up only where its frames take what arrives. When a
 gap brings more than 184 bytes the excess is carried to the next frame, so
@@ -994,9 +998,11 @@ its traffic for the ingress to delete.
 
 The bound for the pool rests on the frame service model, not on a proof.
 ``make frame-service`` lays 400 random lanes of 4 to 64 flows of unequal
-rates, each at most 256, summing to 1,024, and runs each at the full rate of
-every flow over 32 multiframes. Run R27 laid all of them and found no drop and
-at most eleven units held. It takes the issue-to-free time at its bound of 15
+rates, each at most 256, summing to 1,024, 200 crowded lanes of one large
+pooled flow beside equal flows, and the lanes of the design review's cases
+R6-1 to R6-3, and runs each at the full rate of every flow over 32
+multiframes. Run R27 laid all of them and found no drop and at most eleven
+units held. It takes the issue-to-free time at its bound of 15
 cycles, so at high rates it reads up to one unit more than the design holds
 (R24). The provision run (R28) checks the design itself on the two inputs of
 R21, pooled, and on a full lane of pooled and whole-slot flows.
@@ -1009,7 +1015,10 @@ flow that joins the pool starts at 0. When both banks are laid by the rules
 of Section 8.4 and a flow's client moves to its new rate at the switch, the
 frame service model finds no flow above eleven units: run R27 switched 140
 random lanes to lanes of the same flows at rates from half to one and a half
-times the old, with flows moving between whole slots and the pool. A flow at
+times the old, with flows moving between whole slots and the pool. The gap of
+a whole-slot flow from its last slot of the old calendar to its first of the
+new one is not checked, and case R6-5 of the design review shows a switch at
+which such a flow holds twelve units, without a drop. A flow at
 full lane rate keeps a slot in every slot time across the switch. A flow
 whose service falls behind loses idle blocks first, at the high mark, and
 loses data only when its data alone exceeds twelve units. After a rate
