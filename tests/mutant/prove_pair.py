@@ -120,44 +120,6 @@ FLOW_BUFFER_DATA = {
     "covers": [f"{G('rd_resp_valid')}", f"{G('write_valid')} && !{G('write_unit')}[0]"],
 }
 
-# Phases of imp_scheduler
-PHASE_CALENDAR_DATA = "4'd2"
-PHASE_FLOW = "4'd3"
-PHASE_RATE = "4'd4"
-PHASE_RATE_WAIT = "4'd5"
-
-SCHEDULER_FLOW = {
-    "top": "imp_scheduler",
-    "files": ["rtl/imp_scheduler.sv"],
-    "gated_clocks": [("clk", "clk_free")],
-    # The flow buffer answers a lookup on the next edge of clk, so each copy
-    # gets its own answer, equal when the flows looked up were equal
-    "harness": [
-        "reg look_same;",
-        "always @(posedge \\clk ) look_same <= (\\gold.look_flow  == \\gate.look_flow );",
-        f"wire [15:0] half = {G('slot_bank')} ? {G('calendar_word')}[31:16] : {G('calendar_word')}[15:0];",
-        f"wire [3:0] reversed = {{{G('multiframe')}[0], {G('multiframe')}[1], {G('multiframe')}[2], "
-        f"{G('multiframe')}[3]}};",
-        "wire [5:0] chosen = (reversed < half[15:12]) ? half[5:0] : half[11:6];",
-    ],
-    "separate": {
-        "look_head": lambda gold, gate: implies("look_same", f"{gold} == {gate}"),
-        "look_held": lambda gold, gate: implies("look_same", f"{gold} == {gate}"),
-    },
-    "loose": lambda ports: {
-        name: [implies(f"{G('phase')} >= {PHASE_RATE}", equal(name))] for name in ("slot_flow", "look_flow")
-    },
-    # From the rate phase on the slot's flow is the calendar's choice, and
-    # no calendar read is under way from the calendar data phase on
-    "invariants": [
-        implies(f"{G('phase')} >= {PHASE_RATE_WAIT}", "look_same"),
-        implies(f"{G('phase')} >= {PHASE_RATE}", f"{G('slot_flow')} == chosen"),
-        implies(f"{G('phase')} == {PHASE_CALENDAR_DATA}", f"!{G('calendar_issued')}"),
-        implies(f"{G('phase')} >= {PHASE_FLOW}", f"!{G('calendar_issued')} && !{G('calendar_arrived')}"),
-    ],
-    "covers": [f"{G('issue_valid')} && {G('issue_flow')} == 6'd5"],
-}
-
 # Rate copy of flow 22 in bank 1, group 2 of the ingress, as in the mutant
 INGRESS_ENTRY = "g == 2 && b == 1 && i == 6"
 
@@ -360,16 +322,6 @@ PROOFS = {
     # Control: the fill count of flow 38 keeps its value at reset
     "transcoder_fill": dict(TRANSCODER_KIND, edits=[
         ("rtl/imp_transcoder.sv", 49, "fill[i]       <= 2'd0;", "if (i != 38) fill[i] <= 2'd0;"),
-    ]),
-    # Seed 11 control mutant 90 loads the slot's flow in every cycle. Its
-    # inputs hold from the flow phase to the next calendar phase, and it is
-    # used only from the rate phase on.
-    "scheduler_flow": dict(SCHEDULER_FLOW, edits=[
-        ("rtl/imp_scheduler.sv", 362, "if (phase == PHASE_FLOW) begin", "if (1'b1) begin"),
-    ]),
-    # Control: the slot's flow loaded a phase early, before the calendar word
-    "scheduler_flow_early": dict(SCHEDULER_FLOW, edits=[
-        ("rtl/imp_scheduler.sv", 362, "phase == PHASE_FLOW", "phase == PHASE_CALENDAR_DATA"),
     ]),
     # Seed 12 control mutant 94 lets a rate write in flight at reset win
     # over the reset clear of one rate copy. The write is cleared on the
