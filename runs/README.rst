@@ -44,6 +44,8 @@ R23    release 1.2 release run    sign-off        +14.3       0        +12.4   1
 R24    frame service model        model           n/a         n/a      n/a     n/a       n/a    n/a
 R25    output port buffers        sign-off        +13.2       0        +12.4   1 (adj.)  0      18,262
 R26    R25 layout release run     sign-off        +13.2       0        +12.4   1 (adj.)  0      18,262
+R27    pool and its rule          model           n/a         n/a      n/a     n/a       n/a    n/a
+R28    pool layout, sign-off      sign-off        +11.1       0        +15.3   1 (adj.)  0      21,842
 =====  =========================  ==============  ==========  =======  ======  ========  =====  ========
 
 R08 ran proofs and self-tests on the frozen RTL and R07's layout, with no
@@ -55,7 +57,7 @@ sign-off figures of that layout stand in its record.
 R19 signed off both levels in one release run; its row gives the ECO
 level's figures (release 1.0's are those of R15).
 
-R20, R22 and R25 give the sign-off command's worst figures over both modes
+R20, R22, R25 and R28 give the sign-off command's worst figures over both modes
 and the three corners, and its routed cell area.
 
 R16's slack and hold are the sign-off command's on the ECO layout
