@@ -274,7 +274,7 @@ thus gives each member r / 1,024 of a frame, and a pool slot goes to the
 member that has earned the most. The floor keeps a member that the pool
 serves ahead of its rate from banking credit, and the saturation only acts
 on a pool given more rate than slots. The pools took the synthesized block
-from 93,635 to 114,618 cells, and its cell area with scan twins from 16,486
+from 93,635 to 111,890 cells, and its cell area with scan twins from 16,486
 to 19,316 um2 (R28), most of it in the 64 lags, their adders and the tree.
 
 The sample point matters to the buffer bound of Section 8.4. A unit written
