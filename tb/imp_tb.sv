@@ -2776,14 +2776,14 @@ module imp_tb;
     int        waited;
 
     // Two flows in alternate slots, so that a skipped or repeated slot breaks the calendar order.
-    // They are pooled at equal rates, whose lags give the same order unless a stop repeats or
-    // skips a step or a charge of the pool.
+    // They are pooled at slightly unequal rates, so the pool's order leaves the calendar's now
+    // and then, and a stop that repeats or skips a step or a charge of the pool shows.
     plan_clear(engine);
     pair = '{7, 40};
     plan_slots(engine, 0, pair);
     foreach (pair[index]) begin
-      plan_pooled(engine, 0, pair[index], 512);
-      plan_pooled(engine, 1, pair[index], 512);
+      plan_pooled(engine, 0, pair[index], (index == 0) ? 520 : 504);
+      plan_pooled(engine, 1, pair[index], (index == 0) ? 520 : 504);
     end
     plan_enable[engine] = (64'h1 << 7) | (64'h1 << 40);
     provision(engine);
