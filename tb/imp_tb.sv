@@ -2781,9 +2781,11 @@ module imp_tb;
     plan_clear(engine);
     pair = '{7, 40};
     plan_slots(engine, 0, pair);
+    // The standby bank swaps the rates, so that a pool reading the wrong
+    // bank's copies shows too
     foreach (pair[index]) begin
       plan_pooled(engine, 0, pair[index], (index == 0) ? 520 : 504);
-      plan_pooled(engine, 1, pair[index], (index == 0) ? 520 : 504);
+      plan_pooled(engine, 1, pair[index], (index == 0) ? 504 : 520);
     end
     plan_enable[engine] = (64'h1 << 7) | (64'h1 << 40);
     provision(engine);
