@@ -101,12 +101,14 @@ fails the switch, ahb and reset_core runs, and the proof has left the list.
 Not checked
 ===========
 
-The mutant draw left two survivors in engine 1's pool: mutant 28 swaps the
-rate copies of neighbouring flows on the way to the pool, and control mutant
-107 steps the lags in the wrong cycles. Engine 1's pooled flows in the
-bench's reset and ahb runs all have equal rates, so neither changes their
-frame order; the switch run, which pools unequal rates, runs on engine 0. A
-test with unequal pooled rates on engine 1 was tried in the reset runs and
-overflowed their traffic, and was not kept. The bars of the draw are met.
+The mutant draw left mutant 28 (a constant bit inverted on the rate copies'
+way to engine 1's pool) and control mutants 98 (engine 0's member bits
+loaded in every cycle) and 107 (a value inverted in the step of engine 1's
+lags) alive. After this run the ahb run pooled its two flows on engine 1 at
+520 and 504, with the standby bank's rates swapped. Hand-made mutants that
+swap neighbouring flows' copies or the two banks' copies, which pass the
+earlier bench, fail it; a rehearsal of continuous integration on commit
+``4304e54`` (about 20 minutes, passed) drew the same three survivors, so
+none of those hand-made mutants is mutant 28. The bars of the draw are met.
 Control mutant 100 is the table read enable that ``make mutant-proof``
 proves equal.
