@@ -293,7 +293,8 @@ slot of its own. A flow above 96 holds whole slots (flow_a = flow_b), W =
 ceil(q / 16) of them at first, and a flow at r = 1,024 holds all 256. All
 other slots are pool slots, whose half-words name pooled flows only, usually
 one pooled flow as both flow_a and flow_b. A lane without a pooled flow gives
-them to one of its whole-slot flows. The pool needs P slots, with 16 P at
+them to one of its whole-slot flows, the one of the lowest flow number, and
+the check counts only a flow's W slots. The pool needs P slots, with 16 P at
 least 4 times the sum of the pooled flows' rates. A pooled flow above 64 may
 take at most 35% of the rate that the pool's slots give (4 P, with P the
 slots that the whole-slot flows leave). Where a flow takes more, the largest
@@ -310,7 +311,8 @@ the check below. Every flow that fails it is given one slot more, and the
 pass is repeated, while slots remain.
 
 For a whole-slot flow, let b = 257 r / 32,768, the bytes that arrive per core
-cycle, and G the core cycles from its previous frame to each frame. Over two
+cycle, and G the core cycles from its previous frame to each frame of its W
+slots. Over two
 turns of its 256 slots, starting with c = 0, each frame must meet the rule
 below, after which c becomes max(0, c + b G - 184).
 
@@ -332,11 +334,15 @@ A lane with a flow above 256 can be laid where the check passes in the slots
 that are left. Above about 370, a flow can need more slots than the lane
 leaves, and such a lane cannot be provisioned (R27).
 
-The rules count kept blocks at the rate r, evenly spread. Data blocks are
-never deleted, so a flow whose client sends data faster than r, or in bursts
-of more than a few blocks above that pace, keeps within eleven units only
-where its frames serve it faster than r, which the rounding of q and R and
-the pool's share give as slack. Flows of r up to 6 have q = 4 r exactly and
+The rules count kept blocks at the rate r, evenly spread. The frame service
+model and the provision run send each flow's blocks at the even pace of its
+rate, never more than one block ahead of it, and that is all the evidence
+covers. Data blocks are never deleted, so a flow whose client sends data
+faster than r, or in bursts of more than one block above that pace, keeps
+within eleven units only where its frames serve it faster than r, which the
+rounding of q and R and the pool's share give as slack. Two flows at r = 512
+in alternate slots that send alternate runs of 48 blocks, each exactly its
+rate over 96 cycles, drop units (design review, case R6-4). Flows of r up to 6 have q = 4 r exactly and
 R = 176.69, so the pool gives them no slack at all. Elsewhere the traffic
 must hold idle blocks for the ingress to delete.
 
@@ -739,10 +745,12 @@ Frame built while the core side sees the otn hold   Dropped whole, EVENT[3] set,
 ==============
 
 An engine carries a full lane, one block per core cycle (100 Gb/s of client
-payload), for any traffic, including 64 flows in round robin and in phase
-and units that all fall in one bank, when its flows are provisioned by
-Section 7.1. Flows that each own evenly spaced whole slots with frames to
-spare, as in the workload run, and a full lane of unequal pooled and
-whole-slot flows, as in the provision run, meet this. The workload figure ``client_gbps`` counts 64 bits for every
+payload), for any order of blocks in which each flow keeps to the pace that
+Section 7.1 covers, when its flows are provisioned by Section 7.1. A full
+lane of unequal pooled and whole-slot flows at that pace, as in the provision
+run, meets this. Flows that each own evenly spaced whole slots with frames to
+spare carry more, as in the workload run, which sends 64 flows in round robin
+and in phase and then balanced runs of four blocks per flow, and in the
+samebank run, whose units all fall in one bank. The workload figure ``client_gbps`` counts 64 bits for every
 client block carried to a server slice over the measured window, and it must
 reach 100 per engine, which is 200 for the two engines built (400 at four).

@@ -273,9 +273,10 @@ and its lag falls by 1,024, or becomes -1,024 if it was negative. Every slot
 thus gives each member r / 1,024 of a frame, and a pool slot goes to the
 member that has earned the most. The floor keeps a member that the pool
 serves ahead of its rate from banking credit, and the saturation only acts
-on a pool given more rate than slots. The pools took the synthesized block
-from 93,635 to 111,890 cells, and its cell area with scan twins from 16,486
-to 19,316 um2 (R28), most of it in the 64 lags, their adders and the tree.
+on a pool given more rate than slots. Of the synthesized block's 111,890
+cells and 19,316 um2 of cell area with scan twins (R28), the pools take
+about 18,255 cells and 2,830 um2, the difference from the block without them
+(R25), most of it in the 64 lags, their adders and the tree.
 
 The sample point matters to the buffer bound of Section 8.4. A unit written
 just after the sample waits for the next frame of its flow, so the held count
@@ -947,54 +948,61 @@ flow and then for that frame's free, 4 cycles from sample to issue and up to
 15 from issue to free (L = 19 in all).
 
 Whole slots give a granularity of 408.4 Mb/s, and rounding 64 unequal flows
-up to whole slots can cost up to 64 slots, far more than the 10.2 spare.
-Release 1.0 therefore gave flows sixteenths through the half-word share. A
-flow of whole slots and a share gets one frame fewer in each multiframe where
-bitrev4(mf) is at or above its share, and where such multiframes come close
-together the shortfall carries from one to the next. In the provision run
-(R21) a flow at r = 7 with one whole slot and 11 sixteenths of another lost
-one unit at 0.98 of its rate, and a lane of 31 flows at r = 14 and 32 at
-r = 18 lost 20 units. The gap rule (G + 15) x r <= 45,056 of release 1.0
-bounds only what arrives in one gap, as if the next frame could take it all.
+up to whole slots can cost up to 64 slots, far more than the 10.2 spare, so
+small flows cannot each hold whole slots. Nor does a fixed share of a slot
+serve them: a flow of whole slots and a share gets one frame fewer in each
+multiframe where bitrev4(mf) is at or above its share, and where such
+multiframes come close together the shortfall carries from one to the next,
+since a nearly full frame cannot take it back (design review, case R5-3). A
+bound on what one gap brings, as if the next frame could take it all, does
+not bound such a flow's buffer.
 
-Release 1.2 serves such flows from the pool (Section 3.5). Every slot adds
-r / 1,024 of a frame to each member's lag, and a pool slot goes to the member
-that has earned the most, so a member is served close to the times at which
-its rate earns its frames, across multiframes, and no shortfall builds up.
-Each member earns r / 4 frames in 256 slots, so a pool of P slots serves
-members whose rates sum to at most 4 P. As 4 r >= q, the pool gives each
-member at least its q sixteenths, with 4% to spare at high rates.
+Flows up to r = 96 are therefore served from the pool (Section 3.5). Every
+slot adds r / 1,024 of a frame to each member's lag, and a pool slot goes to
+the member that has earned the most, so a member is served close to the
+times at which its rate earns its frames, across multiframes, and no
+shortfall builds up. Each member earns r / 4 frames in 256 slots, so a pool
+of P slots serves members whose rates sum to at most 4 P. As 4 r >= q, the
+pool gives each member at least its q sixteenths, with 4% to spare at high
+rates.
 
 Flows above 96 hold whole slots, W = ceil(q / 16) of them at first, since
 such a flow needs frames at a steady spacing that a shared pool gives less
 evenly. The max-lag choice keeps each member within about one frame of its
 earned count, and the gap that this leaves grows with the member's share of
-the pool. In the frame service model (R27) a pool of about nine flows near
-r = 100 to 115 held twelve units where the limit was 128, and a large pooled
-flow beside whole-slot flows that left a small pool reached twelve and
-dropped units (design review, case R6-1). The rule therefore pools flows up
-to 96 only, and a pooled flow above 64 may take at most 35% of the pool's
-rate. Rounding a flow up to whole slots costs at most 15 sixteenths, no more
-than the 4 r - q >= 0.159 r that the pool would take from r = 95 on, so a
-lane whose rates sum to 1,024 still fits in 4,096 sixteenths.
+the pool. In the frame service model (R27) pools of about nine flows near
+r = 110 reach twelve units when flows up to 128 are pooled, and a large
+pooled flow beside whole-slot flows that leave a small pool reaches twelve
+units and drops them (design review, case R6-1). This is the basis of the
+limit of 96 and of the share limit: a pooled flow above 64 may take at most
+35% of the pool's rate. Rounding a flow up to whole slots costs at most 15
+sixteenths, no more than the 4 r - q >= 0.159 r that the pool would take
+from r = 95 on, so a lane whose rates sum to 1,024 still fits in 4,096
+sixteenths.
 
 A whole-slot flow keeps up only where its frames take what arrives. When a
 gap brings more than 184 bytes the excess is carried to the next frame, so
 its held bytes are bounded by the recursion of the interface specification,
 section 7.1: with b bytes per cycle and c the bytes carried, each frame sees
 c + b (G + 19) + 32.125, one partly sent unit included, and c becomes
-max(0, c + b G - 184). Eleven units are 353.375 bytes. The release 1.0 rule
-left out c. At r = 512, 123 evenly spread slots meet that rule (G = 66) but
-reach twelve units at the full rate in the model, which the check refuses.
+max(0, c + b G - 184). Eleven units are 353.375 bytes. At r = 512, 123
+evenly spread slots bring on average less than a frame takes, but reach
+twelve units at the full rate in the model, and the check refuses them.
 Software lays the whole-slot flows and the pool in one pass, each taking
 slots by the largest counter, which spreads every flow's slots evenly, and
-gives a flow that fails the check one slot more.
+gives a flow that fails the check one slot more. A lane without a pooled
+flow gives the slots that are left to its whole-slot flow of the lowest flow
+number, and the check counts only a flow's W slots. A flow that holds all
+256 slots takes no check.
 
-The rules count kept blocks at the rate r. Data blocks are never deleted, so
-a flow that sends data faster than r stays within eleven units only where its
-frames serve it faster than r, which the rounding of q and R and the pool's
-share give as slack. A flow served without such slack needs idle blocks in
-its traffic for the ingress to delete.
+The rules count kept blocks at the rate r, sent at its even pace and never
+more than one block ahead of it, as in the frame service model and the
+provision run. Data blocks are never deleted, so a flow that sends data
+faster than r, or in bursts further ahead of that pace, stays within eleven
+units only where its frames serve it faster than r, which the rounding of q
+and R and the pool's share give as slack (design review, case R6-4). A flow
+served without such slack needs idle blocks in its traffic for the ingress
+to delete.
 
 The bound for the pool rests on the frame service model, not on a proof.
 ``make frame-service`` lays 400 random lanes of 4 to 64 flows of unequal
@@ -1004,8 +1012,10 @@ R6-1 to R6-3, and runs each at the full rate of every flow over 32
 multiframes. Run R27 laid all of them and found no drop and at most eleven
 units held. It takes the issue-to-free time at its bound of 15
 cycles, so at high rates it reads up to one unit more than the design holds
-(R24). The provision run (R28) checks the design itself on the two inputs of
-R21, pooled, and on a full lane of pooled and whole-slot flows.
+(R24). The provision run (R28) checks the design itself on two lanes of
+small flows in the pool, the lanes of case R5-3, and on a full lane of
+pooled and whole-slot flows laid by the rule, at 0.98 and 1.00 of every
+rate.
 
 8.5 Loss-free bank switch
 -------------------------
