@@ -178,8 +178,8 @@ that covers it.
        groups.
      - Serious
      - The held count is sampled at tick count 18, four cycles before the
-       frame issues. The service rule becomes (G + L) x r <= 45,056 with L
-       the sample-to-free time.
+       frame issues. The held-count check of interface section 7.1 counts
+       L = 19, the cycles from the held count to the free.
      - groups (one flow owning a whole lane, no drop), switch
    * - R2-7
      - A core reset while the server FIFO's core side releases its hold after
@@ -425,8 +425,9 @@ that covers it.
      - A pool in each engine's scheduler (specification, section 3.5): every
        slot adds each member's rate to its lag, and a pool slot goes to the
        member of the largest lag. The provisioning rule (interface
-       specification, section 7.1) pools every flow of r <= 128 and holds
-       flows above it in whole slots to a held-count check, which also
+       specification, section 7.1) pools every flow of r <= 96, with the
+       share limit of case R6-1, and holds flows above it in whole slots to
+       a held-count check, which also
        replaces the gap rule that left out the bytes a full frame cannot
        take.
      - ``make provision-check`` (the provision run, run R28): both inputs
@@ -464,8 +465,9 @@ that covers it.
      - Two flows at r = 512 sending alternate runs of 48 blocks, exactly their
        rate over 96 cycles, drop units: the rule has no burst term.
      - Serious
-     - None; not new in release 1.2. The interface (section 7.1) states that
-       the rule covers blocks evenly spread at the rate.
+     - None; not new in release 1.2. The interface states that the rule
+       (section 7.1) and the throughput (section 13) cover blocks sent at
+       the even pace of each rate, never more than one block ahead of it.
      - Not covered.
    * - R6-5
      - A flow at r = 260 in whole slots in both banks meets the check in each
@@ -588,8 +590,13 @@ model. The table below gives what each run must show beyond that.
        engine on each path.
    * - provision
      - Not one of the twelve runs of sign-off, and run by ``make
-       provision-check``. A flow at r = 7 with one whole slot and 11
-       sixteenths of another on engine 0, and 31 flows at r = 14 and 32 at
-       r = 18 on engine 1, each layout checked against the rule of interface
-       section 7.1, data at 0.98 of every rate for 28 multiframes. No unit
-       may be dropped. It fails in this release (case R5-3).
+       provision-check``; it covers case R5-3. Four inputs, each laid as the
+       rule of interface section 7.1 allows and checked against it, with
+       data blocks at the even pace of every rate for 28 multiframes. Input
+       1 is a flow at r = 7 on engine 0 and input 2 a lane of 31 flows at
+       r = 14 and 32 at r = 18 on engine 1, both pooled, at 0.98 of every
+       rate. After a core reset, input 3 is a full lane on engine 0 of three
+       whole-slot flows at r = 290, 212 and 148 and 24 pooled flows, 1,004
+       in all, at 0.98, and input 4 the same lane on engine 1 at 1.00 of
+       every rate. No unit may be dropped on any input, and the pool's
+       floor and saturation counts are reported (run R28).

@@ -3506,7 +3506,7 @@ module imp_tb;
     return most;
   endfunction
 
-  // Input 3 laid by the rule: W = ceil(q / 16) whole slots for a flow above r = 128, all 256 at
+  // Input 3 laid by the rule: W = ceil(q / 16) whole slots for a flow above r = 96, all 256 at
   // 1,024, the rest to the pool, and one slot more to each flow that fails the held-count check
   function automatic void plan_lane(int engine);
     int rates [FLOWS];
